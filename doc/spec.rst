@@ -1,0 +1,961 @@
+=========================
+Kaituna-EIS specification
+=========================
+
+Kaituna-EIS stabilizes the two cameras of the dashcam SoC, the road camera on stream 0 and the
+cabin camera on stream 1, each up to 3840 x 2160 at 60 frames per second. It measures how every
+frame has moved against the previous one from a luma tap of the ISP, smooths the camera path, and
+resamples each frame from DRAM with a fixed 10% crop zoom, so the encoder receives a steady
+picture. Every frame is warped with its own correction and starts at a fixed offset from its
+capture.
+
+The block is one flat module, ``kaituna_eis``, in ASAP7 at 1.188 GHz (842 ps). It has about
+50,000 instances and 20 SRAM macros, and it is built in two outlines. Revision A is placed at 50%
+utilization. Revision B gives a strip of its north edge to the ISP and is placed at 56%.
+
+Data flow
+=========
+
+A frame travels through the block in these steps:
+
+* The ISP tap brings four luma pixels per beat on a 32-bit AXI4-Stream, with the stream on
+  ``isp_tdest``. The profile unit bins each frame by four in both directions and accumulates four
+  profiles, which are the column sums of the top and bottom halves and the row sums of the left
+  and right halves.
+* When the frames of both enabled streams are complete, the correlator searches each profile
+  against the previous frame's over shifts of -64 to +64 binned entries and fits a parabola
+  around the best shift.
+* The motion fit turns the four shifts of a stream into a translation and a roll, filters the
+  camera path, clamps it to the crop margin and computes the affine terms of the warp.
+* The tile sequencer starts the warp of the frame pair a programmed number of cycles after its
+  last tap beat, makes the new corrections current and cuts the output into tiles of 256 x 16
+  pixels, alternating between the streams.
+* For each tile the strip fetch unit reads a source strip of 24 luma lines and 12 CbCr lines,
+  320 bytes each, from DRAM through a 128-bit AXI4 read manager on the NoC, and writes it into
+  the stream's eight bank macros.
+* The warp steps the affine source coordinates per output pixel, reads the 2 x 2 luma and chroma
+  neighbourhoods from the banks, interpolates bilinearly and sends one pixel per clock on a 64-bit
+  AXI4-Stream to the encoder.
+
+While the warp reads one stream's tile, the other stream's banks are filled, so the NoC latency is
+hidden and the encoder sees one pixel per clock across tiles and streams.
+
+Software configures the block over the SoC's register ring, which runs on its own 100 MHz clock.
+A commit carries the configuration into the core, where it is applied once per frame pair, and
+status and counters come back to the ring side as a snapshot. Ports, registers and their rules
+are specified in the Kaituna-EIS interface.
+
+Below, W and H are the frame width and height of the pair, N = (W + H)/2 is the number of profile
+entries of one stream, P = ceil(129/LANES) is the number of passes of a search, L is the NoC read
+latency in cycles and D is WARP_DELAY. Cycle counts are clk_core cycles unless marked.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - eis_ring_node, eis_regs
+     - ring protocol and register file (clk_ring)
+   * - eis_config_cdc
+     - commit, resend and snapshot handshakes between the clocks
+   * - eis_profile
+     - tap input, frame pairs, binning and accumulation, four profile macros
+   * - eis_correlator, eis_sad_lane
+     - SAD search of LANES shifts at a time, minimum and subpixel fit
+   * - eis_motion_fit
+     - translation and roll, path filter, clamps, affine terms
+   * - eis_tile_sequencer
+     - timed start, late and overrun, current corrections, tile order, strip bounds
+   * - eis_strip_fetch
+     - AXI4 read manager, bank writes
+   * - eis_warp
+     - coordinate stepping, bank reads, word select, bilinear interpolation, encoder port
+   * - wrappers
+     - eis_sram_profile, eis_sram_luma, eis_sram_chroma, eis_clock_gate, eis_sync,
+       eis_reset_sync
+
+The arithmetic below is bit-exact. The reference model and the testbench are checked against it.
+``>>>`` is an arithmetic shift, which rounds toward minus infinity, and ``tdiv`` is a division
+that truncates toward zero.
+
+Profile unit
+------------
+
+Beat i of line j of a stream (i = 0 .. W/4-1, j = 0 .. H-1) carries pixels p0 to p3 in bytes 0 to
+3 of ``isp_tdata``. Its sum s = p0 + p1 + p2 + p3 has 10 bits. Column profiles have W/4 entries
+and row profiles H/4 entries::
+
+    top[i]      += s    for j <  H/2
+    bottom[i]   += s    for j >= H/2
+    left[j>>2]  += s    for i <  W/8
+    right[j>>2] += s    for i >= W/8
+
+Entries are 21-bit unsigned. A column entry reaches at most 1,080 x 1,020 = 1,101,600 and a row
+entry 4 x 1,920 x 255 = 1,958,400, both below 2^21 = 2,097,152, so no entry overflows at a legal
+geometry.
+
+Entry n of a profile is stored in word ``base + n/12``, bits ``21*(n%12)+20 : 21*(n%12)``. The
+bases are 0 (top), 80 (bottom), 160 (left) and 205 (right). Bits 255:252, and the entries past
+the end of a profile in its last word, are written 0. At 3840 x 2160 the four profiles take 80,
+80, 45 and 45 words, 250 of the 256.
+
+Column words are accumulated by read-modify-write through a one-word cache per stream, and the
+first line of each half writes without reading. Row words are built in registers and written
+whole. A stream therefore costs one read and one write per 12 beats, plus one row word per 48
+lines, and the unit takes a beat every clock with the streams interleaved in any order.
+
+Frame N of a stream writes one of the stream's two macros and frame N+1 the other. The search of
+frame N reads frame N's macro (cur) and frame N-1's macro (prev). Frame N+1 overwrites frame N-1's
+macro, so it may start only after the search of frame N has released the stream. The rules for
+pairs, early frames and restarts are in the Kaituna-EIS interface, section Frames and pairs.
+
+Correlator
+----------
+
+The four profiles of a searched stream are searched in the order top, bottom, left, right. A
+profile of n entries (n = W/4, W/4, H/4, H/4) gives::
+
+    SAD(s) = sum over i = 0 .. n-1 of |cur[i] - prev[clamp(i+s, 0, n-1)]|     s = -64 .. +64
+
+SAD is 32-bit unsigned, which holds 960 x (2^21 - 1). In pass p (p = 0 .. P-1) lane k evaluates
+``s = -64 + p*LANES + k``, and lanes past +64 are idle. The current entry is broadcast to the
+lanes through a registered fan-out tree while the previous profile shifts across them. Each lane
+registers ``|cur - prev|`` (21 bits) and accumulates it into 32 bits. After each pass the lane sums
+drain serially into one comparator while the next pass loads its previous-profile window, so the
+comparator sees the SADs in increasing s.
+
+A new SAD replaces the best when it is smaller, or when it is equal and its ``|s|`` is smaller.
+Equal SADs therefore keep the shift nearest zero, and of +s and -s the negative one, which arrives
+first. The comparator also keeps the SAD at best-1 (L) and at best+1 (R). The last SAD of a pass is
+carried into the next pass, so a neighbour across a pass boundary is not lost.
+
+The subpixel fit and the result are::
+
+    best = -64 or +64 :  frac = 0
+    otherwise         :  num  = L - R                  (signed)
+                         den  = L - 2*B + R            (B is the best SAD, den >= 0)
+                         frac = 0                                      if den = 0
+                         frac = sign(num) * floor(|num| * 32 / den)    otherwise
+    S = best*64 + frac
+
+The range of frac is -32 to 32, because den = (L - B) + (R - B) >= ``|L - R|``. S is signed, in
+units of 1/64 binned entry (1/16 pixel), and ``|S| <= 4096``, so a signed 14-bit field holds it.
+
+Streams are searched 0 then 1, and the search of a pair starts at pair_done, when the frames of
+all its enabled streams are complete. A stream is searched only when it has a previous profile
+(see restarts in the interface). Each pass of a profile of n entries takes n + LANES cycles, so a
+stream takes about P x (N + 4 LANES) cycles. Pairs are searched and fitted in order. The
+correlator and the fit copy the pair's configuration at pair_done, and a pair that is done while
+the previous one is still searched or fitted waits, one deep, until the previous fit is done.
+
+The search timing is a fixed function of W, H and LANES. The exact figures come from the
+correlator and fit RTL and are entered here, because the minimum vertical blanking and the
+latency depend on them.
+
+.. list-table:: Correlator timing
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Interval
+     - Estimate (cycles)
+     - Exact, from the RTL
+   * - pair_done to search_release of the first searched stream
+     - P (N + 4 LANES)
+     -
+   * - pair_done to search_release of the second searched stream
+     - 2 P (N + 4 LANES)
+     -
+   * - search_release to shift_valid of the same stream
+     - LANES + divider
+     -
+   * - last shift_valid to fit_done
+     - fit of one stream
+     -
+
+Motion fit
+----------
+
+The fit works per stream from the shifts S_T, S_B, S_L and S_R, in integer arithmetic. The motion
+is m = -S in 1/16 pixel, and the roll is estimated from the column shifts over H/2 and from the
+row shifts over W/2::
+
+    m_q = -S_q                                    q = T, B, L, R
+    mx  = (m_T + m_B) >>> 1
+    my  = (m_L + m_R) >>> 1
+    rc  = tdiv((m_T - m_B) << 17, H)
+    rr  = tdiv((m_R - m_L) << 17, W)
+    rm  = (rc + rr) >>> 1                         (Q20 radians)
+
+The filter keeps the correction itself, with g = 256 - k and k from FILTER::
+
+    cx'   = ((cx + (mx << 4)) * g) >>> 8          (Q8 pixels)
+    cy'   = ((cy + (my << 4)) * g) >>> 8
+    roll' = ((roll + rm) * g) >>> 8               (Q20 radians)
+    roll  = clamp(roll', -R, R)                   R = ROLL_LIMIT
+
+The rotation terms carry the 0.9 scale of the crop zoom::
+
+    t2  = (roll * roll) >>> 20
+    t3  = (t2 * roll) >>> 20
+    sin = roll - ((t3 * 174763) >>> 20)
+    cos = (1 << 20) - (t2 >>> 1)
+    a   = (cos * 943718) >>> 20
+    b   = (sin * 943718) >>> 20
+
+The translation is clamped to 5% of the size on each side, less the corner excursion of the
+roll, and the origin places the centre of the output on the centre of the source plus the
+correction::
+
+    mxl = (W * 13107) >>> 10                      myl = (H * 13107) >>> 10      (Q8 pixels)
+    ex  = (|b| * H) >>> 13                        ey  = (|b| * W) >>> 13
+    lx  = max(mxl - ex, 0)                        ly  = max(myl - ey, 0)
+    cx  = clamp(cx', -lx, lx)                     cy  = clamp(cy', -ly, ly)
+    ox  = ((W-1) << 19) + (cx << 12) - ((a*(W-1)) >>> 1) + ((b*(H-1)) >>> 1)
+    oy  = ((H-1) << 19) + (cy << 12) - ((b*(W-1)) >>> 1) - ((a*(H-1)) >>> 1)
+
+(cx, cy, roll) is the new filter state of the stream, and (ox, oy, a, b) are its terms in Q20.
+Positive m is content moving right (x) or down (y), and y points down. Positive roll is the
+rotation by a small angle t that takes (x, y) to (x - t*y, y + t*x). The correction follows the
+motion (the source origin is the nominal one plus c), which holds the content still in the output.
+The filter is c = (1 - k)(c_prev + m), so c tracks the summed motion and decays towards zero for a
+slow pan.
+
+A stream that is not searched in a pair (a restart) uses state 0 and m = 0, so its terms are the
+zero correction. The fit handles the streams of the pair 0 then 1, reports each (stream, terms,
+state) and signals fit_done after the last one.
+
+No intermediate value wraps before its clamp. These are the largest magnitudes:
+
+.. list-table:: Value ranges
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Value
+     - Largest magnitude
+     - Signed width
+   * - S_q, m_q
+     - 4,096
+     - 14
+   * - m_T - m_B, shifted left by 17
+     - 2^30
+     - 32
+   * - rc, rr, rm (H or W at least 16)
+     - 2^26
+     - 28
+   * - roll + rm, roll'
+     - 2^26 + 27,451
+     - 28
+   * - cx', cy'
+     - below 2^17
+     - 18
+   * - cx, cy, roll (state)
+     - 49,151
+     - 20
+   * - a, b at R = 27,451
+     - 943,718 and 24,703
+     - 22
+   * - ox, oy
+     - below 2^32
+     - 34
+   * - tile and pixel coordinates x, y
+     - below 2^33
+     - 36
+
+Tile sequencer
+--------------
+
+The output frame of a stream is W x H pixels in tiles of 256 x 16, tx = 0 .. W/256-1 and
+ty = 0 .. H/16-1, in raster order with ty outer. With both streams enabled the order is stream 0
+tile n, stream 1 tile n, stream 0 tile n+1, and so on. With one stream enabled only its tiles are
+produced. Pixels within a tile are in raster order, 16 lines of 256. At 4K a stream has
+15 x 135 = 2,025 tiles.
+
+For a tile of stream s with the current terms (ox, oy, a, b), the sequencer computes the tile
+origin and the strip bounds in Q20 (36 bits signed)::
+
+    u0 = 256*tx                     v0 = 16*ty
+    x0 = ox + a*u0 - b*v0           y0 = oy + b*u0 + a*v0
+    min_x = x0 + min(0, -15*b)      min_y = y0 + min(0, 255*b)
+    strip_x0 = clamp(((min_x >>> 20) >>> 4) << 4, 0, max(W-320, 0))
+    strip_y0 = clamp(min_y >>> 20, 0, max(H-24, 0))
+    strip_c0 = clamp(((min_y >>> 1) - (1 << 18)) >>> 20, 0, max(H/2-12, 0))
+
+min_x and min_y are the smallest source coordinates of the tile, because a > 0. strip_c0 is the
+chroma line of the smallest chroma coordinate (see the chroma siting under Warp). The strip origin
+is a multiple of 16 bytes, and W - 320 is one too, because W is a multiple of 256.
+
+The pair's timing, the timed start and the current corrections are described under Frame timing.
+pair_cfg is held only until the next pair_done, so the sequencer copies the fields it needs for
+the warp at the timed start.
+
+Strip fetch
+-----------
+
+A strip has nl = min(24, H) luma lines and nc = min(12, H/2) chroma lines of nb = min(20, W/16)
+beats of 16 bytes. The addresses are::
+
+    luma line l   (l = 0 .. nl-1):  base_y + (strip_y0 + l) * stride + strip_x0
+    chroma line c (c = 0 .. nc-1):  base_c + (strip_c0 + c) * stride + strip_x0
+
+Each line is one INCR burst of nb beats (``noc_arlen = nb - 1``), split in two where it crosses a
+4 KB boundary. Lines are requested luma 0 to nl-1, then chroma 0 to nc-1. Up to 72 bursts may be
+outstanding, which covers a strip in which all 36 lines cross a 4 KB boundary (a stride of
+4,096 bytes does this). Data returns in order, because every read uses ID 0, and is written to
+the banks as it arrives. A nonzero ``noc_rresp`` sets STATUS.noc_error and the data is written as
+received. Because the strip is clipped to the frame, no read leaves the frame's planes.
+
+Banks
+-----
+
+Each stream has four luma banks L[lp][gp] (fakeram_256x64) and four chroma banks C[lp][gp]
+(fakeram7_128x64), with lp the line parity and gp the parity of the 8-byte group. Beat j of luma
+line l writes bytes 0 to 7 to L[l&1][0] and bytes 8 to 15 to L[l&1][1], both at word
+``(l>>1)*20 + j``, in one cycle. Chroma line c is written alike to C[c&1][0] and C[c&1][1] at
+``(c>>1)*20 + j``. Byte k of a bank word is bits 8k+7:8k. A full strip uses words 0 to 239 of the
+luma banks and 0 to 119 of the chroma banks.
+
+A 2 x 2 neighbourhood reads at most one word from each bank. Its two lines differ in parity, and
+two horizontally adjacent samples are either in one word or in the two group-parity banks.
+
+The bank rule allows at most one access per bank per cycle. The warp never reads a stream's banks
+while they are being filled, a fill starts only after the warp has finished reading that stream's
+previous strip, and a tile is warped only when its strip is completely filled.
+
+Warp
+----
+
+For pixel du = 0 .. 255, dv = 0 .. 15 of the tile, the source position in Q20 is::
+
+    x = x0 + a*du - b*dv            y = y0 + b*du + a*dv
+
+Luma is interpolated from the 2 x 2 neighbourhood, with edge samples repeated::
+
+    xi = x >>> 20                   fx = (x >>> 12) & 255          (yi, fy likewise)
+    X0 = clamp(xi, 0, W-1)          X1 = clamp(xi+1, 0, W-1)
+    Y0 = clamp(yi, 0, H-1)          Y1 = clamp(yi+1, 0, H-1)
+    lx = clamp(X - strip_x0, 0, min(320, W) - 1)
+    ly = clamp(Y - strip_y0, 0, nl - 1)
+    sample(lx, ly) = byte (lx & 7) of L[ly&1][(lx>>3)&1], word (ly>>1)*20 + (lx>>4)
+    P00 = sample(lx0, ly0)          P10 = sample(lx1, ly0)
+    P01 = sample(lx0, ly1)          P11 = sample(lx1, ly1)
+    h0 = (256-fx)*P00 + fx*P10
+    h1 = (256-fx)*P01 + fx*P11
+    Y  = ((256-fy)*h0 + fy*h1) >> 8                                 (unsigned 8.8)
+
+Chroma is 4:2:0, sited with the luma samples horizontally and midway between two luma lines
+vertically::
+
+    xc = x >>> 1                    yc = (y >>> 1) - (1 << 18)
+    xci, fxc, yci, fyc as for luma
+    Xc0, Xc1 clamped to 0 .. W/2-1, Yc0, Yc1 clamped to 0 .. H/2-1
+    lxc = clamp(Xc - strip_x0/2, 0, min(160, W/2) - 1)
+    lyc = clamp(Yc - strip_c0, 0, nc - 1)
+    pair(lxc, lyc) = pair (lxc & 3) of C[lyc&1][(lxc>>2)&1], word (lyc>>1)*20 + (lxc>>3)
+    Cb = byte 2*(lxc&3) of that word, Cr = byte 2*(lxc&3)+1
+
+Cb and Cr are interpolated like Y, and the beat is ``enc_tdata = {16'd0, Cr, Cb, Y}``. The
+encoder port has a two-entry skid buffer, so ``enc_tready`` loads only that buffer's logic. A
+stall holds the pipeline without losing a pixel. Macro read data is captured in the cycle it
+appears, because the macro drives rd_out unknown in any other cycle, and a word that cannot move
+on is parked.
+
+Frame timing
+------------
+
+pair_done is signalled 4 cycles after the cycle in which the later last tap beat of the pair's
+streams is accepted. The timed start of the pair is D cycles after pair_done (one cycle for
+D = 0), with D taken from the pair's configuration. At the timed start the sequencer does one of
+these:
+
+* If the warp is still busy with the previous pair (its last pixel has not yet left the encoder
+  port), it sets STATUS.overrun and counts FRAMES.skipped. The pair is not warped and the current
+  corrections stay.
+* Otherwise, for each stream of the pair, the correction fitted for this pair becomes current.
+  A stream whose correction has not arrived sets STATUS.late and keeps its current correction.
+  A restarted stream's zero correction is always on time. FRAMES.started counts and the warp
+  starts with the first strip fetch.
+
+A pair_done that arrives while the previous pair's timed start is still pending replaces it. The
+earlier pair is counted as skipped with STATUS.overrun. This happens only when D is not shorter
+than the frame period (see the WARP_DELAY window under Budgets).
+
+LATENCY counts from the later last tap beat (pair_done - 4) to fit_done of the same pair, for
+pairs with at least one searched stream.
+
+Unit sizes
+----------
+
+The estimates were made before synthesis. The synthesized columns are filled in from the first
+synthesis at LANES = 64, after which LANES is set between 32 and 96 to bring the total nearest
+50,000.
+
+.. list-table:: Unit sizes
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Estimate (instances)
+     - Synthesized (LANES = 64), instances
+     - Synthesized (LANES = 64), area um2
+   * - eis_ring_node, eis_regs
+     - 3,000
+     -
+     -
+   * - eis_config_cdc
+     - 600
+     -
+     -
+   * - eis_profile
+     - 4,500
+     -
+     -
+   * - eis_correlator, eis_sad_lane x LANES
+     - 23,000
+     -
+     -
+   * - eis_motion_fit
+     - 4,500
+     -
+     -
+   * - eis_tile_sequencer
+     - 2,000
+     -
+     -
+   * - eis_strip_fetch
+     - 3,000
+     -
+     -
+   * - eis_warp
+     - 8,500
+     -
+     -
+   * - Total
+     - 49,100
+     -
+     -
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 18 14 26
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Words used
+     - Use
+   * - Profile
+     - fakeram7_256x256
+     - 4
+     - 33.25 x 84.0
+     - 250 of 256
+     - current and previous profiles, two per stream
+   * - Luma bank
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - 240 of 256
+     - four per stream, by line and group parity
+   * - Chroma bank
+     - fakeram7_128x64
+     - 8
+     - 16.72 x 21.6
+     - 120 of 128
+     - four per stream, CbCr pairs by line and group parity
+
+The macros have typical views only, so sign-off derates them by 10%. Their clock-to-output is
+218 ps, setup and hold are 50 ps, and all pins are on the west edge on M4. Contents are not reset.
+fakeram7_128x64 comes without a simulation model, and the project supplies one in
+``tb/models``. Figures that rest on these views are estimates.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - func
+     - shift
+     - Clocks
+   * - clk_core
+     - 842 ps
+     - 10 ns
+     - every unit except the ring node and the register file
+   * - clk_ring
+     - 10 ns
+     - 10 ns
+     - eis_ring_node, eis_regs, ring side of eis_config_cdc
+
+The clocks are asynchronous. Every crossing sits in eis_config_cdc, as four-phase handshakes whose
+control signals pass through two-flop eis_sync synchronizers, with the data held stable while it
+is sampled. Both clocks must run while their resets are asserted, because every flop outside the
+reset synchronizers resets synchronously.
+
+Reset structure
+---------------
+
+Each reset enters through eis_reset_sync in its own domain. Its two flops assert asynchronously
+and release on the clock, and test_mode forces the synchronized reset inactive with one OR after
+the last flop. Every unit registers its own copy of the synchronized reset, which cuts the
+fan-out, and all other flops reset synchronously from that copy. Data-path registers that need no
+reset are not reset. ASAP7 has no scan flop with an asynchronous reset, which is why the
+synchronous style is used.
+
+A core reset alone empties every pipeline, idles the three AXI interfaces and makes the next frame
+the first after reset. A ring reset alone returns the registers to their defaults while the core
+keeps running. The observable outcomes are listed in the Kaituna-EIS interface, section Resets.
+
+Minimum reset lengths
+---------------------
+
+``rst_core_n`` must be held low for at least 16 clk_core cycles (13.5 ns). This is enough for
+three reasons:
+
+* The reset reaches every core flop within 3 cycles. The synchronizer asserts at once, each unit's
+  copy falls at the next edge, its flops reset at the edge after, and a clock gate opens one cycle
+  after its unit's copy falls.
+* The ring side must see the core's handshake signals low at least once. 13.5 ns is more than one
+  clk_ring period (10 ns) plus the synchronizer's setup and hold, so at least one clean clk_ring
+  sample falls inside the reset.
+* The ring side returns to idle at its own pace, which can take 3 clk_ring cycles and so outlasts
+  the core reset. The core therefore acts on handshake levels. After a reset it starts no snapshot
+  until its synchronizer, having sampled after the reset, shows the ring side's acknowledge low.
+  It copies a commit whenever it sees the request high with its own acknowledge low, so a request
+  that was pending across the reset is served again with the same held data.
+
+``rst_ring_n`` must be held low for at least 4 clk_ring cycles (40 ns). The unit copies fall at the
+first clk_ring edge and every ring flop is reset at the second. The remaining two cycles keep the
+ring side's handshake outputs low for 20 ns, which the core samples more than 20 times, against
+the 2 cycles its synchronizers need. A commit transfer in flight keeps its request and held data
+through the reset by design, so nothing on that path needs the reset to last.
+
+Both resets may be asserted at any time, alone or together, with any overlap.
+
+Ring quiet time
+---------------
+
+After rst_ring_n rises, the ring node needs 4 clk_ring cycles before it handles packets. We count
+cycle 1 as the first clk_ring edge at which rst_ring_n is sampled high. The synchronizer releases
+at edge 2, the node's reset copy at edge 3, and edge 4 is the node's first edge out of reset,
+which it uses to learn where packets start. Packets are handled from edge 5 on, and the rule for
+the packets before is in the Kaituna-EIS interface, section Resets.
+
+Clock gates
+-----------
+
+eis_clock_gate wraps the kit's ICGx1_ASAP7_75t_L. Gates are used only on large register groups,
+which are the correlator lane array, the warp data path and the profile word caches. The enable of
+every gate is ``enable | ~rst_n``, so a gate is open while its unit is in reset and every gated
+flop sees the reset. test_enable is tied to test_mode, which opens every gate in shift mode.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks and resets
+   * - func
+     - 0
+     - 0
+     - clk_core 842 ps, clk_ring 10 ns
+   * - shift
+     - 1
+     - 1
+     - both clocks 10 ns from their own pins, synchronized resets held inactive
+
+Scan is full scan with 16 chains. Chains 0 to 14 hold the clk_core flops and chain 15 the clk_ring
+flops, so no chain changes clock. The flops of eis_reset_sync have an asynchronous reset and stay
+out of the chains. The RTL ties ``scan_out`` low and leaves ``scan_in`` unused, and the flow swaps
+in scan flops at floorplan and stitches the chains by location after global placement.
+
+Because test_mode masks the resets, the flops hold scan data after shift. Both resets must
+therefore be applied, at their minimum lengths, after leaving shift mode and before functional
+traffic.
+
+Budgets
+=======
+
+Throughput
+----------
+
+Two streams of 3840 x 2160 at 60 frames per second are 995.3 Mpixel/s, which is 83.8% of the
+1.188 G clocks per second. At the 4K60 timing of 4,400 x 2,250 pixel clocks at 594 MHz, a frame
+period is 2 x 4,400 x 2,250 = 19,800,000 clk_core cycles, and the warp needs
+2 x 3840 x 2160 = 16,588,800 of them. The warp must therefore sustain one pixel per clock across
+tiles and streams, and a stream switch costs no cycle.
+
+A tile of one stream takes 4,096 cycles. The next strip of the other stream must be filled within
+that time. A strip is 24 x 20 luma beats and 12 x 20 chroma beats, 720 beats, which is 18% of the
+NoC read port. With up to 72 bursts outstanding all requests of a strip are issued at once, so the
+fill takes about L + 720 cycles of data plus about 20 cycles to compute the bounds and issue. The
+condition and the design point are::
+
+    L + 740 <= 4,096        so L <= 3,356 cycles
+    design point L = 2,000: fill 2,740 cycles, margin 1,356 cycles
+
+The workload run uses the design point. With only one stream enabled the fill of its next strip
+cannot overlap its own tile, so a tile takes about 4,096 + L + 740 cycles. At 4K60 a single stream
+then needs 2,025 x 6,836 = 13.8 M cycles, within the 19.8 M of a frame.
+
+Correction latency
+------------------
+
+Both corrections of a pair must reach the warp within 40,000 cycles of the later last tap line
+(the requirements, section Fixed latency). LATENCY measures this, and is::
+
+    latency = 4 + (searched streams) x P x (N + 4 LANES) + t_fixed
+
+t_fixed holds the last drain, the subpixel divisions and the fit, and comes from the correlator
+timing table above. At 4K, N = 3,000. At 64 lanes (P = 3) the searches take
+2 x 3 x (3,000 + 256) = 19,536 cycles, at 32 lanes (P = 5) 2 x 5 x (3,000 + 128) = 31,280 and at 96
+lanes (P = 2) 13,536. t_fixed is estimated at under 2,000 cycles, so every legal LANES meets the
+bound, and 64 lanes leave about 18,000 cycles. The testbench measures LATENCY at two small
+geometries and extrapolates it linearly to 3,000 entries, which is exact apart from t_fixed,
+because the search time is linear in N.
+
+.. list-table:: Latency at 64 lanes
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Geometry
+     - N
+     - Estimate, both streams searched
+     - Measured LATENCY
+   * - 256 x 16
+     - 136
+     - 2,356 + t_fixed
+     -
+   * - 512 x 64
+     - 288
+     - 3,268 + t_fixed
+     -
+   * - 3840 x 2160
+     - 3,000
+     - 19,540 + t_fixed
+     -
+
+Minimum vertical blanking
+-------------------------
+
+Frame N+1 of stream s may start only after the search of pair N has released the stream. The
+blanking is measured from the later last tap beat of pair N to the first beat of stream s's frame
+N+1, and must be at least::
+
+    B_min(s) = 4 + T_release(s)
+
+T_release(s) is the interval from pair_done to search_release of stream s in the correlator
+timing table. It is about P x (N + 4 LANES) for the first searched stream of the pair and twice
+that for stream 1 when stream 0 is also searched. A stream that is not searched in pair N is
+released at pair_done. A frame that starts earlier is an early frame (see the interface). Using the
+estimates at 64 lanes, 256 x 16 needs about 1,180 cycles for stream 0 and 2,356 for stream 1, and
+512 x 64 needs about 1,636 and 3,268, so four blank lines of 512 x 64 (1,024 cycles with both
+streams) are too short. At 4K60 stream 1 needs about 19,540 cycles against 90 blank lines of
+8,800 cycles each.
+
+Minimum frame period and encoder stall budget
+---------------------------------------------
+
+The warp of pair N must end before the timed start of pair N+1. Both timed starts lie D cycles
+after their pair_done, so D cancels and the frame period T (from the later last tap beat of one
+pair to that of the next) must satisfy the conditions below. When D drops between two pairs, the
+interval between their timed starts shrinks by the difference::
+
+    T >= T_warp = 2*W*H + T_fill + T_pipe          (both streams enabled)
+    T >= T_warp = (W/256)*(H/16)*(4,096 + T_fill) + T_pipe   (one stream enabled)
+    T_fill = L + 740                               (first strip of the pair)
+
+T_pipe is the depth of the warp pipeline and skid buffer, from the warp RTL. The search time does
+not enter, because the search runs while the previous pair is still being warped. With a shorter
+period the warp skips pairs with STATUS.overrun. The encoder stall budget is the slack of the
+period::
+
+    stall budget = T - T_warp                      (cycles of enc_tready low per pair)
+
+At 4K60 with L = 2,000 the budget is 19,800,000 - 16,588,800 - 2,740 - T_pipe, about 3.2 M
+cycles (2.7 ms) per frame. At 512 x 64 with both streams, T_warp is 65,536 + 2,740 + T_pipe, about
+68,300 cycles, while such a frame is tapped in 16,384 cycles.
+
+WARP_DELAY window
+-----------------
+
+Each pair is warped with its own correction only when its correction is ready at the timed start
+and its timed start comes before the next pair_done::
+
+    latency (above) < D + 4        and        D < T
+
+A shorter D makes corrections late (they apply one pair later), and a D at or above the frame
+period makes each pair replace the pending start of the one before, so that pair is skipped. The
+reset value of 40,000 suits 4K, where the latency is about 21,500 cycles. Tests at small
+geometries must lower D below their frame period.
+
+Roll limit
+----------
+
+The roll is clamped to ROLL_LIMIT, at most 1.5 degrees, which is 0.0261799 x 2^20 = 27,451 in
+Q20 radians (truncated). With the 0.9 scale, a tile of 256 x 16 output pixels covers a source
+region between pixel centres of::
+
+    x span = 255*a + 15*|b| = 255*0.8997 + 15*0.0236 = 229.8 pixels
+    y span = 255*|b| + 15*a = 255*0.0236 + 15*0.8997 =  19.5 pixels
+
+Bilinear interpolation needs the lines from floor(min_y) to floor(max_y) + 1, which is at most
+floor(19.5) + 3 = 22 luma lines, within the 24 of a strip. In chroma the span halves to 9.75
+lines, which needs at most 12 chroma lines, the strip's full 12. Counted from strip_x0, the
+columns reach at most byte 15 + 231 = 246 of the 320, because strip_x0 rounds down by up to 15.
+Chroma is the tighter limit. Its span reaches 10 lines at about 1.62 degrees, so 1.5 degrees
+holds with 0.12 degrees to spare.
+
+The crop margin is 5% of each dimension less the excursion of the rotated corners, so
+``ly = 0.05 H - 0.45 W |sin(roll)|`` in pixels. The vertical margin is used up when
+H = 9 W sin(roll), that is below a height of about 0.235 W at 1.5 degrees. For flatter
+geometries software lowers ROLL_LIMIT to::
+
+    ROLL_LIMIT = floor(2^20 * asin(H / (9 W)))     (for example 21,846, 1.19 degrees, at 3840 x 720)
+
+With a larger limit the output corners sample repeated edge pixels, and no read leaves the frame.
+
+Timing
+------
+
+Setup is closed at 842 ps at SS 0.63 V 100 C with 5% OCV and 25 ps of uncertainty, and hold at SS
+and FF with 8 ps. A macro output arrives after 240 ps with its 10% derate, which leaves about
+550 ps to the next flop, so only the word select sits there. The port budgets leave these
+internal times in func:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - External delay
+     - Internal time and structure
+   * - ISP tap (west)
+     - 300 ps
+     - about 515 ps, inputs registered at the edge, isp_tready from a flop
+   * - NoC read port (south)
+     - 420 ps
+     - about 395 ps, inputs and outputs registered
+   * - Encoder (east)
+     - 380 ps
+     - about 435 ps from enc_tready, which drives only the skid buffer
+   * - Ring and irq (north)
+     - 4 ns
+     - about 5.7 ns on clk_ring
+
+Placed timing is judged with scan flops and clock gates in. LVT is used for flops and the clock
+tree, and SLVT only where slack needs it, at most 28% of instances.
+
+Hold at the macros
+------------------
+
+The macros have 2,240 signal inputs (4 x 266 + 8 x 74 + 8 x 73), each needing 50 ps of hold, 55 ps
+with the derate. Meeting it with delay cells at about five an input would add about 11,000 cells
+(about 700 um2 at 0.06 to 0.07 um2 each) in the bank and profile channels. The first clock tree
+decides between those cells and clocking the macros early, and the channels are sized for the
+choice.
+
+Power and IR drop
+-----------------
+
+The macros draw 72 mW (4 x 8 + 8 x 3 + 8 x 2 mW), and the logic is estimated at 60 to 100 mW until
+the first power run. Over the core this is 2.3 to 3.1 W/mm2 in revision A and 2.6 to 3.4 W/mm2 in
+revision B. The static drop must stay within 3% of the 0.7 V supply (21 mV) on each rail. The
+straps on M8 and M9 are pitched for revision B's density, and both revisions use the same grid.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The utilization is the scan-inserted netlist's cell area plus the macros, over the core area.
+The macros take 19,679 um2 (4 x 2,793 + 8 x 702 + 8 x 361). The standard cells are estimated at
+8,000 to 9,000 um2 after scan, and we size the outline at 8,500 um2, so the cells take
+28,179 um2. The standard-cell figures are estimates until the first synthesis replaces them.
+
+Revision A is 1.5 times as wide as tall at 50%::
+
+    core A = 28,179 / 0.50 = 56,358 um2
+    H_A    = sqrt(56,358 / 1.5) = 193.8 um          W = 1.5 * H_A = 290.8 um
+
+Revision B keeps the width and the west, south and east edges, and gives up the north strip that
+brings it to 56%::
+
+    core B = 28,179 / 0.56 = 50,320 um2
+    H_B    = 50,320 / 290.8 = 173.1 um              north strip = 193.8 - 173.1 = 20.7 um
+    aspect = 290.8 / 173.1 = 1.68
+
+The area outside the macros shrinks from 36,679 to 30,641 um2 (16.5%), and the whitespace around
+all cells from 28,179 to 22,141 um2 (21.4%). Channels and congestion are judged against the
+whitespace. The floorplan script rounds the outline to whole rows (0.270 um) and sites (0.054 um).
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 28 12 18 18 12 12
+
+   * - Case
+     - Cells (um2)
+     - Revision A, W x H (um)
+     - Revision B, W x H (um)
+     - North strip (um)
+     - B aspect
+   * - estimate, 8,000 um2 of standard cells
+     - 27,679
+     - 288.2 x 192.1
+     - 288.2 x 171.5
+     - 20.6
+     - 1.68
+   * - estimate, 8,500 um2 of standard cells
+     - 28,179
+     - 290.8 x 193.8
+     - 290.8 x 173.1
+     - 20.7
+     - 1.68
+   * - estimate, 9,000 um2 of standard cells
+     - 28,679
+     - 293.3 x 195.5
+     - 293.3 x 174.6
+     - 21.0
+     - 1.68
+   * - synthesized, LANES = 64 (first synthesis)
+     -
+     -
+     -
+     -
+     -
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Pins
+     - Ports
+   * - west
+     - 37
+     - ISP tap (isp_*)
+   * - south
+     - 183
+     - NoC read port (noc_*)
+   * - east
+     - 69
+     - encoder stream (enc_*)
+   * - north
+     - 105
+     - clocks, resets, test_mode, scan_en, scan_in, scan_out, ring, irq
+
+North and south pins are on M5 (48 nm pitch) and west and east pins on M4 (48 nm pitch), so every
+edge has ample room. The west and east pins of both revisions lie below revision B's top edge with
+at least 10 um to spare, because revision B keeps their coordinates. The encoder pins sit low on
+the east edge, near the warp.
+
+Macros and logic
+----------------
+
+The four profile macros stand in a row along the north edge. Each stream's pair is mirrored so
+that both pin edges face one channel between them, which holds that stream's word cache, adders
+and read select. Only the tap beat then travels from the west edge, instead of 514 nets per macro.
+The tap input stage sits at the west edge and the correlator lane array under the profile row,
+with the register file and the motion fit in the north-east corner.
+
+Each stream's eight banks form a group of four columns, each a luma macro with a chroma macro
+above it (16.72 x 63.6 um), with pins facing the group's logic channel. The groups stand along the
+south edge, stream 0 to the west and stream 1 to the east of the strip fetch and warp, which sit
+opposite the NoC pins. The profile row (84 um) and a bank column (63.6 um) leave a band of 46 um
+between them in revision A and 25.5 um in revision B, where the correlator runs.
+
+Channels carry halos and soft blockages sized from the pin count of their macros and from the
+hold cells the macro inputs may need. A profile channel serves 2 x 523 signal pins and about half
+of the profile unit (some 2,300 instances, 400 um2), which at 50% local density over the 84 um
+height makes it about 10 um wide. Hold cells, if chosen, add 2,660 cells of about 0.065 um2 and
+about 4 um of width. The bank
+channels are sized the same way at the first floorplan. At 56% the channels around the banks are
+the first place to congest.
+
+Clock trees
+-----------
+
+clk_core enters on the north edge and is built as one tree over the core flops, the clock gates
+and the 20 macros. clk_ring is a small tree over the ring node and register file in the north-east
+corner. Revision B re-implements revision A's synthesized netlist, so only buffers, sizing and
+scan order may differ, and its macros may move.
+
+Verification plan
+=================
+
+A Python reference model (``model/eis_model.py``) implements the arithmetic above bit-exactly,
+from profiles to SADs, shifts, corrections, strip requests and output pixels. The self-checking
+top-level testbench is written from this specification and the interface, drives the ports with
+models of the ISP, the NoC and the encoder, and compares every output pixel, register value and
+status bit with the model.
+
+Assertions cover the three stream handshakes, the AXI4 read channel, the bank rule (at most one
+access per bank per cycle, and no warp read from a bank being filled) and the address range of
+every NoC read against the frame's planes.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - both streams, sustained frames, NoC latency 2,000 cycles, random content with known motion,
+       enc_tready high, prints pixels_per_clock and gives the activity for power
+   * - latency
+     - two small geometries, prints latency_short and latency_long, entries and cycles
+   * - stalls
+     - enc_tready stalls of every length from 1 to the pipeline depth, random stalls, and a stall
+       past the budget (overrun and skipped pair)
+   * - resets (core)
+     - core reset alone in mid-traffic at the minimum length, access in the first cycle after it,
+       configuration resend, first frame with zero correction and no late error
+   * - resets (ring)
+     - ring reset alone in mid-traffic, packets at the last quiet cycle and the first cycle after
+       it, core running on
+   * - resets (both)
+     - both resets at their minimum lengths, alone and together, from a random state and in each
+       cycle of a commit and a snapshot transfer
+   * - ring_commit
+     - packet format, commits mid-frame with new bases and geometry, a commit against a frame
+       start, two commits in flight, W1C against an event, a lone header, an enable change at
+       256 x 16
+   * - errors
+     - early frames one cycle short of and at the minimum blanking, abandoned frames, late
+       corrections, frames shorter than the warp time, D at or above the frame period, error
+       responses, an enabled stream that sends no frame, irq and its mask
+   * - one_stream
+     - each stream alone, with the other's beats present and ignored
+   * - motion
+     - still frames, true shifts on the pass boundaries, rolls of each sign, largest corrections
+       on the last tile row and column, the smallest frame (256 x 16)
+
+The bench prints ``FIGURE pixels_per_clock`` (output beats over cycles from the first to the last
+beat of a pair with enc_tready high), ``latency_short_entries`` and ``latency_long_entries``
+((W + H)/2 of the geometry) and ``latency_short_cycles`` and ``latency_long_cycles`` (LATENCY).
+
+These flow runs and scripts cover the floorplan, clocking and test:
+
+* the placed congestion map of revision A and the global route of revision B,
+* the hold repair count of the first clock tree,
+* placed timing from enc_tready,
+* a four-state reset simulation (Icarus) in which no control output is unknown after reset,
+* a scan shift simulation through all 16 chains, which ends with both resets and a functional
+  frame.
