@@ -17,19 +17,20 @@ package eis_pkg;
     logic [15:4] stride1;
   } eis_cfg_t;
 
-  localparam eis_cfg_t EIS_CFG_RESET = '{
-    en:         2'b00,
-    width:      12'd3840,
-    height:     12'd2160,
-    k:          8'd26,
-    roll_limit: 16'd27451,
-    warp_delay: 25'd40000,
-    base_y0:    36'd0,
-    base_c0:    36'd0,
-    stride0:    12'd240,
-    base_y1:    36'd0,
-    base_c1:    36'd0,
-    stride1:    12'd240
+  // Concatenation in field order, because Icarus rejects named patterns here
+  localparam eis_cfg_t EIS_CFG_RESET = {
+    2'b00,       // en
+    12'd3840,    // width
+    12'd2160,    // height
+    8'd26,       // k
+    16'd27451,   // roll_limit
+    25'd40000,   // warp_delay
+    36'd0,       // base_y0
+    36'd0,       // base_c0
+    12'd240,     // stride0
+    36'd0,       // base_y1
+    36'd0,       // base_c1
+    12'd240      // stride1
   };
 
   localparam logic [15:0] EIS_ROLL_LIMIT_MAX = 16'd27451;
