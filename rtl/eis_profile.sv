@@ -102,7 +102,8 @@ module eis_profile
   // and the pending copy enables it. Otherwise its beats are ignored. A
   // frame that would start while the stream's last frame waits for its pair
   // or its search is early, and a new frame of a stream with a frame in
-  // progress abandons the open pair.
+  // progress abandons the open pair. An early frame whose last frame waits
+  // in a pair that the other enabled stream never joined drops that pair.
   logic       s;
   logic [1:0] open_en;
   logic [1:0] pending_en;
@@ -112,6 +113,7 @@ module eis_profile
   logic       want_open;
   logic       early;
   logic       drop;
+  logic       lone;
   logic       join_pair;
   logic       open_new;
   logic       start;
@@ -129,6 +131,7 @@ module eis_profile
   assign want_open  = first_beat & (~pair_open | member[s]) & pending_en[s];
   assign early      = (want_join | want_open) & held;
   assign drop       = first_beat & active[s];
+  assign lone       = early & wait_done[s] & member[s] & open_en[~s] & ~member[~s];
   assign join_pair  = want_join & ~held;
   assign open_new   = want_open & ~held;
   assign start      = join_pair | open_new;
@@ -240,6 +243,13 @@ module eis_profile
       // Early frame: not profiled, the stream restarts
       if (early) begin
         prev_valid[s] <= 1'b0;
+      end
+
+      // A waiting pair that the other stream never joined is dropped
+      if (lone) begin
+        pair_open    <= 1'b0;
+        member       <= 2'b00;
+        wait_done[s] <= 1'b0;
       end
 
       // A member's new frame abandons the open pair

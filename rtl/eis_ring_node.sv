@@ -83,8 +83,10 @@ module eis_ring_node #(
   assign reg_wdata = ring_in_data;
 
   // RING OUTPUT
+  // ring_out_valid falls at the first edge of a ring reset, so it also takes the synchronizer
+  // output itself.
   always_ff @(posedge clk) begin
-    if (!ready) begin
+    if (!ready || !rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data  <= 32'd0;
     end else if (header_beat) begin

@@ -2,6 +2,7 @@
 module eis_strip_fetch (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_port_n,   // synchronizer output, for the handshake flops
 
   // STRIP REQUEST
   input  logic          strip_start,
@@ -52,7 +53,13 @@ module eis_strip_fetch (
   always_ff @(posedge clk)
     rst_q <= rst_n;
 
-  assign noc_rready = rst_q;
+  // The handshake outputs fall at the first edge of a core reset, one edge before the unit's copy.
+  always_ff @(posedge clk) begin
+    if (!rst_port_n)
+      noc_rready <= 1'b0;
+    else
+      noc_rready <= rst_n;
+  end
 
   // LINE ADDRESSES
   // Addresses are kept in 16-byte units. The first line of each plane is
@@ -117,12 +124,18 @@ module eis_strip_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      state       <= FETCH_IDLE;
+    if (!rst_q || !rst_port_n)
       noc_arvalid <= 1'b0;
+    else if (issue_next)
+      noc_arvalid <= 1'b1;
+    else if (noc_arready)
+      noc_arvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      state <= FETCH_IDLE;
     end else begin
-      if (noc_arready)
-        noc_arvalid <= 1'b0;
       case (state)
         FETCH_IDLE:
           if (strip_start)
@@ -133,11 +146,8 @@ module eis_strip_fetch (
         FETCH_ADDRESS:
           state <= FETCH_ISSUE;
         default:
-          if (issue_next) begin
-            noc_arvalid <= 1'b1;
-            if (last_burst)
-              state <= FETCH_IDLE;
-          end
+          if (issue_next && last_burst)
+            state <= FETCH_IDLE;
       endcase
     end
   end
@@ -182,8 +192,8 @@ module eis_strip_fetch (
       beat_valid <= 1'b0;
       noc_err    <= 1'b0;
     end else begin
-      beat_valid <= noc_rvalid;
-      noc_err    <= noc_rvalid && noc_rresp != 2'b00;
+      beat_valid <= noc_rvalid && noc_rready;
+      noc_err    <= noc_rvalid && noc_rready && noc_rresp != 2'b00;
     end
   end
 

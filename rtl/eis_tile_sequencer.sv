@@ -11,6 +11,7 @@ module eis_tile_sequencer
   input  eis_cfg_t            pair_cfg,   // the filter fields are the fit's
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]          pair_en,
+  input  logic [1:0]          pair_search,
   input  logic                fit_valid,
   input  logic                fit_stream,
   input  eis_terms_t          fit_terms,
@@ -87,9 +88,11 @@ module eis_tile_sequencer
   logic        start_warp;
   logic        skip_pair;
 
+  // A pair_done in the cycle of a timed start replaces that start, so a start always sees the
+  // pair outputs of its own pair.
   assign timed_start = armed && delay_count == 25'd0;
-  assign replaced    = pair_done && armed && !timed_start;
-  assign start_warp  = timed_start && !frame_active;
+  assign replaced    = pair_done && armed;
+  assign start_warp  = timed_start && !frame_active && !pair_done;
   assign skip_pair   = (timed_start && frame_active) || replaced;
 
   always_ff @(posedge clk) begin
@@ -109,6 +112,53 @@ module eis_tile_sequencer
       delay_count <= delay_count - 25'd1;
   end
 
+  // PAIRS IN THE FIT
+  // The fit takes the pairs in order, and a pair can be done while the one before it is still
+  // fitted, so each of the two has a slot with its own latency count. A fit report is kept
+  // only while its pair is the latest and only for a searched stream, so neither a late
+  // correction nor the report of a restarted stream reaches a later pair.
+  logic [1:0]  fitting;         // slot holds a pair not yet fitted
+  logic [1:0]  slot_searched;   // the slot's pair searches a stream
+  logic [19:0] slot_count [2];
+  logic        slot_in;
+  logic        slot_out;
+  logic [1:0]  fit_keep;
+
+  assign fit_keep = {2{fit_valid && !pair_done && ^fitting}} & pair_search
+                  & {fit_stream, !fit_stream};
+
+  // The count starts at 5 in the cycle after pair_done, which is 5 cycles after the last tap beat.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      if (pair_done && slot_in == 1'(t))
+        slot_count[t] <= 20'd5;
+      else if (fitting[t] && slot_count[t] != 20'hFFFFF)
+        slot_count[t] <= slot_count[t] + 20'd1;
+      if (pair_done && slot_in == 1'(t))
+        slot_searched[t] <= pair_search != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      fitting  <= 2'b00;
+      slot_in  <= 1'b0;
+      slot_out <= 1'b0;
+      latency  <= 20'd0;
+    end else begin
+      if (fit_done) begin
+        fitting[slot_out] <= 1'b0;
+        slot_out          <= !slot_out;
+        if (slot_searched[slot_out])
+          latency <= slot_count[slot_out];
+      end
+      if (pair_done) begin
+        fitting[slot_in] <= 1'b1;
+        slot_in          <= !slot_in;
+      end
+    end
+  end
+
   // FIT RESULTS
   eis_terms_t      pending_terms0;
   eis_terms_t      pending_terms1;
@@ -117,14 +167,13 @@ module eis_tile_sequencer
   eis_terms_t      current_terms0;
   eis_terms_t      current_terms1;
   logic [1:0]      fit_seen;
-  logic [1:0]      take_fit;
 
   always_ff @(posedge clk) begin
-    if (fit_valid && !fit_stream) begin
+    if (fit_keep[0]) begin
       pending_terms0 <= fit_terms;
       pending_state0 <= fit_state;
     end
-    if (fit_valid && fit_stream) begin
+    if (fit_keep[1]) begin
       pending_terms1 <= fit_terms;
       pending_state1 <= fit_state;
     end
@@ -134,28 +183,82 @@ module eis_tile_sequencer
     if (!rst_q)
       fit_seen <= 2'b00;
     else
-      fit_seen <= (pair_done ? 2'b00 : fit_seen) | {fit_valid && fit_stream, fit_valid && !fit_stream};
+      fit_seen <= (pair_done ? 2'b00 : fit_seen) | fit_keep;
   end
 
+  // ZERO CORRECTION
+  // A restarted stream takes the zero correction at the timed start: a = 0.9, b = 0 and the
+  // origin 0.05 (W-1, H-1), which in Q20 is 52429 (W-1) and 52429 (H-1) exactly. With
+  // W = 256 u, H = 16 v and 52429 = 4 x 51 x 257 + 1 these are
+  //   51 u (2^18 + 2^10) + (256 u - 52429)   and   51 v (2^14 + 2^6) + (16 v - 52429).
+  // The products by 51 and the bracketed terms are registered at pair_done, and the sums are
+  // formed in the cycle of the start, which is one cycle later at the earliest.
+  localparam logic signed [21:0] ZERO_A      = 22'sd943718;
+  localparam logic signed [16:0] ZERO_OFFSET = 17'sd52429;
+
+  logic [9:0]         zero_width51;
+  logic [13:0]        zero_height51;
+  logic signed [16:0] zero_width_rest;
+  logic signed [16:0] zero_height_rest;
+  eis_terms_t         zero_terms;
+
+  always_ff @(posedge clk) begin
+    if (pair_done) begin
+      zero_width51     <= 10'(pair_cfg.width[11:8]) * 10'd51;
+      zero_height51    <= 14'(pair_cfg.height[11:4]) * 14'd51;
+      zero_width_rest  <= $signed({5'd0, pair_cfg.width[11:8], 8'd0}) - ZERO_OFFSET;
+      zero_height_rest <= $signed({5'd0, pair_cfg.height[11:4], 4'd0}) - ZERO_OFFSET;
+    end
+  end
+
+  assign zero_terms.ox = $signed({6'd0, zero_width51, 18'd0}) + $signed({14'd0, zero_width51, 10'd0})
+                       + 34'(zero_width_rest);
+  assign zero_terms.oy = $signed({6'd0, zero_height51, 14'd0}) + $signed({14'd0, zero_height51, 6'd0})
+                       + 34'(zero_height_rest);
+  assign zero_terms.a  = ZERO_A;
+  assign zero_terms.b  = 22'sd0;
+
   // CURRENT CORRECTIONS
-  assign take_fit = {2{start_warp}} & pair_en & fit_seen;
+  // A searched stream takes its fitted correction, or keeps the current one when it is late.
+  // A restarted stream takes the zero correction. Until a stream has taken a correction after
+  // a core reset its current correction is the zero one, so a late stream then takes that too.
+  logic [1:0] restart;
+  logic [1:0] take_fit;
+  logic [1:0] late;
+  logic [1:0] take_zero;
+  logic [1:0] current_set;
+
+  assign restart   = pair_en & ~pair_search;
+  assign take_fit  = {2{start_warp}} & pair_search & fit_seen;
+  assign late      = {2{start_warp}} & pair_search & ~fit_seen;
+  assign take_zero = ({2{start_warp}} & restart) | (late & ~current_set);
 
   always_ff @(posedge clk) begin
     if (take_fit[0])
       current_terms0 <= pending_terms0;
+    else if (take_zero[0])
+      current_terms0 <= zero_terms;
     if (take_fit[1])
       current_terms1 <= pending_terms1;
+    else if (take_zero[1])
+      current_terms1 <= zero_terms;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       corr_state0 <= '0;
       corr_state1 <= '0;
+      current_set <= 2'b00;
     end else begin
       if (take_fit[0])
         corr_state0 <= pending_state0;
+      else if (take_zero[0])
+        corr_state0 <= '0;
       if (take_fit[1])
         corr_state1 <= pending_state1;
+      else if (take_zero[1])
+        corr_state1 <= '0;
+      current_set <= current_set | take_fit | take_zero;
     end
   end
 
@@ -172,38 +275,12 @@ module eis_tile_sequencer
       frames_started <= 16'd0;
       frames_skipped <= 16'd0;
     end else begin
-      late_err    <= start_warp ? pair_en & ~fit_seen : 2'b00;
+      late_err    <= late;
       overrun_err <= skip_pair;
       if (start_warp)
         frames_started <= frames_started + 16'd1;
       if (skip_pair)
         frames_skipped <= frames_skipped + 16'd1;
-    end
-  end
-
-  // LATENCY
-  // The count starts at 5 in the cycle after pair_done, which is 5 cycles after the last tap beat.
-  logic [19:0] latency_count;
-  logic        latency_run;
-
-  always_ff @(posedge clk) begin
-    if (pair_done)
-      latency_count <= 20'd5;
-    else if (latency_run && latency_count != 20'hFFFFF)
-      latency_count <= latency_count + 20'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      latency_run <= 1'b0;
-      latency     <= 20'd0;
-    end else begin
-      if (fit_done && latency_run)
-        latency <= latency_count;
-      if (pair_done)
-        latency_run <= 1'b1;
-      else if (fit_done)
-        latency_run <= 1'b0;
     end
   end
 

@@ -2,6 +2,7 @@
 module eis_warp (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_port_n,   // synchronizer output, for enc_tvalid
   input  logic                test_mode,
 
   // BANK FILL
@@ -314,6 +315,8 @@ module eis_warp (
   logic [1:0][1:0][1:0] chroma_ce;
   logic [1:0][1:0]      luma_fill;
   logic [1:0][1:0]      chroma_fill;
+  logic [1:0][1:0][1:0] luma_read;
+  logic [1:0][1:0][1:0] chroma_read;
   logic [7:0]           luma_addr [2][2][2];
   logic [6:0]           chroma_addr [2][2][2];
   logic [63:0]          luma_word [2][2][2];
@@ -327,8 +330,10 @@ module eis_warp (
       assign luma_fill[s][p]   = fill_valid && fill_stream == s && !fill_chroma && fill_parity == p;
       assign chroma_fill[s][p] = fill_valid && fill_stream == s && fill_chroma && fill_parity == p;
       for (genvar g = 0; g < 2; g++) begin : g_group
-        assign luma_ce[s][p][g]     = luma_fill[s][p] || (bank_read && s2_tag.stream == s && s2_luma_need[p][g]);
-        assign chroma_ce[s][p][g]   = chroma_fill[s][p] || (bank_read && s2_tag.stream == s && s2_chroma_need[p][g]);
+        assign luma_read[s][p][g]   = bank_read && s2_tag.stream == s && s2_luma_need[p][g];
+        assign chroma_read[s][p][g] = bank_read && s2_tag.stream == s && s2_chroma_need[p][g];
+        assign luma_ce[s][p][g]     = luma_fill[s][p] || luma_read[s][p][g];
+        assign chroma_ce[s][p][g]   = chroma_fill[s][p] || chroma_read[s][p][g];
         assign luma_addr[s][p][g]   = luma_fill[s][p] ? fill_addr : s2_luma_addr[p][g];
         assign chroma_addr[s][p][g] = chroma_fill[s][p] ? fill_addr[6:0] : s2_chroma_addr[p][g];
       end
@@ -716,6 +721,8 @@ module eis_warp (
   assign push_pixel = {s7_cr, s7_cb, s7_luma};
   assign head_load  = skid_valid ? enc_tready : push && (!head_valid || enc_tready);
 
+  // enc_tvalid falls at the first edge of a core reset, one edge before the unit's copy, and
+  // the encoder resets with the core, so the entries it drops meanwhile do not matter.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       head_valid <= 1'b0;
@@ -731,6 +738,8 @@ module eis_warp (
     end else if (enc_tready) begin
       head_valid <= 1'b0;
     end
+    if (!rst_port_n)
+      head_valid <= 1'b0;
   end
 
   // The side-band bits are reset so that no encoder control output is unknown after reset.
@@ -747,6 +756,57 @@ module eis_warp (
     if (!skid_valid) begin
       skid_tag   <= s7_tag;
       skid_pixel <= push_pixel;
+    end
+  end
+
+  // BANK RULE ASSERTIONS
+  // A strip is filled from its first luma beat (line 0, word 0) to its last chroma beat, and a
+  // tile is read from its take to its last read. Concurrent properties are rejected by
+  // read_slang and Icarus, and Verilator has no until, so the two windows are kept in flags and
+  // checked by immediate assertions. Synthesis drops the assertions and with them the flags.
+  logic [1:0][1:0][1:0] luma_clash;
+  logic [1:0][1:0][1:0] chroma_clash;
+  logic [1:0] strip_first;
+  logic [1:0] strip_last;
+  logic [1:0] strip_filling;
+  logic [1:0] stream_fill;
+  logic [1:0] stream_read;
+  logic [1:0] tile_begin;
+  logic [1:0] tile_reading;
+  logic [7:0] strip_last_addr;
+
+  assign strip_last_addr = {1'b0, last_yc[3:1], 4'd0} + {3'd0, last_yc[3:1], 2'd0} + {3'd0, last_x[8:4]};
+
+  for (genvar s = 0; s < 2; s++) begin : g_rule
+    assign stream_fill[s] = fill_valid && fill_stream == s;
+    assign stream_read[s] = bank_read && s2_tag.stream == s;
+    assign strip_first[s] = stream_fill[s] && !fill_chroma && !fill_parity && fill_addr == 8'd0;
+    assign strip_last[s]  = stream_fill[s] && fill_chroma && fill_parity == last_yc[0] && fill_addr == strip_last_addr;
+    assign tile_begin[s]  = tile_take && tile_stream == s;
+    for (genvar p = 0; p < 2; p++) begin : g_line
+      assign luma_clash[s][p]   = {2{luma_fill[s][p]}} & luma_read[s][p];
+      assign chroma_clash[s][p] = {2{chroma_fill[s][p]}} & chroma_read[s][p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      strip_filling <= 2'b00;
+      tile_reading  <= 2'b00;
+    end else begin
+      strip_filling <= (strip_filling | strip_first) & ~strip_last;
+      tile_reading  <= (tile_reading | tile_begin) & ~(stream_read & {2{s2_tag.last}});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_port_n && rst_q) begin
+      assert (((tile_reading | tile_begin) & stream_fill) == 2'b00)
+        else $error("eis_warp: a stream's banks are filled while its last strip is read");
+      assert (((strip_filling | strip_first) & stream_read) == 2'b00)
+        else $error("eis_warp: a stream's banks are read while its strip is filled");
+      assert (luma_clash == '0 && chroma_clash == '0)
+        else $error("eis_warp: a bank is filled and read in one cycle");
     end
   end
 

@@ -86,14 +86,21 @@ module kaituna_eis
   // ISP TAP INPUT
   // ==========================================================================
 
-  // isp_tready rises in the cycle in which the units leave reset
+  // isp_tready rises in the cycle in which the units leave reset. It falls at the first
+  // edge of a core reset, so it is reset from the synchronizer output itself.
   logic        tap_valid;
   logic        tap_stream;
   logic        tap_first;
   logic [31:0] tap_data;
 
   always_ff @(posedge clk_core) begin
-    isp_tready <= rst_core_q;
+    if (!rst_core_sync)
+      isp_tready <= 1'b0;
+    else
+      isp_tready <= rst_core_q;
+  end
+
+  always_ff @(posedge clk_core) begin
     tap_valid  <= isp_tvalid & isp_tready;
     tap_stream <= isp_tdest;
     tap_first  <= isp_tuser;
@@ -330,6 +337,7 @@ module kaituna_eis
     .pair_done          (pair_done),
     .pair_cfg           (pair_cfg),
     .pair_en            (pair_en),
+    .pair_search        (pair_search),
     .fit_valid          (fit_valid),
     .fit_stream         (fit_stream),
     .fit_terms          (fit_terms),
@@ -387,6 +395,7 @@ module kaituna_eis
   eis_strip_fetch u_strip_fetch (
     .clk                (clk_core),
     .rst_n              (rst_core_q),
+    .rst_port_n         (rst_core_sync),
     .strip_start        (strip_start),
     .strip_stream       (strip_stream),
     .strip_base_y       (strip_base_y),
@@ -420,6 +429,7 @@ module kaituna_eis
   eis_warp u_warp (
     .clk         (clk_core),
     .rst_n       (rst_core_q),
+    .rst_port_n  (rst_core_sync),
     .test_mode   (test_mode),
     .fill_valid  (fill_valid),
     .fill_stream (fill_stream),
