@@ -1184,6 +1184,7 @@ module kaituna_eis_tb;
       0: if ((value & mask) !== (want & mask)) fail($sformatf("%s (0x%02h) reads %h, expected %h under mask %h", label, address, value, want, mask));
       1: if (!(signed_value > 0)) fail($sformatf("%s (0x%02h) reads %0d, expected a positive value", label, address, signed_value));
       2: if (!(signed_value < 0)) fail($sformatf("%s (0x%02h) reads %0d, expected a negative value", label, address, signed_value));
+      4: if ((value & mask) < (want & mask)) fail($sformatf("%s (0x%02h) reads %0d, expected at least %0d", label, address, value & mask, want & mask));
       default: ;
     endcase
     if (mode & 256) $display("NOTE %s %s: %s (0x%02h) reads %h (%0d)", test_name, stamp(), label, address, value, signed_value);

@@ -1,16 +1,18 @@
 #!/bin/bash
-# Usage: tb/run.sh [-j N] [test ...]   (no test: every run of design.json; a test may carry more plusargs,
-# as in "stalls +seed=4")
+# Usage: tb/run.sh [-j N] [-o FOLDER] [test ...]   (no test: every run of design.json; a test may carry more
+# plusargs, as in "stalls +seed=4"; FOLDER defaults to build/tb)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=3
-if [ "${1:-}" = "-j" ]; then
-  jobs=$2
-  shift 2
-fi
-
 build=build/tb
+while [ $# -gt 0 ]; do
+  case "$1" in
+    -j) jobs=$2; shift 2 ;;
+    -o) build=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 mkdir -p "$build/logs"
 
 # RTL, bench and runs from design.json

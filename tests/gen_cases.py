@@ -20,10 +20,18 @@ FNV_PRIME = 0x100000001b3
 LANES = 64
 PASSES = -(-129 // LANES)
 
-# Start-to-release cycles of each stream's search as the correlator documents them, as a function of
-# width and height. None until the correlator's timing is published: the short-blanking test then
-# uses blanking far below and far above the estimate instead of one cycle either side of the minimum.
-RELEASE_CYCLES = None
+
+def release_cycles(width, height):
+    """Cycles from pair_done to search_release of streams 0 and 1 when both are searched. A tuser accepted
+    in the cycle of its stream's release is on time, one cycle before is early."""
+    search = PASSES * (width // 2 + height // 2 + 4 * LANES)
+    return search + 2, 2 * search + 2
+
+
+def minimum_blanking(width, height):
+    """Cycles from the later last tap beat of a pair with both streams searched to the earliest tuser of
+    each stream that is not early (pair_done comes 4 cycles after that beat)."""
+    return tuple(4 + release for release in release_cycles(width, height))
 
 # REGISTERS
 CTRL, GEOM, FILTER, ROLL_LIMIT, WARP_DELAY = 0x00, 0x04, 0x08, 0x0C, 0x10
@@ -50,7 +58,7 @@ NOC_ERROR = 32
 OP = dict(END=0, PRINT=1, SCENE=2, FRAME=3, WRITE=4, READ=5, POLL=6, RAW=7, EXPECT=8, TAP=9, WAIT_TAP=10,
           WAIT_TAP_BEATS=11, WAIT_OUT=12, WAIT_OUT_BEATS=13, WAIT_CORE=14, WAIT_RING=15, RESET=16,
           WAIT_RESET=17, ENC=18, NOC=19, IDLE=20, FIGURE_PPC=21, FIGURE_LATENCY=22, IRQ=23, LIMIT=24, FLUSH=25)
-READ_EQUAL, READ_POSITIVE, READ_NEGATIVE, READ_PRINT = 0, 1, 2, 3
+READ_EQUAL, READ_POSITIVE, READ_NEGATIVE, READ_PRINT, READ_AT_LEAST = 0, 1, 2, 3, 4
 SHOW = 256
 
 
@@ -870,7 +878,8 @@ def run_ring():
     case = Case('ring', 8, 'register ring: reset values, write legalization, pass-through of other nodes and of done '
                 'packets, lone headers, back-to-back packets; commits in mid-frame take effect at the next frame '
                 'pair (DR-2), a commit between the two streams\' frame starts (review case 3), a geometry change '
-                'restarts both streams (review case 4)')
+                'restarts both streams (review case 4), and a pair that waits one deep behind the search of the '
+                'pair before after stream 1 is disabled at 256x16 (SP-4)')
     case.limit(900000)
     case.noc(100)
     defaults = case.register_defaults()
@@ -923,7 +932,7 @@ def run_ring():
     # FRAME PAIRS AND COMMITS
     width, height = 256, 16
     base = config(width, height)
-    small = [[case.frame(width, height, 80 + s, dx=1.0 * n, dy=-0.5 * n) for s in (0, 1)] for n in range(3)]
+    small = [[case.frame(width, height, 80 + s, dx=1.0 * n, dy=-0.5 * n) for s in (0, 1)] for n in range(4)]
     tall = [[case.frame(width, 32, 80 + s, dx=1.0 * n, dy=0.5 * n) for s in (0, 1)] for n in range(5)]
     cfg = case.commit(case.with_frames(base, small[0]), everything=True)
     tag, _ = case.pair(cfg, small[0])
@@ -931,7 +940,39 @@ def run_ring():
     case.say('pair %d: bases committed in the middle of pair %d take effect at pair %d' % (tag + 1, tag, tag + 1))
     cfg = case.commit(case.with_frames(base, small[1]))
     tag, _ = case.pair(cfg, small[1])
-    case.wait_tap_beats(tag, 1, 700)
+
+    # Stream 1 is disabled after a searched pair, and stream 0's next frame comes at its minimum blanking, so
+    # that pair is done while stream 1 of the pair before is still searched and waits for it (SP-4). Stream 0
+    # of the pair before is fitted before its timed start and stream 1 after it, so only stream 1 is late.
+    # The waiting pair has its own gain, roll limit and bases, which must not reach the pair before.
+    minimum = minimum_blanking(width, height)
+    case.wait_tap_beats(tag, 0, 1)
+    both = base.copy()
+    both.warp_delay = 1900
+    cfg = case.commit(case.with_frames(both, small[2]))
+    case.say('pair %d: both streams searched, with a timed start %d cycles after pair_done'
+             % (tag + 1, both.warp_delay))
+    tag, _ = case.pair(cfg, small[2], options=dict(late=(1,)))
+    case.wait_tap_beats(tag, 0, 1)
+    alone = case.with_frames(base, [small[3][0], None])
+    alone.en = 1
+    alone.k = 77
+    alone.roll_limit = 9000
+    alone.warp_delay = both.warp_delay + case.prev_warp + 1500 - (minimum[0] + tap_cycles(width, height, 1) - 1)
+    cfg = case.commit(alone)
+    case.say('pair %d: stream 1 disabled, stream 0 at its minimum blanking (%d cycles) is done before stream 1 of '
+             'pair %d is searched' % (tag + 1, minimum[0], tag))
+    tag, _ = case.pair(cfg, [small[3][0], None], vblank=minimum[0])
+    case.wait_out()
+    # The waiting pair is searched only after the search of the pair before, so its LATENCY is at least
+    # that of a pair that does not wait.
+    case.read(LATENCY, minimum[0], mask=0xFFFFF, mode=READ_AT_LEAST | SHOW,
+              label='LATENCY of the pair that waited')
+    case.read(STATUS, LATE[1])
+    case.corrections()
+    case.frames_register()
+    case.write(STATUS, 0x3F)
+    case.wait_tap_beats(tag, 0, 700)
     case.say('pair %d: a geometry of 256x32 committed in mid-frame restarts both streams' % (tag + 1))
     tall_cfg = config(width, 32)
     cfg = case.commit(case.with_frames(tall_cfg, tall[0]))
@@ -986,15 +1027,15 @@ def run_ring():
 
 def run_status():
     case = Case('status', 9, 'status: a NoC read response of SLVERR (STATUS bit 5, irq and its mask), late '
-                'corrections with a short WARP_DELAY (STATUS.late, the correction in force is kept), frames inside the '
-                'minimum vertical blanking (STATUS.early, DR-4), and STATUS.late clear on the first frame after a '
-                'stream enable or a core reset (DR-17)')
+                'corrections with a short WARP_DELAY (STATUS.late, the correction in force is kept), frames at and one '
+                'cycle inside the minimum vertical blanking of each stream (STATUS.early, DR-4), and STATUS.late '
+                'clear on the first frame after a stream enable or a core reset (DR-17)')
     case.limit(1500000)
     case.noc(100)
     width, height = 256, 16
     base = config(width, height)
     scenes = [[case.frame(width, height, 90 + s, dx=1.5 * n * (1 - 2 * s), dy=0.5 * (n % 3)) for s in (0, 1)]
-              for n in range(18)]
+              for n in range(24)]
     cursor = iter(scenes)
 
     ids = next(cursor)
@@ -1047,26 +1088,34 @@ def run_status():
     assert result['shifts'][1] is None
     case.wait_out()
     case.read(STATUS, LATE[0])
+    case.corrections()
     case.write(STATUS, 0x3F)
 
     case.say('frames inside the minimum vertical blanking are early: not profiled, no part in a pair (DR-4)')
     ids = next(cursor)
     cfg = case.commit(case.with_frames(base, ids))
     tag, _ = case.pair(cfg, ids)
-    case.wait_tap_beats(tag, 0, 1)
+
+    # The pair before the boundary pair makes its timed start 380 cycles ahead of the boundary pair's
+    # pair_done and after its own fit_done (LATENCY reads 2,683 cycles at 256x16). The boundary pair's
+    # WARP_DELAY then covers that warp, so neither pair is skipped.
+    minimum = minimum_blanking(width, height)
+    taps = tap_cycles(width, height, 1)
+    done_apart = minimum[1] + taps - 1
     searched = next(cursor)
-    cfg = case.commit(case.with_frames(base, searched))
+    case.wait_tap_beats(tag, 0, 1)
+    before = base.copy()
+    before.warp_delay = done_apart - 380
+    cfg = case.commit(case.with_frames(before, searched))
     tag, _ = case.pair(cfg, searched)
-    if RELEASE_CYCLES is not None:
-        # Both streams start exactly at their minimum blanking and are profiled.
-        release = RELEASE_CYCLES(width, height)
-        case.say('pair %d: each stream starts exactly at its minimum blanking (%d and %d cycles)'
-                 % (tag + 1, 4 + release[0], 4 + release[1]))
-        case.wait_tap_beats(tag, 0, 1)
-        ids = next(cursor)
-        cfg = case.commit(case.with_frames(base, ids))
-        gaps = (4 + release[0], 4 + release[1])
-        tag, _ = case.pair(cfg, ids, vblank=min(gaps), start=(gaps[0] - min(gaps), gaps[1] - min(gaps)))
+    ids = next(cursor)
+    case.wait_tap_beats(tag, 0, 1)
+    boundary = base.copy()
+    boundary.warp_delay = before.warp_delay + case.prev_warp + 1500 - done_apart
+    cfg = case.commit(case.with_frames(boundary, ids))
+    case.say('pair %d: each stream starts exactly at its minimum blanking, %d and %d cycles, and is profiled '
+             'with no error' % (tag + 1, minimum[0], minimum[1]))
+    tag, _ = case.pair(cfg, ids, vblank=minimum[0], start=(0, minimum[1] - minimum[0]))
 
     # Stream 1 is early in period A. Stream 0's frame of period A opens a pair that stream 1's frame of
     # period B joins; stream 0's frame of period B then finds its frame of A still waiting and is early.
@@ -1075,16 +1124,12 @@ def run_status():
     period_c = next(cursor)
     case.wait_tap_beats(tag, 0, 1)
     joined = case.with_frames(base, [period_a[0], period_b[1]])
-    cfg = case.commit(joined)
-    safe = latency_estimate(width, height) + 1000
-    if RELEASE_CYCLES is None:
-        gaps = (safe, 100)
-        case.say('stream 1 starts 100 cycles after the pair before, far inside its minimum blanking')
-    else:
-        release = RELEASE_CYCLES(width, height)
-        gaps = (4 + release[0], 3 + release[1])
-        case.say('stream 1 starts one cycle short of its minimum blanking')
-    tag_a = case.tap(period_a, min(gaps), start=(gaps[0] - min(gaps), gaps[1] - min(gaps)))
+    case.commit(joined)
+    case.wait_tap_beats(tag, 1, 300)
+    case.read(STATUS, 0, label='STATUS after both streams start at the minimum blanking')
+    case.say('stream 0 starts at its minimum blanking and stream 1 one cycle short of its own (%d cycles)'
+             % (minimum[1] - 1))
+    tag_a = case.tap(period_a, minimum[0], start=(0, minimum[1] - 1 - minimum[0]))
     case.wait_tap_beats(tag_a, 0, 1)
     aligned = case.commit(case.with_frames(base, period_c))
     tag_b = case.new_tag()
@@ -1092,13 +1137,56 @@ def run_status():
     assert result['shifts'][0] is not None and result['shifts'][1] is None
     case.expect(tag_b, joined, result)
     case.started += 1
-    case.tap(period_b, case.vblank(joined, tap_cycles(width, height, 2)), tag=tag_b)
+    # Stream 1 goes first in period B, so that it joins the waiting pair before stream 0's tuser.
+    case.tap(period_b, case.vblank(joined, 2 * taps), start=(1, 0), tag=tag_b)
     case.prev_warp = warp_cycles(joined, case.noc_latency)
     case.prev_wd = joined.warp_delay
-    case.say('pair %d: stream 0 of period A with stream 1 of period B; stream 0 of period B is early' % tag_b)
+    case.say('pair %d: stream 0 of period A with stream 1 of period B, which restarts with zero correction; '
+             'stream 0 of period B is early' % tag_b)
+    case.wait_out_beats(tag_b, 1)
+    case.wait_ring(20)
+    case.corrections()
     tag, result = case.pair(aligned, period_c, options=dict(restart=(0,)))
     assert result['shifts'][0] is None and result['shifts'][1] is not None
     case.say('pair %d: aligned again, stream 0 restarted, stream 1 searched' % tag)
+    case.wait_out()
+    case.read(STATUS, EARLY[0] | EARLY[1])
+    case.corrections()
+    case.write(STATUS, 0x3F)
+
+    # The same with the streams swapped: stream 0 is early in period E, stream 1's frame of E opens the
+    # pair that stream 0's frame of F joins, and stream 1's frame of F is early.
+    ids = next(cursor)
+    case.wait_tap_beats(tag, 0, 1)
+    cfg = case.commit(case.with_frames(base, ids))
+    tag, _ = case.pair(cfg, ids)
+    period_e = next(cursor)
+    period_f = next(cursor)
+    period_g = next(cursor)
+    case.wait_tap_beats(tag, 0, 1)
+    joined = case.with_frames(base, [period_f[0], period_e[1]])
+    cfg = case.commit(joined)
+    case.say('stream 0 starts one cycle short of its minimum blanking (%d cycles) and stream 1 at its own'
+             % (minimum[0] - 1))
+    tag_e = case.tap(period_e, minimum[0] - 1, start=(0, minimum[1] - minimum[0] + 1))
+    case.wait_tap_beats(tag_e, 1, 1)
+    aligned = case.commit(case.with_frames(base, period_g))
+    tag_f = case.new_tag()
+    result = case.run_model(joined, [period_f[0], period_e[1]], restart=(0,))
+    assert result['shifts'][0] is None and result['shifts'][1] is not None
+    case.expect(tag_f, joined, result)
+    case.started += 1
+    case.tap(period_f, case.vblank(joined, 2 * taps), start=(0, 1), tag=tag_f)
+    case.prev_warp = warp_cycles(joined, case.noc_latency)
+    case.prev_wd = joined.warp_delay
+    case.say('pair %d: stream 1 of period E with stream 0 of period F, which restarts with zero correction; '
+             'stream 1 of period F is early' % tag_f)
+    case.wait_out_beats(tag_f, 1)
+    case.wait_ring(20)
+    case.corrections()
+    tag, result = case.pair(aligned, period_g, options=dict(restart=(1,)))
+    assert result['shifts'][0] is not None and result['shifts'][1] is None
+    case.say('pair %d: aligned again, stream 1 restarted, stream 0 searched' % tag)
     case.wait_out()
     case.read(STATUS, EARLY[0] | EARLY[1])
     case.corrections()
@@ -1136,6 +1224,7 @@ def run_status():
     tag, _ = case.pair(cfg, ids)
     case.wait_out()
     case.read(STATUS, 0)
+    case.corrections()
     case.frames_register()
     return case
 
