@@ -1,6 +1,6 @@
 // Profile search of both streams over shifts -64..+64 with a SAD lane array and a subpixel fit.
 module eis_correlator #(
-  parameter int LANES = 64
+  parameter int LANES = 32
 ) (
   input  logic                clk,
   input  logic                rst_n,

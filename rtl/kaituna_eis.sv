@@ -2,7 +2,7 @@
 module kaituna_eis
   import eis_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = 32
 ) (
   // Clocks, resets and test
   input  logic          clk_core,

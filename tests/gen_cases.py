@@ -17,7 +17,7 @@ FNV_START = 0xcbf29ce484222325
 FNV_PRIME = 0x100000001b3
 
 # The lane count of the correlator, the default of the LANES parameter.
-LANES = 64
+LANES = 32
 PASSES = -(-129 // LANES)
 
 
@@ -1309,7 +1309,7 @@ def run_overrun():
 def run_motion():
     case = Case('motion', 11, 'motion: still scene gives zero correction; shifts of known sign move the correction '
                 'the same way (content right gives CORR_X > 0) and rolls of each sign give CORR_ROLL of that sign '
-                '(DR-12); shifts on the pass boundary at 64 lanes (DR-1); a black previous frame gives no motion '
+                '(DR-12); shifts on the pass boundary -1/0, which opens a pass at 32 and 64 lanes (DR-1); a black previous frame gives no motion '
                 '(review case 2); a shaken input gives a steadier output (review case 1)')
     case.limit(1500000)
     case.noc(100)
