@@ -106,12 +106,14 @@ module eis_strip_fetch (
   end
 
   // BURST ISSUE
-  // A line is one burst, or two when it crosses a 4 KB boundary.
+  // A line is one burst, or two when it crosses a 4 KB boundary. A burst is issued only
+  // while the address channel is empty, so noc_arready reaches noc_arvalid alone. Bursts
+  // leave at most every other cycle, far faster than their data returns.
   assign room        = 9'd256 - {1'b0, line_addr[7:0]};
   assign split       = {4'd0, strip_beats} > room;
   assign plane_end   = issue_lines_left == 5'd0;
   assign last_burst  = issue_chroma && plane_end && (!split || second_half);
-  assign issue_next  = state == FETCH_ISSUE && (!noc_arvalid || noc_arready);
+  assign issue_next  = state == FETCH_ISSUE && !noc_arvalid;
   assign burst_addr  = second_half ? {line_addr[35:8] + 28'd1, 8'd0} : line_addr;
 
   always_comb begin
@@ -184,18 +186,21 @@ module eis_strip_fetch (
   logic        strip_end;
   logic [4:0]  fill_lines_left;
 
-  always_ff @(posedge clk)
-    fill_data <= noc_rdata;
+  logic [1:0]  beat_resp;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      beat_valid <= 1'b0;
-      noc_err    <= 1'b0;
-    end else begin
-      beat_valid <= noc_rvalid && noc_rready;
-      noc_err    <= noc_rvalid && noc_rready && noc_rresp != 2'b00;
-    end
+    fill_data <= noc_rdata;
+    beat_resp <= noc_rresp;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= noc_rvalid && noc_rready;
+  end
+
+  assign noc_err = beat_valid && beat_resp != 2'b00;
 
   // Returning beats follow the issue order, so the bank address comes from counters.
   assign fill_line_end  = beat == strip_beats - 5'd1;

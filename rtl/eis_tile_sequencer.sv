@@ -81,6 +81,7 @@ module eis_tile_sequencer
 
   // TIMED START
   logic [24:0] delay_count;
+  logic        delay_end;     // delay_count is 0 or 1
   logic        armed;
   logic        timed_start;
   logic        replaced;
@@ -90,7 +91,7 @@ module eis_tile_sequencer
 
   // A pair_done in the cycle of a timed start replaces that start, so a start always sees the
   // pair outputs of its own pair.
-  assign timed_start = armed && delay_count == 25'd0;
+  assign timed_start = armed && delay_end;
   assign replaced    = pair_done && armed;
   assign start_warp  = timed_start && !frame_active && !pair_done;
   assign skip_pair   = (timed_start && frame_active) || replaced;
@@ -104,12 +105,16 @@ module eis_tile_sequencer
       armed <= 1'b0;
   end
 
-  // A delay of 0 starts in the cycle after pair_done.
+  // The count is loaded with the delay itself and the start comes when it reaches 1, so a delay
+  // of 0 or 1 starts in the cycle after pair_done. The end is registered one count ahead.
   always_ff @(posedge clk) begin
-    if (pair_done)
-      delay_count <= (pair_cfg.warp_delay == 25'd0) ? 25'd0 : pair_cfg.warp_delay - 25'd1;
-    else if (delay_count != 25'd0)
+    if (pair_done) begin
+      delay_count <= pair_cfg.warp_delay;
+      delay_end   <= pair_cfg.warp_delay[24:1] == 24'd0;
+    end else if (!delay_end) begin
       delay_count <= delay_count - 25'd1;
+      delay_end   <= delay_count == 25'd2;
+    end
   end
 
   // PAIRS IN THE FIT
@@ -408,19 +413,28 @@ module eis_tile_sequencer
   logic signed [35:0] next_x;
   logic signed [35:0] next_y;
 
-  assign terms       = stream ? current_terms1 : current_terms0;
   assign coef_a      = 36'(terms.a);
   assign coef_b      = 36'(terms.b);
   assign origin_x    = 36'(terms.ox);
   assign origin_y    = 36'(terms.oy);
-  assign positive_b  = !terms.b[21] && terms.b != 22'd0;
-  assign negative_b  = terms.b[21];
   assign min_pass    = desc_state == DESC_MIN;
   assign horner      = desc_state == DESC_MIN || desc_state == DESC_POS;
   assign column_bits = {tile_column, 8'd0};
   assign row_bits    = {tile_row, 4'd0};
   assign row_bits_x    = row_bits | {8'd0, {4{min_pass && positive_b}}};
   assign column_bits_y = column_bits | {4'd0, {8{min_pass && negative_b}}};
+
+  // The stream's terms are registered. The stream and the terms change only while the
+  // descriptor state is idle, at least one cycle before the first Horner step.
+  eis_terms_t stream_terms;
+
+  assign stream_terms = stream ? current_terms1 : current_terms0;
+
+  always_ff @(posedge clk) begin
+    terms      <= stream_terms;
+    positive_b <= !stream_terms.b[21] && stream_terms.b != 22'd0;
+    negative_b <= stream_terms.b[21];
+  end
 
   always_comb begin
     base_x = horner ? desc_x <<< 1 : desc_x;
