@@ -97,9 +97,9 @@ with block pins on the top straps.
 Revision B
 ==========
 
-Revision B gives up a strip of about 21 um along the north edge to the ISP (20.7 um at the
-estimated cell area, fixed by the first synthesis), which brings the block from 50% to 56%
-utilization at the same width. Its west, south and east pins have the coordinates of revision A.
+Revision B gives up a strip of about 21 um along the north edge to the ISP (21.0 um from the
+synthesized cell area before scan, and fixed by the placed outline, which counts the scan flops),
+which brings the block from 50% to 56% utilization at the same width. Its west, south and east pins have the coordinates of revision A.
 The north pins keep their order and x coordinates and move down with the edge. Inside, revision B
 is the same synthesized netlist as revision A, with only buffers, sizing and scan order changed,
 so the two revisions are logically equivalent and share the interface and registers. Macros may
@@ -124,12 +124,12 @@ Operating rules
 ===============
 
 * WARP_DELAY sets the fixed offset from capture to output. It must exceed the correction latency
-  (about 21,500 cycles at 4K with 64 lanes) and stay below the frame period. The reset value of
+  (31,611 cycles at 4K) and stay below the frame period. The reset value of
   40,000 suits 4K.
 * The NoC read latency must stay below 3,356 cycles for one pixel per clock, and the design point
   is 2,000 cycles.
 * The vertical blanking must be at least the minimum for the geometry and lane count, or frames
-  are flagged early. At 4K60 the minimum is about 19,540 cycles against 792,000 available.
+  are flagged early. At 4K60 the minimum is 31,286 cycles against 792,000 available.
 * For geometries flatter than about 0.235 (height over width), software lowers ROLL_LIMIT to
   floor(2^20 asin(H / (9 W))).
 * A stream whose camera stops must be disabled, or it stops the other stream too.

@@ -267,7 +267,8 @@ NoC read port
 
 The read manager follows AXI4. noc_arvalid stays high with a stable address and length until
 noc_arready is seen. Every address is a multiple of 16, every burst has 1 to 20 beats and no burst
-crosses a 4 KB boundary. Up to 72 bursts are outstanding. noc_rready is 1 whenever the core is out
+crosses a 4 KB boundary. A burst is issued at most every other cycle, and up to 72 bursts are
+outstanding. noc_rready is 1 whenever the core is out
 of reset, so the NoC may return data at any rate. Data must return in request order with
 arlen + 1 beats per burst, as AXI requires for one ID. A nonzero noc_rresp sets STATUS.noc_error
 and the beat is written to the banks as received. Addresses stay within the planes of the frame,
@@ -715,8 +716,8 @@ Where requests meet
    * - two frame starts in one cycle
      - They cannot meet, because the tap carries one beat a cycle.
    * - pair_done while the previous pair is searched or fitted
-     - The new pair waits, one deep, with its own copy of the configuration, and is searched and
-       fitted after the previous one. This happens at small geometries when an enable changes
+     - The new pair waits, one deep, with its own copy of the configuration. Its search starts in
+       the cycle after the previous search's last pass, and it is fitted after the previous pair. This happens at small geometries when an enable changes
        between pairs. One place is enough, because the next pair needs at least one more frame
        (1,024 cycles at 256 x 16), which outlasts the rest of the previous pair's search.
    * - pair_done while a timed start is pending

@@ -9,8 +9,8 @@ resamples each frame from DRAM with a fixed 10% crop zoom, so the encoder receiv
 picture. Every frame is warped with its own correction and starts at a fixed offset from its
 capture.
 
-The block is one flat module, ``kaituna_eis``, in ASAP7 at 1.188 GHz (842 ps). It has about
-50,000 instances and 20 SRAM macros, and it is built in two outlines. Revision A is placed at 50%
+The block is one flat module, ``kaituna_eis``, in ASAP7 at 1.188 GHz (842 ps). It synthesizes to
+about 77,500 cells around 20 SRAM macros, and it is built in two outlines. Revision A is placed at 50%
 utilization. Revision B gives a strip of its north edge to the ISP and is placed at 56%.
 
 Data flow
@@ -122,7 +122,9 @@ profile of n entries (n = W/4, W/4, H/4, H/4) gives::
     SAD(s) = sum over i = 0 .. n-1 of |cur[i] - prev[clamp(i+s, 0, n-1)]|     s = -64 .. +64
 
 SAD is 32-bit unsigned, which holds 960 x (2^21 - 1). In pass p (p = 0 .. P-1) lane k evaluates
-``s = -64 + p*LANES + k``, and lanes past +64 are idle. The current entry is broadcast to the
+``s = -64 + p*LANES + k``, and lanes past +64 are idle. The block is built with LANES = 32 (see
+Unit sizes), so a search has five passes starting at -64, -32, 0, 32 and 64, and the pass
+boundaries fall at -33/-32, -1/0, 31/32 and 63/64. The current entry is broadcast to the
 lanes through a registered fan-out tree while the previous profile shifts across them. Each lane
 registers ``|cur - prev|`` (21 bits) and accumulates it into 32 bits. After each pass the lane sums
 drain serially into one comparator while the next pass loads its previous-profile window, so the
@@ -148,33 +150,69 @@ units of 1/64 binned entry (1/16 pixel), and ``|S| <= 4096``, so a signed 14-bit
 Streams are searched 0 then 1, and the search of a pair starts at pair_done, when the frames of
 all its enabled streams are complete. A stream is searched only when it has a previous profile
 (see restarts in the interface). Each pass of a profile of n entries takes n + LANES cycles, so a
-stream takes about P x (N + 4 LANES) cycles. Pairs are searched and fitted in order. The
-correlator and the fit copy the pair's configuration at pair_done, and a pair that is done while
-the previous one is still searched or fitted waits, one deep, until the previous fit is done.
+stream takes about P x (N + 4 LANES) cycles. Pairs are searched and fitted in order, and the
+correlator and the fit copy the pair's configuration at pair_done.
 
-The search timing is a fixed function of W, H and LANES. The exact figures come from the
-correlator and fit RTL and are entered here, because the minimum vertical blanking and the
-latency depend on them.
+The search timing is a fixed function of W, H and LANES, because the minimum vertical blanking and
+the latency depend on it. With x the cycle of pair_done, P = ceil(129/LANES),
+T = P x (W/2 + H/2 + 4 LANES) and k64 = 128 - (P - 1) LANES (the lane of shift +64 in the last
+pass), the correlator and the fit give these events when they are idle at pair_done:
 
-.. list-table:: Correlator timing
+.. list-table:: Correlator and fit timing
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 27 27
 
-   * - Interval
-     - Estimate (cycles)
-     - Exact, from the RTL
-   * - pair_done to search_release of the first searched stream
-     - P (N + 4 LANES)
+   * - Event
+     - Both streams searched
+     - One stream searched
+   * - search_release of stream 0
+     - x + T + 2
+     - x + T + 2
+   * - shift_valid of stream 0
+     - x + T + 17 + k64
+     - x + T + 17 + k64
+   * - search_release of stream 1
+     - x + 2T + 2
      -
-   * - pair_done to search_release of the second searched stream
-     - 2 P (N + 4 LANES)
+   * - shift_valid of stream 1
+     - x + 2T + 17 + k64
      -
-   * - search_release to shift_valid of the same stream
-     - LANES + divider
-     -
-   * - last shift_valid to fit_done
-     - fit of one stream
-     -
+   * - fit_valid of a searched stream
+     - its shift_valid + 310
+     - its shift_valid + 310
+   * - fit_done
+     - last fit_valid
+     - last fit_valid
+
+A restarted stream is fitted in 311 cycles when it comes first, and 309 more cycles after the
+stream before it. A pair that is done while the previous pair is still searched waits, one deep,
+and its search starts in the cycle after the previous search's last pass.
+
+At LANES = 32 (P = 5, k64 = 0) the figures are:
+
+.. list-table:: Search timing at LANES = 32
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Geometry
+     - release 0 / shift_valid 0
+     - release 1 / shift_valid 1
+     - LATENCY (both searched)
+   * - 256 x 16
+     - 1,322 / 1,337
+     - 2,642 / 2,657
+     - 2,971
+   * - 1024 x 64
+     - 3,362 / 3,377
+     - 6,722 / 6,737
+     - 7,051
+   * - 3840 x 2160
+     - 15,642 / 15,657
+     - 31,282 / 31,297
+     - 31,611
+
+The LATENCY figures of the first two rows are the bench's latency run, and the 4K row is
+computed from the formulas (4 + 2T + 17 + k64 + 310).
 
 Motion fit
 ----------
@@ -302,7 +340,9 @@ beats of 16 bytes. The addresses are::
     chroma line c (c = 0 .. nc-1):  base_c + (strip_c0 + c) * stride + strip_x0
 
 Each line is one INCR burst of nb beats (``noc_arlen = nb - 1``), split in two where it crosses a
-4 KB boundary. Lines are requested luma 0 to nl-1, then chroma 0 to nc-1. Up to 72 bursts may be
+4 KB boundary. Lines are requested luma 0 to nl-1, then chroma 0 to nc-1. A burst is issued at most
+every other cycle, because noc_arready feeds only the noc_arvalid flop, and this is far faster
+than the data returns. Up to 72 bursts may be
 outstanding, which covers a strip in which all 36 lines cross a 4 KB boundary (a stride of
 4,096 bytes does this). Data returns in order, because every read uses ID 0, and is written to
 the banks as it arrives. A nonzero ``noc_rresp`` sets STATUS.noc_error and the data is written as
@@ -357,11 +397,30 @@ vertically::
     pair(lxc, lyc) = pair (lxc & 3) of C[lyc&1][(lxc>>2)&1], word (lyc>>1)*20 + (lxc>>3)
     Cb = byte 2*(lxc&3) of that word, Cr = byte 2*(lxc&3)+1
 
-Cb and Cr are interpolated like Y, and the beat is ``enc_tdata = {16'd0, Cr, Cb, Y}``. The
-encoder port has a two-entry skid buffer, so ``enc_tready`` loads only that buffer's logic. A
-stall holds the pipeline without losing a pixel. Macro read data is captured in the cycle it
-appears, because the macro drives rd_out unknown in any other cycle, and a word that cannot move
-on is parked.
+Cb and Cr are interpolated like Y, and the beat is ``enc_tdata = {16'd0, Cr, Cb, Y}``.
+
+The warp computes luma and both chroma channels exactly, one pixel per clock, in 12 pipeline
+stages from the tile take to the skid buffer:
+
+#. coordinate stepping, with the carry into the integer part split off
+#. carry resolve
+#. clamp
+#. bank addresses
+#. macro read
+#. word select
+#. line select
+#. neighbourhood differences
+#. horizontal sum and carry
+#. horizontal add
+#. vertical sum and carry
+#. vertical add
+
+Macro read data is registered in the cycle it appears, because the macro drives rd_out unknown in
+any other cycle, and a word that cannot move on during a stall is parked. The encoder port has a
+two-entry skid buffer, so ``enc_tready`` loads only that buffer's logic, and a stall holds the
+pipeline without losing a pixel. From the timed start to the first pixel takes about L + B + 60
+cycles, with B the beats of a strip (720 at 512 x 32 and larger, 576 at a width of 256 and 384 at
+256 x 16).
 
 Frame timing
 ------------
@@ -389,9 +448,12 @@ pairs with at least one searched stream.
 Unit sizes
 ----------
 
-The estimates were made before synthesis. The synthesized columns are filled in from the first
-synthesis at LANES = 64, after which LANES is set between 32 and 96 to bring the total nearest
-50,000.
+The first synthesis (the ORFS flow, Yosys with -noabc, ASAP7 LVT) at LANES = 64 gave 93,601 cells.
+A SAD lane is 538 cells and the rest 59,169, so LANES = 32, the lower end of the allowed 32 to 96,
+comes nearest the planned 50,000 instances. The same synthesis at LANES = 32 gives 77,492 cells,
+about 55% above the plan, and about 77,500 synthesized cells is the corrected size of the block.
+The specification's cell figure for the size check is 100,000, and the check allows 1.5 times
+that. All figures below are before scan.
 
 .. list-table:: Unit sizes
    :header-rows: 1
@@ -399,44 +461,67 @@ synthesis at LANES = 64, after which LANES is set between 32 and 96 to bring the
 
    * - Unit
      - Estimate (instances)
-     - Synthesized (LANES = 64), instances
-     - Synthesized (LANES = 64), area um2
+     - Synthesized, LANES = 64 (cells)
+     - Synthesized, LANES = 32 (cells)
    * - eis_ring_node, eis_regs
      - 3,000
-     -
-     -
+     - 2,216 (412 + 1,804)
+     - 2,217 (413 + 1,804)
    * - eis_config_cdc
      - 600
-     -
-     -
+     - 2,089
+     - 2,089
    * - eis_profile
      - 4,500
-     -
-     -
+     - 17,453
+     - 17,303
    * - eis_correlator, eis_sad_lane x LANES
      - 23,000
-     -
-     -
+     - 38,817 (4,385 + 64 x 538)
+     - about 21,560 (4,343 + 32 x 538)
    * - eis_motion_fit
      - 4,500
-     -
-     -
+     - 7,083
+     - 6,877
    * - eis_tile_sequencer
      - 2,000
-     -
-     -
+     - 7,034
+     - 7,867
    * - eis_strip_fetch
      - 3,000
-     -
-     -
+     - 2,772
+     - 2,780
    * - eis_warp
      - 8,500
+     - 15,974
+     - 16,636
+   * - eis_reset_sync x 2
      -
+     - 12
+     - 12
+   * - top level, clock gates and macros (remainder)
      -
+     - 151
+     - about 150
    * - Total
      - 49,100
+     - 93,601
+     - 77,492
+   * - Standard-cell area
      -
-     -
+     - 11,299 um2
+     - 9,256 um2
+
+The chip area reported by synthesis is 30,978 um2 at LANES = 64 and 28,935 um2 at LANES = 32, of
+which 19,679 um2 are macros. The warp and the sequencer grew at 32 lanes because their pipelines
+were deepened for timing. These units exceed their estimates for the following reasons:
+
+* eis_profile holds the row builders in registers, keeps two copies of the pair configuration,
+  has a word cache per stream and a 512-bit read multiplexer.
+* eis_warp interpolates three channels exactly at one pixel per clock through 12 pipeline
+  stages.
+* eis_tile_sequencer holds the pending and the current corrections of both streams.
+* eis_motion_fit holds its intermediate values in registers between its steps.
 
 Memories
 ========
@@ -553,8 +638,9 @@ Clock gates
 -----------
 
 eis_clock_gate wraps the kit's ICGx1_ASAP7_75t_L. Gates are used only on large register groups,
-which are the correlator lane array, the warp data path and the profile word caches. The enable of
-every gate is ``enable | ~rst_n``, so a gate is open while its unit is in reset and every gated
+which are the correlator lane array, the warp data path, the profile word caches and row builders,
+the profile's configuration copies, and the held, pending and captured copies in eis_config_cdc.
+The enable of every gate is ``enable | ~rst_n``, so a gate is open while its unit is in reset and every gated
 flop sees the reset. test_enable is tied to test_mode, which opens every gate in shift mode.
 
 Modes and scan
@@ -619,52 +705,47 @@ Both corrections of a pair must reach the warp within 40,000 cycles of the later
 
     latency = 4 + (searched streams) x P x (N + 4 LANES) + t_fixed
 
-t_fixed holds the last drain, the subpixel divisions and the fit, and comes from the correlator
-timing table above. At 4K, N = 3,000. At 64 lanes (P = 3) the searches take
-2 x 3 x (3,000 + 256) = 19,536 cycles, at 32 lanes (P = 5) 2 x 5 x (3,000 + 128) = 31,280 and at 96
-lanes (P = 2) 13,536. t_fixed is estimated at under 2,000 cycles, so every legal LANES meets the
-bound, and 64 lanes leave about 18,000 cycles. The testbench measures LATENCY at two small
-geometries and extrapolates it linearly to 3,000 entries, which is exact apart from t_fixed,
-because the search time is linear in N.
-
-.. list-table:: Latency at 64 lanes
-   :header-rows: 1
-   :widths: 25 15 30 30
-
-   * - Geometry
-     - N
-     - Estimate, both streams searched
-     - Measured LATENCY
-   * - 256 x 16
-     - 136
-     - 2,356 + t_fixed
-     -
-   * - 512 x 64
-     - 288
-     - 3,268 + t_fixed
-     -
-   * - 3840 x 2160
-     - 3,000
-     - 19,540 + t_fixed
-     -
+t_fixed holds the last drain, the subpixel division and the fit, and is 17 + k64 + 310 cycles from
+the correlator timing table, 327 cycles at LANES = 32. At 4K, N = 3,000 and P = 5, so the searches
+take 2 x 5 x (3,000 + 128) = 31,280 cycles and the latency is 31,611 cycles, which leaves 8,389
+cycles below the bound. The testbench's latency run measures LATENCY at 256 x 16 and 1024 x 64
+(the last column of the search timing table). The search time is linear in N, so the two figures
+extrapolate exactly to 3,000 entries, at 10 cycles per entry, and give the same 31,611 cycles.
 
 Minimum vertical blanking
 -------------------------
 
 Frame N+1 of stream s may start only after the search of pair N has released the stream. The
 blanking is measured from the later last tap beat of pair N to the first beat of stream s's frame
-N+1, and must be at least::
+N+1. With T = P x (W/2 + H/2 + 4 LANES) as in the correlator timing table, it must be at least::
 
-    B_min(s) = 4 + T_release(s)
+    B_min = 4 + T + 2         (the first searched stream of the pair)
+    B_min = 4 + 2T + 2        (stream 1 when stream 0 is also searched)
 
-T_release(s) is the interval from pair_done to search_release of stream s in the correlator
-timing table. It is about P x (N + 4 LANES) for the first searched stream of the pair and twice
-that for stream 1 when stream 0 is also searched. A stream that is not searched in pair N is
-released at pair_done. A frame that starts earlier is an early frame (see the interface). Using the
-estimates at 64 lanes, 256 x 16 needs about 1,180 cycles for stream 0 and 2,356 for stream 1, and
-512 x 64 needs about 1,636 and 3,268, so four blank lines of 512 x 64 (1,024 cycles with both
-streams) are too short. At 4K60 stream 1 needs about 19,540 cycles against 90 blank lines of
-8,800 cycles each.
+A stream that is not searched in pair N is released at pair_done. A frame that starts earlier is
+an early frame (see the interface). The status run checks both streams at the minimum and one
+cycle short of it. Before LANES was lowered it measured 1,182 / 1,181 cycles for stream 0 and
+2,358 / 2,357 for stream 1 at 256 x 16 and 64 lanes (P = 3), exactly the formula.
+
+.. list-table:: Minimum vertical blanking at LANES = 32
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Geometry
+     - Stream 0 (cycles)
+     - Stream 1, both searched (cycles)
+   * - 256 x 16
+     - 1,326
+     - 2,646
+   * - 512 x 64
+     - 2,086
+     - 4,166
+   * - 3840 x 2160
+     - 15,646
+     - 31,286
+
+Four blank lines of 512 x 64 (1,024 cycles with both streams) are therefore too short. At 4K60
+the 31,286 cycles of stream 1 compare with 90 blank lines of 8,800 cycles each.
 
 Minimum frame period and encoder stall budget
 ---------------------------------------------
@@ -676,18 +757,17 @@ interval between their timed starts shrinks by the difference::
 
     T >= T_warp = 2*W*H + T_fill + T_pipe          (both streams enabled)
     T >= T_warp = (W/256)*(H/16)*(4,096 + T_fill) + T_pipe   (one stream enabled)
-    T_fill = L + 740                               (first strip of the pair)
+    T_fill = L + B + 20                            (first strip of the pair)
 
-T_pipe is the depth of the warp pipeline and skid buffer, from the warp RTL. The search time does
-not enter, because the search runs while the previous pair is still being warped. With a shorter
+T_pipe is about 40 cycles in the warp as built, so T_fill + T_pipe is the time from the timed start
+to the first pixel, about L + B + 60 (see Warp). The search time does not enter, because the search runs while the previous pair is still being warped. With a shorter
 period the warp skips pairs with STATUS.overrun. The encoder stall budget is the slack of the
 period::
 
     stall budget = T - T_warp                      (cycles of enc_tready low per pair)
 
-At 4K60 with L = 2,000 the budget is 19,800,000 - 16,588,800 - 2,740 - T_pipe, about 3.2 M
-cycles (2.7 ms) per frame. At 512 x 64 with both streams, T_warp is 65,536 + 2,740 + T_pipe, about
-68,300 cycles, while such a frame is tapped in 16,384 cycles.
+At 4K60 with L = 2,000 the budget is 19,800,000 - 16,588,800 - 2,780, about 3.2 M cycles
+(2.7 ms) per frame. At 512 x 64 with both streams, T_warp is 65,536 + 2,780, about 68,300 cycles, while such a frame is tapped in 16,384 cycles.
 
 WARP_DELAY window
 -----------------
@@ -699,7 +779,7 @@ and its timed start comes before the next pair_done::
 
 A shorter D makes corrections late (they apply one pair later), and a D at or above the frame
 period makes each pair replace the pending start of the one before, so that pair is skipped. The
-reset value of 40,000 suits 4K, where the latency is about 21,500 cycles. Tests at small
+reset value of 40,000 suits 4K, where the latency is 31,611 cycles. Tests at small
 geometries must lower D below their frame period.
 
 Roll limit
@@ -772,7 +852,7 @@ Power and IR drop
 -----------------
 
 The macros draw 72 mW (4 x 8 + 8 x 3 + 8 x 2 mW), and the logic is estimated at 60 to 100 mW until
-the first power run. Over the core this is 2.3 to 3.1 W/mm2 in revision A and 2.6 to 3.4 W/mm2 in
+the first power run. Over the core this is 2.3 to 3.0 W/mm2 in revision A and 2.6 to 3.3 W/mm2 in
 revision B. The static drop must stay within 3% of the 0.7 V supply (21 mV) on each rail. The
 straps on M8 and M9 are pitched for revision B's density, and both revisions use the same grid.
 
@@ -783,25 +863,28 @@ Outline
 -------
 
 The utilization is the scan-inserted netlist's cell area plus the macros, over the core area.
-The macros take 19,679 um2 (4 x 2,793 + 8 x 702 + 8 x 361). The standard cells are estimated at
-8,000 to 9,000 um2 after scan, and we size the outline at 8,500 um2, so the cells take
-28,179 um2. The standard-cell figures are estimates until the first synthesis replaces them.
+The macros take 19,679 um2 (4 x 2,793 + 8 x 702 + 8 x 361). Synthesis at LANES = 32 gives
+9,256 um2 of standard cells before scan, so the cells take 28,935 um2. Scan flops are larger than
+the flops they replace, so the scan-inserted netlist is somewhat larger. The floorplan script
+computes the outline from that netlist, and the placed outline is the authority. The figures
+below are based on synthesis.
 
 Revision A is 1.5 times as wide as tall at 50%::
 
-    core A = 28,179 / 0.50 = 56,358 um2
-    H_A    = sqrt(56,358 / 1.5) = 193.8 um          W = 1.5 * H_A = 290.8 um
+    core A = 28,935 / 0.50 = 57,870 um2
+    H_A    = sqrt(57,870 / 1.5) = 196.4 um          W = 1.5 * H_A = 294.6 um
 
 Revision B keeps the width and the west, south and east edges, and gives up the north strip that
 brings it to 56%::
 
-    core B = 28,179 / 0.56 = 50,320 um2
-    H_B    = 50,320 / 290.8 = 173.1 um              north strip = 193.8 - 173.1 = 20.7 um
-    aspect = 290.8 / 173.1 = 1.68
+    core B = 28,935 / 0.56 = 51,670 um2
+    H_B    = 51,670 / 294.6 = 175.4 um              north strip = 196.4 - 175.4 = 21.0 um
+    aspect = 294.6 / 175.4 = 1.68
 
-The area outside the macros shrinks from 36,679 to 30,641 um2 (16.5%), and the whitespace around
-all cells from 28,179 to 22,141 um2 (21.4%). Channels and congestion are judged against the
-whitespace. The floorplan script rounds the outline to whole rows (0.270 um) and sites (0.054 um).
+The area outside the macros shrinks from 38,191 to 31,991 um2 (16.2%), and the whitespace around
+all cells from 28,935 to 22,735 um2 (21.4%). Channels and congestion are judged against the
+whitespace. The floorplan script rounds the core height up to whole row pairs (0.54 um) and the
+width up to multiples of 0.108 um.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -831,12 +914,12 @@ whitespace. The floorplan script rounds the outline to whole rows (0.270 um) and
      - 293.3 x 174.6
      - 21.0
      - 1.68
-   * - synthesized, LANES = 64 (first synthesis)
-     -
-     -
-     -
-     -
-     -
+   * - synthesized, LANES = 32, before scan
+     - 28,935
+     - 294.6 x 196.4
+     - 294.6 x 175.4
+     - 21.0
+     - 1.68
 
 Pins
 ----
@@ -878,8 +961,8 @@ with the register file and the motion fit in the north-east corner.
 Each stream's eight banks form a group of four columns, each a luma macro with a chroma macro
 above it (16.72 x 63.6 um), with pins facing the group's logic channel. The groups stand along the
 south edge, stream 0 to the west and stream 1 to the east of the strip fetch and warp, which sit
-opposite the NoC pins. The profile row (84 um) and a bank column (63.6 um) leave a band of 46 um
-between them in revision A and 25.5 um in revision B, where the correlator runs.
+opposite the NoC pins. The profile row (84 um) and a bank column (63.6 um) leave a band of 48.8 um
+between them in revision A and 27.8 um in revision B, where the correlator runs.
 
 Channels carry halos and soft blockages sized from the pin count of their macros and from the
 hold cells the macro inputs may need. A profile channel serves 2 x 523 signal pins and about half
@@ -906,9 +989,11 @@ top-level testbench is written from this specification and the interface, drives
 models of the ISP, the NoC and the encoder, and compares every output pixel, register value and
 status bit with the model.
 
-Assertions cover the three stream handshakes, the AXI4 read channel, the bank rule (at most one
-access per bank per cycle, and no warp read from a bank being filled) and the address range of
-every NoC read against the frame's planes.
+Assertions in the testbench cover the three stream handshakes, the AXI4 read channel and the
+address range of every NoC read against the frame's planes. The bank rule is checked by immediate
+assertions inside eis_warp: no fill write and warp read of one stream's banks in one cycle, no
+warp read while that stream's strip is filled, and no fill while the warp still reads that
+stream's previous strip. The flow reads the RTL with assertions ignored.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -917,45 +1002,89 @@ every NoC read against the frame's planes.
    * - Run
      - Content
    * - workload
-     - both streams, sustained frames, NoC latency 2,000 cycles, random content with known motion,
-       enc_tready high, prints pixels_per_clock and gives the activity for power
+     - both streams at 512 x 64, NoC latency 2,000 cycles, enc_tready high, one pair at a stride of
+       4,096 bytes so that every strip line crosses a 4 KB boundary (72 bursts a strip), prints
+       pixels_per_clock and gives the activity for power
    * - latency
-     - two small geometries, prints latency_short and latency_long, entries and cycles
-   * - stalls
-     - enc_tready stalls of every length from 1 to the pipeline depth, random stalls, and a stall
-       past the budget (overrun and skipped pair)
-   * - resets (core)
-     - core reset alone in mid-traffic at the minimum length, access in the first cycle after it,
-       configuration resend, first frame with zero correction and no late error
-   * - resets (ring)
-     - ring reset alone in mid-traffic, packets at the last quiet cycle and the first cycle after
-       it, core running on
-   * - resets (both)
-     - both resets at their minimum lengths, alone and together, from a random state and in each
-       cycle of a commit and a snapshot transfer
-   * - ring_commit
-     - packet format, commits mid-frame with new bases and geometry, a commit against a frame
-       start, two commits in flight, W1C against an event, a lone header, an enable change at
-       256 x 16
-   * - errors
-     - early frames one cycle short of and at the minimum blanking, abandoned frames, late
-       corrections, frames shorter than the warp time, D at or above the frame period, error
-       responses, an enabled stream that sends no frame, irq and its mask
-   * - one_stream
-     - each stream alone, with the other's beats present and ignored
+     - LATENCY at 256 x 16 and 1024 x 64 with both streams, prints the four latency figures
+   * - stalls (+seed=2)
+     - encoder stalls of every length from 1 to 48 cycles and random, NoC address and data gaps of
+       0 to 24 cycles and random, NoC latency 4,000 cycles
+   * - reset_core
+     - core reset alone at the minimum length in mid-traffic (tap, search, fetch with reads
+       outstanding, warp), a tap beat in the first cycle after it, the committed configuration
+       and a first frame with zero correction and no late error
+   * - reset_commit
+     - core reset in each core cycle 0 to 71 after a commit write
+   * - reset_ring
+     - ring reset alone in mid-traffic with the core running on, registers at their defaults,
+       packets in the quiet cycles and the first cycle after them, a reset in each ring cycle of a
+       commit transfer
+   * - reset_both (+seed=3)
+     - both resets together at their minimum lengths, from random points and in each ring cycle of
+       a commit transfer
+   * - ring
+     - reset values, write legalization, packets for other nodes and with done set, lone headers,
+       commits mid-frame and between the two streams' frame starts, a geometry change, an enable
+       change at 256 x 16 with a waiting pair
+   * - status
+     - noc_error, irq and its mask, late corrections, frames at and one cycle short of the
+       minimum blanking of each stream, abandoned frames, first frames without a late error
+   * - overrun
+     - an encoder stall past the budget, frames every 8,048 cycles against a warp of about 9,990,
+       and D at or above the frame period
    * - motion
-     - still frames, true shifts on the pass boundaries, rolls of each sign, largest corrections
-       on the last tile row and column, the smallest frame (256 x 16)
+     - a still scene, shifts and rolls of each sign, shifts on the pass boundary -1/0, a flat
+       previous frame
+   * - single
+     - each stream alone with the other silent or ignored, corrections at the crop clamps and the
+       roll at its limit, so that the last tile row and column and the smallest frame (256 x 16)
+       read at the frame edges
+
+Every run checks the address of every NoC read. No run yet tests a frame period at the minimum
+and one cycle below it, because overrun uses a period well below the minimum.
 
 The bench prints ``FIGURE pixels_per_clock`` (output beats over cycles from the first to the last
 beat of a pair with enc_tready high), ``latency_short_entries`` and ``latency_long_entries``
 ((W + H)/2 of the geometry) and ``latency_short_cycles`` and ``latency_long_cycles`` (LATENCY).
 
+The mutant check of the sign-off caught 29 of 30 drawn mutants overall and 19 of 20 in control
+logic, against bars of 26 and 14. Two surviving mutants are a known weakness of the bench:
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Location
+     - Mutation
+   * - eis_correlator.sv, line 466
+     - drain_stream inverted
+   * - eis_tile_sequencer.sv, line 176
+     - fit_keep[1] inverted in the logic of pending_state1
+
+A monitor that hashes every output in every cycle saw no difference in any of the 12 runs, and
+the prover did not settle either mutant. They stay listed until a test reaches them.
+
 These flow runs and scripts cover the floorplan, clocking and test:
 
-* the placed congestion map of revision A and the global route of revision B,
-* the hold repair count of the first clock tree,
-* placed timing from enc_tready,
-* a four-state reset simulation (Icarus) in which no control output is unknown after reset,
-* a scan shift simulation through all 16 chains, which ends with both resets and a functional
-  frame.
+.. list-table:: Flow checks
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - State
+   * - placed congestion map of revision A
+     - not yet run
+   * - global route of revision B
+     - not yet run
+   * - placed timing from enc_tready
+     - not yet run
+   * - hold repair count of the first clock tree
+     - not yet run
+   * - four-state reset simulation (scripts/reset_x.sh, Icarus, RTL with a four-state model of
+       the clock gate)
+     - passes, no control output unknown in 2,000 core cycles after both resets at their minimum
+       lengths
+   * - scan shift simulation through all 16 chains, ending with both resets and a functional
+       frame
+     - not yet built
