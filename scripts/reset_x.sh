@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir="${1:-rtl}"
-out=build/reset_x
+out=build/reset_x/$(echo "$rtl_dir" | tr '/' '_')
 mkdir -p "$out"
 
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

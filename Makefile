@@ -1,0 +1,114 @@
+FLOW_HOME ?= /opt/orfs/flow
+CONFIG    ?= flow/eis_a.mk
+BUILD     ?= build/eis_a
+RESULTS    = $(BUILD)/results/asap7/kaituna_eis/base
+REPORTS    = $(BUILD)/reports/asap7/kaituna_eis/base
+STAMPS     = $(BUILD)/stamps
+
+# OpenROAD runs use exactly 8 threads, so that a rerun gives the same database.
+NUM_CORES  = 8
+
+# The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
+# synthesis would map every flop to it. SLVT is left to timing repair, to keep its share low.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+            WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
+            $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+STAGE     = flow/stage.sh $(STAMPS)
+
+SYNTH_FILES     = design.json $(or $(VERILOG_FILES),$(RTL_FILES)) flow/constraints/eis_func.sdc \
+                  flow/scripts/set_rc.tcl
+FLOORPLAN_FILES = $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
+PLACE_FILES     = flow/constraints/eis_shift.sdc \
+                  $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_checks.tcl)
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fault image test \
+        bench mutants reset-x reset-x-fault ci \
+        cts route final signoff clean
+
+all: place
+
+# SYNTHESIS, FLOORPLAN, PLACEMENT
+synth:
+	$(STAGE) synth "" $(RESULTS)/1_synth.odb "SOURCES MACROS LIBRARIES SYNTHESIS" $(CONFIG) \
+	  "$(SYNTH_DONT_USE)" $(SYNTH_FILES) -- \
+	  $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	$(STAGE) floorplan synth $(RESULTS)/2_floorplan.odb "FLOORPLAN" $(CONFIG) \
+	  "$(DONT_USE)" $(FLOORPLAN_FILES) -- \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+place: floorplan
+	$(STAGE) place floorplan $(RESULTS)/3_place.odb "PLACEMENT" $(CONFIG) \
+	  "$(DONT_USE)" $(PLACE_FILES) -- \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+
+# CHECKS
+# Constraints and taps of the placed block against the specification's limits, before routing.
+early: place
+	signoff run signoff/eis_a.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff_early
+
+check-floorplan: place
+	EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(CONFIG) \
+	EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design with one ISP pin moved to the north edge, and on
+# settings that allow signal routing on M9.
+check-floorplan-fault: place
+	@mkdir -p $(BUILD)/faults
+	sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(BUILD)/faults/max_layer_m9.mk
+	! EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_MOVE_PIN="isp_tdata[0] north" \
+	  EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	! EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(BUILD)/faults/max_layer_m9.mk \
+	  EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@echo "check-floorplan failed on both faulty inputs, as it must"
+
+# Placement picture: macros, halos' soft blockages, pins and the standard cells coloured by unit.
+image: place
+	$(STAGE) image place $(REPORTS)/3_place.png "" $(CONFIG) "" \
+	  flow/scripts/placement_boxes.tcl flow/scripts/placement_image.py -- sh -c '\
+	  EIS_IMAGE_DB=$(RESULTS)/3_place.odb EIS_IMAGE_BOXES=$(REPORTS)/3_place_boxes.txt \
+	    openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl && \
+	  klayout -zz -rd boxes_file=$(REPORTS)/3_place_boxes.txt -rd image_file=$(REPORTS)/3_place.png \
+	    -r flow/scripts/placement_image.py'
+
+test: check-floorplan early image
+
+# RTL CHECKS
+# Design, bench and mutants on the RTL, each signoff run in its own folder.
+bench:
+	signoff run signoff/eis_a.toml --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run signoff/eis_a.toml --only mutants --out build/signoff_mutants
+
+# Four-state reset simulation (Icarus). It must also fail on a copy whose core and ring reset
+# synchronizers never assert, so that no flop sees a reset.
+reset-x:
+	scripts/reset_x.sh rtl
+
+reset-x-fault:
+	rm -rf build/reset_x_fault/rtl
+	mkdir -p build/reset_x_fault
+	cp -r rtl build/reset_x_fault/rtl
+	sed -i "s/stage <= 2'b00;/stage <= {stage[0], 1'b1};/" build/reset_x_fault/rtl/eis_reset_sync.sv
+	! scripts/reset_x.sh build/reset_x_fault/rtl
+	@echo "reset-x failed on the copy without resets, as it must"
+
+# CONTINUOUS INTEGRATION
+ci: bench mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault
+
+# LATER STAGES
+cts route final signoff:
+	@echo "make $@: this stage is not implemented yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

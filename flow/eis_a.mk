@@ -1,0 +1,61 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = kaituna_eis
+export DESIGN_NICKNAME  = kaituna_eis
+
+EIS_ROOT               := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export EIS_FLOW_DIR     = $(EIS_ROOT)/flow
+export EIS_SCRIPTS      = $(EIS_FLOW_DIR)/scripts
+
+# SOURCES
+ifeq ($(origin VERILOG_FILES),undefined)
+  VERILOG_FILES        := $(addprefix $(EIS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(EIS_ROOT)/design.json'))['files']))"))
+endif
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+
+# The SDC is sourced again after the clock tree, when SDC_FILE is no longer set.
+export SDC_FILE         = $(EIS_FLOW_DIR)/constraints/eis_func.sdc
+export EIS_SDC_FILE     = $(SDC_FILE)
+export EIS_SHIFT_SDC_FILE = $(EIS_FLOW_DIR)/constraints/eis_shift.sdc
+
+# MACROS
+EIS_MACROS              = fakeram7_256x256 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS  = $(foreach m,$(EIS_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(EIS_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# LIBRARIES
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(EIS_SCRIPTS)/set_rc.tcl
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 842
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+export EIS_UTILIZATION  = 50
+export EIS_ASPECT_RATIO = 1.5
+export EIS_REV_B_UTILIZATION = 56
+export PRE_FLOORPLAN_TCL = $(EIS_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL    = $(EIS_SCRIPTS)/floorplan.tcl
+export TAPCELL_TCL      = $(EIS_SCRIPTS)/tapcell.tcl
+export PDN_TCL          = $(EIS_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(EIS_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(EIS_SCRIPTS)/place_repair.tcl
+export EIS_SCAN_CHAINS  = 16
+export TNS_END_PERCENT = 5
