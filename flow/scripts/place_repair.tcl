@@ -27,7 +27,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_sl
   set launch [get_property $path startpoint_clock]
   set capture [get_property $path endpoint_clock]
   puts $paths [format "%9.1f  %-9s %-9s %s -> %s" [get_property $path slack] \
-    [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}] \
+    [expr {$launch in {"" NULL} ? "-" : [get_name $launch]}] [expr {$capture in {"" NULL} ? "-" : [get_name $capture]}] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $paths
