@@ -25,6 +25,14 @@ sdc = ["flow/constraints/eis_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/eis_shift.sdc"]
 
+# The specification gives the scan pins no functional budget. The flow's SDC gives them half a
+# core period, held here so that a looser one shows.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.421]
+output_ns = [0.0, 0.421]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -63,16 +63,21 @@ set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # SCAN PORTS
-# scan_en is held low in functional mode, so scan_in and scan_out carry nothing and are bounded
-# like asynchronous pins: one core period from the pin to the first flop of each chain, and from
-# the last flop to the pin.
-set_max_delay 842 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# Static in functional mode, so no hold relation to a clock.
-set_false_path -hold -from [get_ports {scan_in[*]}]
-# The last flop of each chain drives scan_out, which is static in functional mode.
-set_max_delay 842 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Static in functional mode, so no hold relation to a clock.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The chains are idle in functional mode, but the first and last flop of each chain still time
+# against the pins, so every scan pin gets half a core period. Chain 15 is clocked by clk_ring.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14]}]
+set_input_delay {*}$core_clock -max 421 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 421 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max 421 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max 421 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # rst_core_n and rst_ring_n are asserted asynchronously and released through eis_reset_sync. Only the wire to the synchronizer is bounded, to one core period.
