@@ -1059,7 +1059,7 @@ logic, against bars of 26 and 14. Two surviving mutants are a known weakness of 
      - Mutation
    * - eis_correlator.sv, line 466
      - drain_stream inverted
-   * - eis_tile_sequencer.sv, line 176
+   * - eis_tile_sequencer.sv, line 181
      - fit_keep[1] inverted in the logic of pending_state1
 
 A monitor that hashes every output in every cycle saw no difference in any of the 12 runs, and

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row a run that decided something; the record of each is beside this table. Figures are the
+tools' own, at the slow corner unless marked. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01 first synthesis, LANES = 64
+     - e7da420
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30,978 (cells and macros)
+   * - r02 first placement, LANES = 64
+     - e7da420
+     - placement
+     - -0.1
+     - -0.1
+     - -
+     - -
+     - -
+     - 64,575 core
+   * - r03 RTL timing, LANES = 32, ideal clocks
+     - 2cb67b1
+     - synthesis
+     - +10.8 (ideal clock)
+     - 0
+     - -
+     - -
+     - -
+     - 28,935 (cells and macros)
+   * - r04 clean placement, LANES = 32
+     - 5b49a6a
+     - placement
+     - +0.6 (fast +141.2)
+     - 0
+     - -
+     - -
+     - -
+     - 60,247 core (299.9 x 200.9)
