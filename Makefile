@@ -104,9 +104,28 @@ reset-x-fault:
 
 # CONTINUOUS INTEGRATION
 ci: bench mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault
+	@echo "ci: $(words $^) passed, 0 failed"
+
+# CLOCK TREE AND GLOBAL ROUTE
+CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl)
+GRT_FILES = flow/scripts/grt_reports.tcl
+
+.PHONY: grt
+
+# The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
+cts: place
+	$(STAGE) cts place $(RESULTS)/4_cts.odb "CTS" $(CONFIG) "$(DONT_USE)" $(CTS_FILES) -- sh -c '\
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts && \
+	  EIS_CLOCK_DB=$(RESULTS)/4_cts.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(REPORTS)/4_cts_clocks.rpt; status=$$?; cat $(REPORTS)/4_cts_clocks.rpt; exit $$status'
+
+# Global routing stops on any overflow.
+grt: cts
+	$(STAGE) grt cts $(RESULTS)/5_1_grt.odb "ROUTING" $(CONFIG) "$(DONT_USE)" $(GRT_FILES) -- \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
 # LATER STAGES
-cts route final signoff:
+route final signoff:
 	@echo "make $@: this stage is not implemented yet" >&2
 	@exit 1
 

@@ -59,3 +59,21 @@ export POST_GLOBAL_PLACE_TCL = $(EIS_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(EIS_SCRIPTS)/place_repair.tcl
 export EIS_SCAN_CHAINS  = 16
 export TNS_END_PERCENT = 5
+
+# CTS
+# The stock repair after the tree is skipped: POST_CTS_TCL reads the constraints again with the
+# tree's latencies and repairs setup and hold itself. SRAM clock pins leave the clock net in
+# PRE_CTS_TCL and join the register tree afterwards.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL      = $(EIS_SCRIPTS)/cts_sram_clocks.tcl
+export POST_CTS_TCL     = $(EIS_SCRIPTS)/cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# Timing is reported after global routing, with no incremental repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7's technology LEF has no antenna rules, so there is nothing for antenna repair to fix, and
+# without a diode cell it spent over ten minutes finding that out.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(EIS_SCRIPTS)/grt_reports.tcl

@@ -52,3 +52,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - -
      - -
      - 60,247 core (299.9 x 200.9)
+   * - r05 first clock tree and global route
+     - 5b49a6a, own build
+     - global route (no repair)
+     - -41.9 (after the tree -0.2)
+     - -2,545
+     - -17.2 fast (after the tree +3.1)
+     - 0
+     - -
+     - 31,556 cells and macros (52%)

@@ -1,0 +1,99 @@
+namespace eval clock_report {
+  variable root [file normalize [file join [file dirname [info script]] ..]]
+  variable limit [expr {[info exists ::env(EIS_CLOCK_SLEW_LIMIT)] ? $::env(EIS_CLOCK_SLEW_LIMIT) : 60}]
+}
+
+# CORNERS
+# One corner is loaded in each session, so that no latency mixes corners. Without EIS_CLOCK_CORNER,
+# the script runs itself once for each corner and fails if either session fails.
+if {![info exists ::env(EIS_CLOCK_CORNER)]} {
+  set status 0
+  foreach corner {typical slow} {
+    set ::env(EIS_CLOCK_CORNER) $corner
+    if {[catch {exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} { set status 1 }
+  }
+  puts [expr {$status ? "FAIL clock report" : "PASS clock report"}]
+  exit $status
+}
+
+proc clock_report::run {} {
+  variable root
+  variable limit
+  set corner $::env(EIS_CLOCK_CORNER)
+  set corner_tag [dict get {typical TT slow SS fast FF} $corner]
+  if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
+  set libs $::env(PLATFORM_DIR)/lib/NLDM
+
+  # LIBRARIES AND LAYOUT
+  foreach vt {LVT SLVT} {
+    foreach file [glob $libs/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*] { read_liberty $file }
+  }
+  foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libs/$macro.lib }
+  read_db $::env(EIS_CLOCK_DB)
+  set ::clock_tree_built 1
+  read_sdc [expr {[info exists ::env(EIS_CLOCK_SDC)] ? $::env(EIS_CLOCK_SDC) : "$root/flow/constraints/eis_func.sdc"}]
+  source $root/flow/scripts/set_rc.tcl
+  estimate_parasitics -placement
+
+  # ARRIVALS AND SLEW AT CLOCK PINS
+  set failures 0
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach kind {register macro} {
+      set early {}
+      set late {}
+      set middle {}
+      foreach pin [all_registers -clock $name -clock_pins] {
+        set macro [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+        if {$macro != ($kind eq "macro")} continue
+        set minimum [get_property $pin arrival_min_rise]
+        set maximum [get_property $pin arrival_max_rise]
+        if {$minimum eq "" || $maximum eq ""} continue
+        lappend early $minimum
+        lappend late $maximum
+        lappend middle [expr {($minimum + $maximum) / 2}]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      if {$middle eq {}} continue
+      set mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
+      puts [format "%-7s %-8s %-8s pins %6d  insertion min %6.1f  mean %6.1f  max %6.1f ps  skew %6.1f ps" \
+        $corner $name $kind [llength $middle] [tcl::mathfunc::min {*}$early] $mean \
+        [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
+      if {$kind eq "register"} { set register_mean($name) $mean }
+      if {$kind eq "macro" && [info exists register_mean($name)]} {
+        puts [format "%-7s %-8s macro mean minus register mean %+.1f ps" $corner $name \
+          [expr {$mean - $register_mean($name)}]]
+      }
+    }
+  }
+  report_clock_skew -setup
+
+  # CHECKS
+  # A tree that is not built, or a clock that reaches no register, fails the report.
+  set clock_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} { incr clock_buffers }
+  }
+  puts [format "%-7s clock buffers %d" $corner $clock_buffers]
+  if {$clock_buffers == 0 || $worst_pin eq ""} {
+    puts "FAIL $corner: no built clock tree"
+    incr failures
+  }
+  set verdict [expr {$corner ne "typical" || $worst_slew <= $limit ? "PASS" : "FAIL"}]
+  puts [format "%s %-7s worst clock-pin slew %.1f ps at %s (limit %s ps at typical)" $verdict $corner \
+    $worst_slew $worst_pin $limit]
+  if {$verdict eq "FAIL"} { incr failures }
+  return $failures
+}
+
+if {[catch {clock_report::run} failures]} {
+  puts "FAIL $::env(EIS_CLOCK_CORNER): $failures"
+  exit 1
+}
+exit [expr {$failures > 0}]

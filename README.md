@@ -15,13 +15,14 @@ along the south edge on either side of the strip fetch and warp.
 
 ## Status
 
-Revision A is placed with timing met at the slow corner. Nothing is signed off yet: clock tree,
-routing, GDS, the whole `signoff run`, power and IR, coverage and revision B are open.
+Revision A is placed with timing met at the slow corner, and a first clock tree and global route
+have run (r05). Nothing is signed off yet: timing after global route, detailed routing, GDS, the
+whole `signoff run`, power and IR, coverage and revision B are open.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
 | Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | +0.6 ps after placement (fast corner +141.2 ps) | r04 | 5b49a6a |
-| Hold at SS and FF | slack >= 0 | not run (no clock tree yet) | | |
+| Hold at SS and FF | slack >= 0 | +6.4 ps slow, +3.1 ps fast after the first tree and repair; -13.6 and -17.2 ps after global route with no repair | r05 | 5b49a6a |
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | r04 (bench workload) | 5b49a6a |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 (2,971 at 136 entries, 7,051 at 544, extrapolated) | r04 (bench latency) | 5b49a6a |
 | Size | about 50,000 instances | 77,406 synthesized at LANES = 32; the planned size is corrected (r01) | r01, r04 | 5b49a6a |
@@ -51,7 +52,9 @@ Closed at this commit:
 
 Open:
 
-- Clock tree, routing, GDS and the whole sign-off run in both modes; power and IR drop.
+- Timing after global route (r05: -41.9 ps setup, -17.2 ps hold, no repair yet), the register
+  tree's 165 ps of skew and its 12,963 hold buffers, detailed routing, GDS and the whole sign-off
+  run in both modes; power and IR drop.
 - The scan shift simulation through every chain, and RTL coverage in CI.
 - Revision B.
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which no port-level
@@ -67,7 +70,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 supply), `signoff run --early` on the placed database, and the floorplan check with its faults.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make image`, `make bench`,
-`make mutants`, `make early`. A stage runs again only when the content of its inputs changes.
+`make mutants`, `make early`, and for the next stages `make cts` (with our clock report, which
+fails on a clock-pin slew over 60 ps) and `make grt`. A stage runs again only when the content of its inputs changes.
 `tb/run.sh -j N [test ...]` builds and runs the bench alone, and `python3 model/selftest.py`
 checks the model.
 
