@@ -5,8 +5,10 @@ RESULTS    = $(BUILD)/results/asap7/kaituna_eis/base
 REPORTS    = $(BUILD)/reports/asap7/kaituna_eis/base
 STAMPS     = $(BUILD)/stamps
 
-# OpenROAD runs use exactly 8 threads, so that a rerun gives the same database.
-NUM_CORES  = 8
+# OpenROAD runs use a fixed thread count, so that a rerun gives the same database: 8 for revision A
+# and 4 for revision B, which runs beside it.
+REVISION_B = flow/eis_b.mk
+NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),4,8)
 
 # The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
 # synthesis would map every flop to it. SLVT is left to timing repair, to keep its share low.
@@ -26,7 +28,7 @@ PLACE_FILES     = flow/constraints/eis_shift.sdc \
                   $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_checks.tcl)
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fault image test \
-        bench mutants reset-x reset-x-fault ci \
+        bench coverage mutants reset-x reset-x-fault ci \
         cts route final signoff clean
 
 all: place
@@ -89,6 +91,9 @@ bench:
 mutants:
 	signoff run signoff/eis_a.toml --only mutants --out build/signoff_mutants
 
+coverage:
+	signoff run signoff/eis_a.toml --only coverage --out build/signoff_coverage
+
 # Four-state reset simulation (Icarus). It must also fail on a copy whose core and ring reset
 # synchronizers never assert, so that no flop sees a reset.
 reset-x:
@@ -103,14 +108,14 @@ reset-x-fault:
 	@echo "reset-x failed on the copy without resets, as it must"
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault
+ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # CLOCK TREE AND GLOBAL ROUTE
 CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl)
 GRT_FILES = flow/scripts/grt_reports.tcl
 
-.PHONY: grt
+.PHONY: grt route final
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 cts: place
@@ -124,10 +129,37 @@ grt: cts
 	$(STAGE) grt cts $(RESULTS)/5_1_grt.odb "ROUTING" $(CONFIG) "$(DONT_USE)" $(GRT_FILES) -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
-# LATER STAGES
-route final signoff:
-	@echo "make $@: this stage is not implemented yet" >&2
-	@exit 1
+# DETAILED ROUTE AND FINAL VIEWS
+# The final stage writes 6_final.odb, .def, .v, .sdc and .spef, then streams the GDS.
+route: grt
+	$(STAGE) route grt $(RESULTS)/5_route.odb "DETAILED_ROUTING" $(CONFIG) "$(DONT_USE)" -- \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final route $(RESULTS)/6_final.gds "FINISHING" $(CONFIG) "$(DONT_USE)" -- sh -c '\
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish && \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds'
+
+# SIGN-OFF
+# Revision A to GDS with the whole sign-off run, revision B through global route, and the project's
+# own checks on both. Every step runs, and the target fails at the end if any of them failed.
+FINAL = build/eis_a/results/asap7/kaituna_eis/base
+REVISION_B_MAKE = $(MAKE) --no-print-directory CONFIG=$(REVISION_B) BUILD=build/eis_b
+
+signoff:
+	@status=0; \
+	run() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
+	run $(MAKE) --no-print-directory final CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
+	run signoff run signoff/eis_a.toml --out build/signoff/eis_a; \
+	run env EIS_CHECK_DB=$(FINAL)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_a.mk \
+	  EIS_CHECK_CHAINS=$(FINAL)/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
+	run env EIS_CLOCK_DB=$(FINAL)/6_final.odb EIS_CLOCK_SPEF=$(FINAL)/6_final.spef \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl; \
+	run scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt; \
+	run $(MAKE) --no-print-directory reset-x; \
+	run $(REVISION_B_MAKE) grt check-floorplan image; \
+	echo "signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some steps failed, see == FAILED above)"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

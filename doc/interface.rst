@@ -92,7 +92,7 @@ is a constant.
      - in
      - 1
      - clk_core
-     - last beat of a line (beat W/4-1)
+     - last beat of a line (not used, beats are counted)
    * - noc_arvalid
      - out
      - 1

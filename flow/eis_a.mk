@@ -71,9 +71,12 @@ export POST_CTS_TCL     = $(EIS_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
-# Timing is reported after global routing, with no incremental repair.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route on M2 to M7, then repair with global-route parasitics.
 # ASAP7's technology LEF has no antenna rules, so there is nothing for antenna repair to fix, and
 # without a diode cell it spent over ten minutes finding that out.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(EIS_SCRIPTS)/grt_reports.tcl
+
+# DETAILED ROUTING
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 64

@@ -19,7 +19,7 @@ done
 hash=$(
   {
     [ -z "$upstream" ] || cat "$stamps/$upstream.hash"
-    awk -v keep=" $sections " '/^# [A-Z]+$/ { wanted = index(keep, " " $2 " ") > 0; seen = 1 } !seen || wanted' "$config"
+    awk -v keep=" $sections " '/^# [A-Z][A-Z ]*$/ { name = substr($0, 3); gsub(/ /, "_", name); wanted = index(keep, " " name " ") > 0; seen = 1 } !seen || wanted' "$config"
     sha256sum "${files[@]}"
     echo "$extra"
   } | sha256sum | cut -d' ' -f1

@@ -33,7 +33,11 @@ proc clock_report::run {} {
   set ::clock_tree_built 1
   read_sdc [expr {[info exists ::env(EIS_CLOCK_SDC)] ? $::env(EIS_CLOCK_SDC) : "$root/flow/constraints/eis_func.sdc"}]
   source $root/flow/scripts/set_rc.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(EIS_CLOCK_SPEF)]} {
+    read_spef $::env(EIS_CLOCK_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 
   # ARRIVALS AND SLEW AT CLOCK PINS
   set failures 0

@@ -113,9 +113,14 @@ eis::timing_line $summary "after tree"
 repair_timing_helper -setup -skip_last_gasp
 eis::timing_line $summary "after setup"
 
+# The platform bars the HB delay cells with every other *xp* cell. The first tree took 12,963
+# BUFx2 hold buffers, so the delay cells are allowed for this repair alone.
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
 eis::timing_line $summary "after hold"
 
 detailed_placement
