@@ -186,10 +186,12 @@ run yet.
        without overrun. D cancels between successive pairs, and the search overlaps the
        previous warp.
      - minor
-     - The minimum period is 2WH + T_fill + T_pipe, about 2WH + L + B + 60 (one stream,
-       tiles x (4,096 + T_fill) + T_pipe), and the stall budget is the period's slack over it.
-     - overrun, only partly (an 8,048-cycle period against a warp of about 9,990 cycles, not a
-       period at the minimum and one cycle below it)
+     - The minimum period is the warp time at the ports plus one cycle, because the warp is
+       still busy in the first cycle after the last pixel has left. With both streams it is
+       2WH + T_fill + T_pipe + 1, exactly 2WH + L + B + 61 = 10,637 cycles at 256 x 16 with
+       L = 2,000, and with one stream tiles x (4,096 + T_fill) + T_pipe + 1. The stall budget is
+       the period's slack over it.
+     - overrun (a period at the minimum is warped, one cycle below it is skipped)
    * - SP-2
      - At 256 x 16 with the reset WARP_DELAY of 40,000 and a frame period of 20,000, the next
        pair_done arrives while the previous timed start is pending, which had no defined

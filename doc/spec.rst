@@ -430,13 +430,16 @@ streams is accepted. The timed start of the pair is D cycles after pair_done (on
 D = 0), with D taken from the pair's configuration. At the timed start the sequencer does one of
 these:
 
-* If the warp is still busy with the previous pair (its last pixel has not yet left the encoder
-  port), it sets STATUS.overrun and counts FRAMES.skipped. The pair is not warped and the current
-  corrections stay.
+* If the warp is still busy with the previous pair, it sets STATUS.overrun and counts
+  FRAMES.skipped. The pair is not warped and the current corrections stay.
 * Otherwise, for each stream of the pair, the correction fitted for this pair becomes current.
   A stream whose correction has not arrived sets STATUS.late and keeps its current correction.
   A restarted stream's zero correction is always on time. FRAMES.started counts and the warp
   starts with the first strip fetch.
+
+The warp counts as busy with the previous pair up to and including the first cycle after that
+pair's last pixel has left the encoder port. A timed start in that cycle is skipped, and a timed
+start one cycle later is warped.
 
 A pair_done that arrives while the previous pair's timed start is still pending replaces it. The
 earlier pair is counted as skipped with STATUS.overrun. This happens only when D is not shorter
@@ -750,24 +753,29 @@ the 31,286 cycles of stream 1 compare with 90 blank lines of 8,800 cycles each.
 Minimum frame period and encoder stall budget
 ---------------------------------------------
 
-The warp of pair N must end before the timed start of pair N+1. Both timed starts lie D cycles
+The warp of pair N must be free at the timed start of pair N+1. Both timed starts lie D cycles
 after their pair_done, so D cancels and the frame period T (from the later last tap beat of one
 pair to that of the next) must satisfy the conditions below. When D drops between two pairs, the
 interval between their timed starts shrinks by the difference::
 
-    T >= T_warp = 2*W*H + T_fill + T_pipe          (both streams enabled)
-    T >= T_warp = (W/256)*(H/16)*(4,096 + T_fill) + T_pipe   (one stream enabled)
+    T >= T_min = T_warp + 1
+    T_warp = 2*W*H + T_fill + T_pipe               (both streams enabled)
+    T_warp = (W/256)*(H/16)*(4,096 + T_fill) + T_pipe   (one stream enabled)
     T_fill = L + B + 20                            (first strip of the pair)
 
-T_pipe is about 40 cycles in the warp as built, so T_fill + T_pipe is the time from the timed start
-to the first pixel, about L + B + 60 (see Warp). The search time does not enter, because the search runs while the previous pair is still being warped. With a shorter
-period the warp skips pairs with STATUS.overrun. The encoder stall budget is the slack of the
-period::
+T_warp is the warp time at the ports, counted from the timed start to the first cycle after the
+pair's last pixel has left the encoder port. The warp is still busy in that cycle (see Frame
+timing), so the next timed start must come one cycle after it, and T_min is T_warp + 1. T_pipe is
+about 40 cycles in the warp as built, so T_fill + T_pipe is the time from the timed start to the
+first pixel, about L + B + 60 (see Warp). The search time does not enter, because the search runs
+while the previous pair is still being warped. With a shorter period the warp skips pairs with
+STATUS.overrun. The encoder stall budget is the slack of the period::
 
-    stall budget = T - T_warp                      (cycles of enc_tready low per pair)
+    stall budget = T - T_min                       (cycles of enc_tready low per pair)
 
-At 4K60 with L = 2,000 the budget is 19,800,000 - 16,588,800 - 2,780, about 3.2 M cycles
-(2.7 ms) per frame. At 512 x 64 with both streams, T_warp is 65,536 + 2,780, about 68,300 cycles, while such a frame is tapped in 16,384 cycles.
+At 4K60 with L = 2,000 the budget is 19,800,000 - 16,588,800 - 2,781, about 3.2 M cycles
+(2.7 ms) per frame. At 512 x 64 with both streams, T_warp is 65,536 + 2,780, about 68,300 cycles,
+while such a frame is tapped in 16,384 cycles.
 
 WARP_DELAY window
 -----------------
@@ -1032,38 +1040,61 @@ stream's previous strip. The flow reads the RTL with assertions ignored.
        minimum blanking of each stream, abandoned frames, first frames without a late error
    * - overrun
      - an encoder stall past the budget, frames every 8,048 cycles against a warp of about 9,990,
-       and D at or above the frame period
+       D at or above the frame period, and frame periods at the minimum and one cycle below it
    * - motion
      - a still scene, shifts and rolls of each sign, shifts on the pass boundary -1/0, a flat
        previous frame
    * - single
      - each stream alone with the other silent or ignored, corrections at the crop clamps and the
        roll at its limit, so that the last tile row and column and the smallest frame (256 x 16)
-       read at the frame edges
+       read at the frame edges, an abandoned frame in a pair of one stream, a stream enabled with
+       its first tuser in the cycle after the last beat of a pair, and the x margin used up by the
+       roll at 256 x 1120
 
-Every run checks the address of every NoC read. No run yet tests a frame period at the minimum
-and one cycle below it, because overrun uses a period well below the minimum.
+Every run checks the address of every NoC read.
+
+The overrun run tests the minimum frame period with both streams at 256 x 16, L = 2,000 and
+D = 4,000. The bench takes the warp time of a pair at the ports, from its timed start (D + 4 cycles
+after its later last tap beat) to the first cycle after its last pixel has left. It measures
+10,636 cycles, which is 2WH + L + B + 60, and the next two pairs must repeat it. The minimum period
+is one cycle longer, 10,637 cycles. The third pair ends exactly at the minimum period after the
+second, so its timed start comes in the second cycle after the second's last pixel has left, and it
+must be warped with no error. The fourth ends one cycle short of the minimum after the third, so its
+timed start comes in the first cycle after the third's last pixel has left, and it must be skipped
+with STATUS.overrun and FRAMES.skipped. The bench checks that every such tap ends in the intended
+cycle.
 
 The bench prints ``FIGURE pixels_per_clock`` (output beats over cycles from the first to the last
 beat of a pair with enc_tready high), ``latency_short_entries`` and ``latency_long_entries``
 ((W + H)/2 of the geometry) and ``latency_short_cycles`` and ``latency_long_cycles`` (LATENCY).
 
 The mutant check of the sign-off caught 29 of 30 drawn mutants overall and 19 of 20 in control
-logic, against bars of 26 and 14. Two surviving mutants are a known weakness of the bench:
+logic, against bars of 26 and 14. The two survivors change no output under any input, so no test
+at the ports can catch them. The prover did not settle either within its time limit, and both pass
+all 12 runs when simulated as drawn.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
-   :widths: 35 65
+   :widths: 25 25 50
 
    * - Location
      - Mutation
+     - Why no output changes
    * - eis_correlator.sv, line 466
      - drain_stream inverted
+     - The inverted register also feeds its own hold path, so after each load at the end of a
+       pass it toggles every cycle. Its only reader is the stream of the shift result, which is
+       taken at profile_done. At 32 lanes shift +64 is the first SAD drained in the last pass, so
+       profile_done always comes three cycles after the load, when the register has toggled twice
+       and holds the loaded value.
    * - eis_tile_sequencer.sv, line 181
      - fit_keep[1] inverted in the logic of pending_state1
-
-A monitor that hashes every output in every cycle saw no difference in any of the 12 runs, and
-the prover did not settle either mutant. They stay listed until a test reaches them.
+     - pending_state1 then follows fit_state in every cycle but the one in which stream 1's report
+       is kept. It is read only at a timed start that takes stream 1's fit, which needs that
+       report since the last pair_done. fit_state is final from the cycle before the report, and
+       it cannot change before that timed start, because stream 1 is fitted last, a report is
+       kept only while no later pair waits for the fit, and a later pair's fit starts only after
+       its pair_done, which replaces the pending timed start.
 
 These flow runs and scripts cover the floorplan, clocking and test:
 

@@ -28,6 +28,7 @@ module kaituna_eis_tb;
   localparam int OP_IRQ = 23;
   localparam int OP_LIMIT = 24;
   localparam int OP_FLUSH = 25;
+  localparam int OP_WARP_TIME = 26;
 
   localparam int CASE_WORDS = 1 << 19;
   localparam int MOST_ERRORS = 20;
@@ -207,6 +208,7 @@ module kaituna_eis_tb;
     int mode;
     int idle_percent;
     bit after_reset;               // waits for the next core reset and starts as it ends
+    bit from_minimum;              // ends vblank cycles after the minimum frame period
     int releases;
   endclass
 
@@ -227,6 +229,9 @@ module kaituna_eis_tb;
   int taps_done_tag = -1;
   int tap_progress_tag = -1;
   int tap_progress[2];
+  longint tap_end[int];            // cycle of each tap's last beat
+  longint tap_period_from = 0;
+  longint tap_period = 0;
 
   // NOC RESPONDER
   longint noc_latency = 100;
@@ -275,6 +280,8 @@ module kaituna_eis_tb;
   int pair_mismatches = 0;
   bit idle_check = 0;
   bit pair_done[int];
+  longint pair_end[int];           // cycle of each pair's last beat
+  longint warp_minimum = 0;        // minimum frame period, from the warp time of a pair
 
   // RING AGENT
   class RingBeat;
@@ -470,11 +477,25 @@ module kaituna_eis_tb;
 
   function automatic void tap_begin();
     Tap tap;
+    longint beats;
     tap = tap_queue[0];
     tap_queue.pop_front();
     tap_current = tap;
     tap_active = 1;
     tap_origin = tap_last_beat + tap.vblank;
+    if (tap.from_minimum) begin
+      // The beats of both streams follow one a cycle, so the last one ends the period.
+      beats = 0;
+      for (int s = 0; s < 2; s++) begin
+        if (tap.frame_id[s] >= 0) beats += tap.lines[s] * frames[tap.frame_id[s]].width / 4;
+      end
+      tap_period_from = tap_last_beat;
+      tap_period = warp_minimum + tap.vblank;
+      tap_origin = tap_last_beat + tap_period - (beats - 1);
+      if (warp_minimum <= 0) fail($sformatf("tap %0d: no minimum frame period has been measured", tap.tag));
+      if (tap_origin < core_cycle) fail($sformatf("tap %0d: a frame period of %0d cycles starts %0d cycles in the past",
+                                                  tap.tag, tap_period, core_cycle - tap_origin));
+    end
     if (tap_origin < core_cycle) tap_origin = core_cycle;
     for (int s = 0; s < 2; s++) begin
       tap_line[s] = 0;
@@ -568,6 +589,11 @@ module kaituna_eis_tb;
     if (tap_done[0] && tap_done[1]) begin
       tap_active = 0;
       taps_done_tag = tap_current.tag;
+      tap_end[tap_current.tag] = tap_last_beat;
+      if (tap_current.from_minimum && tap_last_beat - tap_period_from != tap_period) begin
+        fail($sformatf("tap %0d ended %0d cycles after the tap before it, not %0d", tap_current.tag,
+                       tap_last_beat - tap_period_from, tap_period));
+      end
       if (tap_current.frame_id[0] >= 0 && tap_current.frame_id[1] >= 0 && tap_first_beat[0] >= 0 && tap_first_beat[1] >= 0) begin
         $display("NOTE %s %s: tap %0d done, stream 1 began %0d cycles after stream 0", test_name, stamp(),
                  tap_current.tag, tap_first_beat[1] - tap_first_beat[0]);
@@ -805,6 +831,7 @@ module kaituna_eis_tb;
       if (out_tile == tiles) begin
         pairs_checked++;
         pair_done[pair.tag] = 1;
+        pair_end[pair.tag] = core_cycle;
         if (pair_mismatches > 0) begin
           $display("ERROR %s %s: pair %0d had %0d mismatching beats of %0d", test_name, stamp(), pair.tag, pair_mismatches,
                    out_pair_beats);
@@ -1161,6 +1188,7 @@ module kaituna_eis_tb;
     tap.mode = int'(arg(10));
     tap.idle_percent = int'(arg(11));
     tap.after_reset = arg(12) & 1;
+    tap.from_minimum = (arg(12) >> 1) & 1;
     tap.releases = core_releases;
     tap_queue.push_back(tap);
   endtask
@@ -1329,6 +1357,37 @@ module kaituna_eis_tb;
     end
   endtask
 
+  // The timed start comes D + 4 cycles after the later last tap beat, and the warp stays busy in the
+  // first cycle after its last pixel has left, so the minimum frame period is one cycle longer than
+  // the warp time. D cancels between two pairs with the same D.
+  task automatic do_warp_time(input int tag, input longint delay, input int mode, input longint timeout);
+    longint start;
+    longint warp;
+    longint period;
+    start = core_cycle;
+    while (!pair_done.exists(tag)) begin
+      @(negedge clk_core);
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("time-out after %0d cycles waiting for the output of pair %0d", timeout, tag));
+        finish_run();
+      end
+    end
+    if (!tap_end.exists(tag)) begin
+      fail($sformatf("pair %0d has no tap of its own", tag));
+      return;
+    end
+    warp = pair_end[tag] + 1 - (tap_end[tag] + 4 + delay);
+    period = warp + 1;
+    if (mode == 0) begin
+      warp_minimum = period;
+      $display("NOTE %s %s: pair %0d gives a warp time of %0d cycles and a minimum frame period of %0d cycles", test_name,
+               stamp(), tag, warp, period);
+    end else if (period != warp_minimum) begin
+      fail($sformatf("pair %0d gives a minimum frame period of %0d cycles, not the %0d measured before", tag, period,
+                     warp_minimum));
+    end
+  endtask
+
   task automatic do_idle(input longint cycles);
     idle_check = 1;
     repeat (cycles) @(negedge clk_core);
@@ -1433,6 +1492,7 @@ module kaituna_eis_tb;
           if (irq !== 1'(arg(0))) fail($sformatf("irq is %b, expected %0d", irq, arg(0)));
         end
         OP_LIMIT: cycle_limit = arg(0);
+        OP_WARP_TIME: do_warp_time(int'(arg(0)), arg(1), int'(arg(2)), arg(3));
         OP_FLUSH: begin
           expected.delete();
           out_index = 0;

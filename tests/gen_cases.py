@@ -57,7 +57,8 @@ NOC_ERROR = 32
 # CASE RECORDS
 OP = dict(END=0, PRINT=1, SCENE=2, FRAME=3, WRITE=4, READ=5, POLL=6, RAW=7, EXPECT=8, TAP=9, WAIT_TAP=10,
           WAIT_TAP_BEATS=11, WAIT_OUT=12, WAIT_OUT_BEATS=13, WAIT_CORE=14, WAIT_RING=15, RESET=16,
-          WAIT_RESET=17, ENC=18, NOC=19, IDLE=20, FIGURE_PPC=21, FIGURE_LATENCY=22, IRQ=23, LIMIT=24, FLUSH=25)
+          WAIT_RESET=17, ENC=18, NOC=19, IDLE=20, FIGURE_PPC=21, FIGURE_LATENCY=22, IRQ=23, LIMIT=24, FLUSH=25,
+          WARP_TIME=26)
 READ_EQUAL, READ_POSITIVE, READ_NEGATIVE, READ_PRINT, READ_AT_LEAST = 0, 1, 2, 3, 4
 SHOW = 256
 
@@ -231,6 +232,12 @@ class Case:
     def flush(self):
         self.record('FLUSH', [], 'drop the expected pairs')
 
+    def warp_time(self, tag, delay, check, timeout=300000):
+        """Waits for the output of pair tag and takes the minimum frame period from its warp time, one
+        cycle more, or checks it."""
+        self.record('WARP_TIME', [tag, delay, int(check), timeout],
+                    '%s the minimum frame period on pair %d' % ('check' if check else 'measure', tag))
+
     def reset(self, which, core_len=16, ring_len=4, trigger=0, delay=0, clock=0):
         self.record('RESET', [which, core_len, ring_len, trigger, delay, clock],
                     'reset %s core %d ring %d trigger %d delay %d on %s' % (
@@ -393,14 +400,19 @@ class Case:
         return self.tag
 
     def tap(self, frame_ids, vblank, start=(0, 0), hblank=(0, 0), lines=None, mode=0, idle=0, after_reset=False,
-            tag=None):
+            tag=None, from_minimum=False):
+        """With from_minimum the tap ends vblank cycles after the minimum frame period measured by
+        warp_time, counted from the last beat of the tap before it."""
         tag = tag or self.new_tag()
         heights = [self.frames[f]['height'] if f is not None else 0 for f in frame_ids]
         lines = lines or heights
+        if from_minimum:
+            assert start == (0, 0) and hblank == (0, 0) and mode == 0 and idle == 0
         self.record('TAP', [tag, -1 if frame_ids[0] is None else frame_ids[0],
                             -1 if frame_ids[1] is None else frame_ids[1], vblank, start[0], start[1], hblank[0],
-                            hblank[1], lines[0], lines[1], mode, idle, int(after_reset)],
-                    'tap %d frames %s vblank %d start %s' % (tag, frame_ids, vblank, start))
+                            hblank[1], lines[0], lines[1], mode, idle, int(after_reset) | (int(from_minimum) << 1)],
+                    'tap %d frames %s %s %d start %s' % (tag, frame_ids, 'period minimum +' if from_minimum
+                                                         else 'vblank', vblank, start))
         return tag
 
     def expect(self, tag, cfg, result, measure=False):
@@ -1232,7 +1244,8 @@ def run_status():
 def run_overrun():
     case = Case('overrun', 10, 'warp overrun (DR-3): an encoder stall past the budget and frames shorter than the '
                 'warp time skip the pair at its timed start (STATUS.overrun, FRAMES.skipped), with no output for it '
-                'and the corrections unchanged')
+                'and the corrections unchanged; a frame period exactly at its minimum is warped, one cycle shorter '
+                'is skipped (SP-1)')
     case.limit(1500000)
     case.noc(100)
     width, height = 256, 16
@@ -1301,6 +1314,45 @@ def run_overrun():
         previous = tag
     case.wait_out()
     case.read(STATUS, OVERRUN)
+    case.frames_register()
+    case.corrections()
+    case.write(STATUS, 0x3F)
+
+    # The warp time is measured on one pair and checked on the next two, and the pairs after them end
+    # exactly at the minimum frame period, one cycle more, and one cycle short of it. D is the same
+    # for all and cancels.
+    exact = base.copy()
+    exact.warp_delay = 4000
+    case.noc(2000)
+    periods = [[case.frame(width, height, 105 + s, dx=0.75 * n * (1 - 2 * s), dy=0.25 * n) for s in (0, 1)]
+               for n in range(4)]
+    cfg = case.commit(case.with_frames(exact, periods[0]))
+    measured, _ = case.pair(cfg, periods[0])
+    case.wait_tap_beats(measured, 0, 1)
+    cfg = case.commit(case.with_frames(exact, periods[1]))
+    reference, _ = case.pair(cfg, periods[1])
+    case.warp_time(measured, exact.warp_delay, check=False)
+    case.wait_tap_beats(reference, 0, 1)
+    cfg = case.commit(case.with_frames(exact, periods[2]))
+    case.say('pair %d ends exactly the minimum frame period after pair %d: its timed start comes in the second '
+             'cycle after the last pixel of pair %d has left, and it is warped' % (reference + 1, reference,
+                                                                                  reference))
+    at_minimum, _ = case.pair(cfg, periods[2], vblank=0, from_minimum=True)
+    case.warp_time(reference, exact.warp_delay, check=True)
+    case.wait_tap_beats(at_minimum, 0, 1)
+    cfg = case.commit(case.with_frames(exact, periods[3]))
+    case.say('pair %d ends one cycle short of the minimum frame period after pair %d: its timed start comes in '
+             'the first cycle after the last pixel of pair %d has left, and it is skipped' % (at_minimum + 1,
+                                                                                             at_minimum, at_minimum))
+    below, _ = case.pair(cfg, periods[3], vblank=-1, from_minimum=True, options=dict(skipped=True))
+    case.wait_ring(20)
+    case.read(STATUS, 0, label='STATUS after the timed start at the minimum frame period')
+    case.wait_out_beats(at_minimum, 1, timeout=20000)
+    case.warp_time(at_minimum, exact.warp_delay, check=True)
+    case.wait_tap()
+    case.wait_core(exact.warp_delay + 100)
+    case.wait_ring(20)
+    case.read(STATUS, OVERRUN, label='STATUS after the timed start one cycle short of the minimum frame period')
     case.frames_register()
     case.corrections()
     return case
@@ -1418,7 +1470,9 @@ def motion_size(profiles, pairs):
 def run_single():
     case = Case('single', 12, 'one stream enabled (DR-16), with the other silent or sending frames that are '
                 'ignored; corrections driven to the crop clamps and the roll to its limit, both signs, so that the '
-                'last tile row and column and the smallest frame (256x16) read at the frame edges (DR-6)')
+                'last tile row and column and the smallest frame (256x16) read at the frame edges (DR-6); an '
+                'abandoned frame with no other stream in its pair; a stream enabled with its first tuser right after '
+                'the last beat of a pair; the x margin used up by the roll at 256x1120')
     case.limit(1500000)
     case.noc(150)
     reached = set()
@@ -1490,9 +1544,62 @@ def run_single():
     assert result['shifts'][0] is None
     case.wait_out()
     case.read(STATUS, 0)
+
+    case.say('stream 0 alone sends 8 of 16 lines, and its next tuser abandons the frame in a pair that has no '
+             'other stream')
+    cut = case.tap([case.frame(width, height, 128), None], case.vblank(alone, tap_cycles(width, height, 1)),
+                   lines=(8, 0))
+    first = case.frame(width, height, 129)
+    second = [case.frame(width, height, 129, 2.0, 0.5), case.frame(width, height, 130)]
+    case.wait_tap_beats(cut, 0, 1)
+    # Stream 1's bases go in now, so that the commit before the next pair is short.
+    alone = case.commit(case.with_frames(config(width, height, en=1, k=0), [first, second[1]]))
+    tag, result = case.pair(alone, [first, None], options=dict(restart=(0,)))
+    assert result['shifts'][0] is None
+
+    # Stream 1's first beat comes in the cycle after stream 0's last, so the new pair opens while the
+    # last one closes. Stream 0 joins it after the last pair's timed start, and the new pair's timed
+    # start is clear of the last pair's warp.
+    case.wait_tap_beats(tag, 0, 1)
+    both = case.commit(case.with_frames(config(width, height, en=3, k=0), second))
+    case.say('pair %d: stream 1 is enabled and its first tuser follows the last beat of pair %d, stream 0 is '
+             'searched against its frame of pair %d' % (tag + 1, tag, tag))
+    assert both.warp_delay + 1000 < 9000 + tap_cycles(width, height, 1)
+    tag, result = case.pair(both, second, vblank=1, start=(9000, 0))
+    assert result['shifts'][0] is not None and result['shifts'][1] is None
+    case.wait_out()
+    case.read(STATUS, 0)
+    case.corrections()
     for needed in ('512x32 x+', '512x32 x-', '512x32 roll+', '512x32 roll-', '256x16 x+', '256x16 x-'):
         assert needed in reached, (needed, reached)
     case.say('clamps reached: %s' % ', '.join(sorted(reached)))
+
+    # At the roll limit the corner excursion of a tall frame of the smallest width, (|b| H) >> 13, is
+    # larger than the crop margin (W 13107) >> 10, so the x correction is held at 0. The first pair's
+    # timed start is replaced by the second's pair_done, and a core reset ends the second's warp.
+    width, height = 256, 1120
+    tall = [case.frame(width, height, 131), case.frame(width, height, 131, 3.0, 0.0, -0.04)]
+    first = config(width, height, en=1, k=0, warp_delay=100000)
+    cfg = case.commit(case.with_frames(first, [tall[0], None]))
+    tag, _ = case.pair(cfg, [tall[0], None], options=dict(skipped=True))
+    case.wait_tap_beats(tag, 0, 1)
+    second = config(width, height, en=1, k=0, warp_delay=6000)
+    cfg = case.commit(case.with_frames(second, [tall[1], None]))
+    gap = latency_estimate(width, height) + 1000
+    assert gap + tap_cycles(width, height, 1) + 5000 < first.warp_delay
+    tag, result = case.pair(cfg, [tall[1], None], vblank=gap)
+    state, terms = result['corrections'][0]
+    excursion = (abs(terms['b']) * height) >> 13
+    assert state.roll == -model.ROLL_LIMIT_MAX and state.cx == 0 and excursion > (width * 13107) >> 10, (state, terms)
+    case.say('pair %d: %dx%d with the roll at -%d, the roll excursion of %d exceeds the x margin of %d, so '
+             'CORR0_X is 0' % (tag, width, height, model.ROLL_LIMIT_MAX, excursion, (width * 13107) >> 10))
+    case.wait_out_beats(tag, 2 * 4096)
+    case.wait_ring(20)
+    case.corrections(streams=(0,))
+    case.read(STATUS, OVERRUN)
+    case.frames_register()
+    case.reset(1)
+    case.core_reset_model()
     return case
 
 
