@@ -28,7 +28,7 @@ PLACE_FILES     = flow/constraints/eis_shift.sdc \
                   $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_checks.tcl)
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fault image test \
-        bench coverage mutants reset-x reset-x-fault ci \
+        bench coverage mutants reset-x reset-x-fault scan-shift scan-shift-fault ci \
         cts route final signoff clean
 
 all: place
@@ -107,8 +107,20 @@ reset-x-fault:
 	! scripts/reset_x.sh build/reset_x_fault/rtl
 	@echo "reset-x failed on the copy without resets, as it must"
 
+# Scan shift through all 16 chains of the placed netlist, then both resets and a frame pair (DR-18).
+scan-shift: place
+	scripts/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt
+
+# It must fail on a copy with scan_in[3] and scan_in[4] swapped and chain 9 cut, and without the
+# resets after the shift. Each run exits 0 only when the failure shows exactly where it must. The
+# second run reuses the simulator that scan-shift built.
+scan-shift-fault: scan-shift
+	scripts/scan_shift.sh --fault $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt
+	scripts/scan_shift.sh --no-reset $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt
+
 # CONTINUOUS INTEGRATION
-ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault
+ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault \
+    scan-shift scan-shift-fault
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # CLOCK TREE AND GLOBAL ROUTE

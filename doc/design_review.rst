@@ -139,7 +139,7 @@ run yet.
      - test_mode masks the resets, so the flops hold scan data after shift.
      - minor
      - Both resets are applied after shift mode.
-     - scan shift simulation (not yet built)
+     - scan shift simulation (scripts/scan_shift.sh)
    * - R2-1
      - With the filter c = (1 - k)(c_prev - m) and the origin at nominal + c, the correction
        runs against the motion, so a shake of m pixels moves the output by about 2m.

@@ -63,6 +63,10 @@ clk_ring. The chain lengths come with the hand-off views.
 
 After shift, set test_mode and scan_en to 0 and apply both resets at their minimum lengths before
 any functional traffic, because the flops still hold scan data.
+The commit request is not reset, since a ring reset must keep a transfer in flight, so after shift
+CTRL can report a commit in flight until the core's resend handshake settles it. The scan shift
+simulation saw it clear within 200 ring cycles. Poll CTRL until it is clear before the first
+commit.
 
 Pins
 ====

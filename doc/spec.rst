@@ -1111,11 +1111,15 @@ These flow runs and scripts cover the floorplan, clocking and test:
    * - placed timing from enc_tready
      - not yet run
    * - hold repair count of the first clock tree
-     - not yet run
+     - r05: 12,963 buffers (1,206 at macro inputs) with the platform's buffers; r07: 5,598 HB
+       delay cells, 73 of them at macro inputs, with the SRAM clock pins on the register tree
    * - four-state reset simulation (scripts/reset_x.sh, Icarus, RTL with a four-state model of
        the clock gate)
      - passes, no control output unknown in 2,000 core cycles after both resets at their minimum
        lengths
    * - scan shift simulation through all 16 chains, ending with both resets and a functional
-       frame
-     - not yet built
+       frame (scripts/scan_shift.sh, Verilator, netlist from the database)
+     - passes on the placed netlist in CI: every chain returns its input after exactly its
+       length (654 or 655 flops on clk_core, 752 on clk_ring), then one 256 x 16 frame pair
+       matches the model beat by beat; fails on a netlist with two scan inputs swapped and a chain
+       cut, and without the resets after shift
