@@ -21,11 +21,14 @@ ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
             $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 STAGE     = flow/stage.sh $(STAMPS)
 
+# Revision B's settings include revision A's, so those are an input of every revision B stage.
+REVISION_FILES  = $(if $(filter $(REVISION_B),$(CONFIG)),flow/eis_a.mk)
 SYNTH_FILES     = design.json $(or $(VERILOG_FILES),$(RTL_FILES)) flow/constraints/eis_func.sdc \
-                  flow/scripts/set_rc.tcl
-FLOORPLAN_FILES = $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
+                  flow/scripts/set_rc.tcl $(REVISION_FILES)
+FLOORPLAN_FILES = $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl) \
+                  $(if $(REVISION_FILES),$(addprefix flow/scripts/,outline_b.tcl floorplan_b.tcl)) $(REVISION_FILES)
 PLACE_FILES     = flow/constraints/eis_shift.sdc \
-                  $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_checks.tcl)
+                  $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_checks.tcl) $(REVISION_FILES)
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fault image test \
         bench coverage mutants reset-x reset-x-fault scan-shift scan-shift-fault ci \
@@ -54,9 +57,12 @@ place: floorplan
 early: place
 	signoff run signoff/eis_a.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff_early
 
+# Revision B's outline and pins are also checked against revision A's floorplan.
+REFERENCE_DB = $(if $(REVISION_FILES),build/eis_a/results/asap7/kaituna_eis/base/2_floorplan.odb)
+
 check-floorplan: place
 	EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(CONFIG) \
-	EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt $(if $(REFERENCE_DB),EIS_CHECK_REFERENCE_DB=$(REFERENCE_DB)) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with one ISP pin moved to the north edge, and on
@@ -124,10 +130,10 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # CLOCK TREE AND GLOBAL ROUTE
-CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl)
-GRT_FILES = flow/scripts/grt_reports.tcl
+CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl) $(REVISION_FILES)
+GRT_FILES = flow/scripts/grt_reports.tcl $(REVISION_FILES)
 
-.PHONY: grt route final
+.PHONY: grt congestion route final eco
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 cts: place
@@ -141,6 +147,16 @@ grt: cts
 	$(STAGE) grt cts $(RESULTS)/5_1_grt.odb "ROUTING" $(CONFIG) "$(DONT_USE)" $(GRT_FILES) -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
+# Congestion picture and channel figures from the global router's gcell usage.
+congestion: grt
+	$(STAGE) congestion grt $(REPORTS)/5_1_grt_congestion.png "" $(CONFIG) "" \
+	  flow/scripts/congestion_b.tcl flow/scripts/congestion_image_b.py -- sh -c '\
+	  EIS_CONGESTION_DB=$(RESULTS)/5_1_grt.odb EIS_CONGESTION_BOXES=$(REPORTS)/5_1_grt_congestion.txt \
+	  EIS_CONGESTION_REPORT=$(REPORTS)/5_1_grt_congestion.rpt \
+	    openroad -no_init -no_splash -exit flow/scripts/congestion_b.tcl && \
+	  klayout -zz -rd boxes_file=$(REPORTS)/5_1_grt_congestion.txt -rd image_file=$(REPORTS)/5_1_grt_congestion.png \
+	    -r flow/scripts/congestion_image_b.py'
+
 # DETAILED ROUTE AND FINAL VIEWS
 # The final stage writes 6_final.odb, .def, .v, .sdc and .spef, then streams the GDS.
 route: grt
@@ -151,6 +167,20 @@ final: route
 	$(STAGE) final route $(RESULTS)/6_final.gds "FINISHING" $(CONFIG) "$(DONT_USE)" -- sh -c '\
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish && \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds'
+
+# TIMING ECO
+# Repair on the routed database with the final stage's parasitics, reroute the touched nets, then
+# the final views and GDS again, all in the flow variant eco.
+ECO_RESULTS = $(BUILD)/results/asap7/kaituna_eis/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
+
+eco: final
+	$(STAGE) eco final $(ECO_RESULTS)/6_final.gds "ECO" $(CONFIG) "$(DONT_USE)" flow/scripts/eco.tcl -- sh -c '\
+	  $(ECO_ORFS) EIS_ECO_DB=../base/6_final.odb EIS_ECO_SDC=../base/6_final.sdc \
+	    EIS_ECO_SPEF=$(abspath $(RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_0_eco \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ECO_ORFS) do-6_report && $(ECO_ORFS) do-gds'
 
 # SIGN-OFF
 # Revision A to GDS with the whole sign-off run, revision B through global route, and the project's
@@ -169,7 +199,7 @@ signoff:
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl; \
 	run scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt; \
 	run $(MAKE) --no-print-directory reset-x; \
-	run $(REVISION_B_MAKE) grt check-floorplan image; \
+	run $(REVISION_B_MAKE) grt check-floorplan image congestion; \
 	echo "signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some steps failed, see == FAILED above)"; \
 	exit $$status
 

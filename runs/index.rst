@@ -61,3 +61,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - -
      - 31,556 cells and macros (52%)
+   * - r06 revision B through global route
+     - 1171265 with the clock tree script of fce808f
+     - global route and repair
+     - -4.2
+     - -14.5
+     - +5.0 fast
+     - 0
+     - -
+     - 53,769 core (299.9 x 179.3)

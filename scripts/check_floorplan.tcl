@@ -206,6 +206,62 @@ foreach bterm [$block getBTerms] {
 check::result [expr {![llength $pin_faults]}] pin_sides \
   [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : "$sides, west and east below [format %.2f $revision_b_top] um"}]
 
+# PINS AGAINST REVISION A
+# With a reference database, the core keeps its width and south edge, every west, south and east
+# pin keeps its shape and layer, and every north pin keeps its x and layer, so the order holds.
+if {[info exists ::env(EIS_CHECK_REFERENCE_DB)]} {
+  set reference [odb::dbDatabase_create]
+  if {[catch {odb::read_db $reference $::env(EIS_CHECK_REFERENCE_DB)} message]} {
+    check::result 0 reference_outline "$::env(EIS_CHECK_REFERENCE_DB) unreadable: $message"
+    check::result 0 reference_pins "no reference database"
+  } else {
+    set reference_block [[$reference getChip] getBlock]
+    set reference_core [$reference_block getCoreArea]
+    set reference_die [$reference_block getDieArea]
+    set outline_faults {}
+    foreach {name box other} [list core $core $reference_core die $die $reference_die] {
+      if {[$box xMin] != [$other xMin] || [$box xMax] != [$other xMax] || [$box yMin] != [$other yMin]} {
+        lappend outline_faults [format "%s x %.3f-%.3f y from %.3f um, reference x %.3f-%.3f y from %.3f um" $name \
+          [check::um [$box xMin]] [check::um [$box xMax]] [check::um [$box yMin]] \
+          [check::um [$other xMin]] [check::um [$other xMax]] [check::um [$other yMin]]]
+      }
+    }
+    check::result [expr {![llength $outline_faults]}] reference_outline \
+      [expr {[llength $outline_faults] ? [join $outline_faults "; "] : [format "core width %.3f um and south edge as in the reference" [check::um [$core dx]]]}]
+
+    set reference_faults {}
+    set compared {west 0 south 0 east 0 north 0}
+    foreach reference_bterm [$reference_block getBTerms] {
+      if {[$reference_bterm getSigType] in {POWER GROUND}} continue
+      set name [$reference_bterm getName]
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || ![llength [$bterm getBPins]] || ![llength [$reference_bterm getBPins]]} {
+        lappend reference_faults "$name missing here or in the reference"
+        continue
+      }
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set other [lindex [[lindex [$reference_bterm getBPins] 0] getBoxes] 0]
+      set north [expr {[$other yMax] == [$reference_die yMax]}]
+      if {$north} {
+        set same [expr {[$box xMin] == [$other xMin] && [$box xMax] == [$other xMax] && [$box yMax] == [$die yMax]}]
+        set side north
+      } else {
+        set same [expr {[$box xMin] == [$other xMin] && [$box xMax] == [$other xMax] && [$box yMin] == [$other yMin] && [$box yMax] == [$other yMax]}]
+        set side [expr {[$other xMin] == [$reference_die xMin] ? "west" : [$other xMax] == [$reference_die xMax] ? "east" : "south"}]
+      }
+      if {[[$box getTechLayer] getName] ne [[$other getTechLayer] getName]} { set same 0 }
+      if {!$same} {
+        lappend reference_faults [format "%s at (%.3f %.3f) %s, reference (%.3f %.3f) %s" $name \
+          [check::um [$box xMin]] [check::um [$box yMin]] [[$box getTechLayer] getName] \
+          [check::um [$other xMin]] [check::um [$other yMin]] [[$other getTechLayer] getName]]
+      }
+      dict incr compared $side
+    }
+    check::result [expr {![llength $reference_faults]}] reference_pins \
+      [expr {[llength $reference_faults] ? "[llength $reference_faults] pins moved: [join [lrange $reference_faults 0 9] {; }]" : "$compared as in the reference, north on the lowered edge"}]
+  }
+}
+
 # ROUTING LAYERS
 # Signals on M2 to M7 in the settings, and M8 and M9 only in the supply grid.
 set min_layer [check::setting MIN_ROUTING_LAYER]

@@ -1,0 +1,82 @@
+namespace eval eis {}
+
+# Timing ECO on the routed database: repair with extracted parasitics, reroute only the nets whose
+# cells were added, moved or resized, and write the result as 6_1_fill.odb of this flow variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(EIS_ECO_DB) $::env(EIS_ECO_SDC)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set summary [open $reports/eco_summary.rpt w]
+
+proc eis::timing_line {channel label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%-14s %-4s setup wns %8.1f ps  tns %10.1f ps  hold wns %7.1f ps  tns %8.1f ps" \
+      $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  flush $channel
+}
+
+# CONSTRAINTS AND PARASITICS
+# The final stage's extraction is read for both corners. extract_parasitics is not run here,
+# because it drops the router's patches from the database that this step writes.
+set ::clock_tree_built 1
+source $::env(EIS_SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(EIS_ECO_SPEF)
+}
+eis::timing_line $summary "routed"
+report_checks -path_delay max -group_path_count 5 -corner slow > $reports/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $reports/eco_before_hold.rpt
+
+# REPAIR
+# The cell of every instance is noted first, so that the nets of added, moved and resized cells
+# can be found afterwards.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(EIS_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin $::env(EIS_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts $summary "changed instances: $changed, rerouted nets: [dict size $nets]"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# RESULT
+# Timing after the change comes from the final report of this variant, which extracts again.
+close $summary
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts [read [set channel [open $reports/eco_summary.rpt]]][close $channel]
