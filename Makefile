@@ -133,7 +133,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl) $(REVISION_FILES)
 GRT_FILES = flow/scripts/grt_reports.tcl $(REVISION_FILES)
 
-.PHONY: grt congestion route final eco
+.PHONY: grt congestion route final layout-image eco
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 cts: place
@@ -168,6 +168,12 @@ final: route
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish && \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds'
 
+# Routed layout picture from the GDS, signal metals only.
+layout-image: final
+	$(STAGE) layout-image final $(REPORTS)/6_final.png "" $(CONFIG) "" flow/scripts/layout_image.py -- \
+	  klayout -zz -rd gds_file=$(RESULTS)/6_final.gds -rd image_file=$(REPORTS)/6_final.png \
+	    -r flow/scripts/layout_image.py
+
 # TIMING ECO
 # Repair on the routed database with the final stage's parasitics, reroute the touched nets, then
 # the final views and GDS again, all in the flow variant eco.
@@ -191,7 +197,7 @@ REVISION_B_MAKE = $(MAKE) --no-print-directory CONFIG=$(REVISION_B) BUILD=build/
 signoff:
 	@status=0; \
 	run() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
-	run $(MAKE) --no-print-directory final CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
+	run $(MAKE) --no-print-directory final layout-image CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
 	run signoff run signoff/eis_a.toml --out build/signoff/eis_a; \
 	run env EIS_CHECK_DB=$(FINAL)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_a.mk \
 	  EIS_CHECK_CHAINS=$(FINAL)/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \

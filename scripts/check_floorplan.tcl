@@ -56,7 +56,9 @@ foreach inst [$block getInsts] {
   set area [expr {[check::um [$master getWidth]] * [check::um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER} || [string match TAPCELL* [$master getName]]} {
+  } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+    continue
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
     set physical_area [expr {$physical_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -278,8 +280,14 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getGeometry] {
-      if {[[$shape getTechLayer] getName] in {M8 M9}} { lappend layer_faults "[$net getName] routed on M8 or M9" }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
+        lappend layer_faults "[$net getName] routed on [$layer getName]"
+        break
+      }
     }
   }
 }

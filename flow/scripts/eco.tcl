@@ -34,8 +34,9 @@ report_checks -path_delay max -group_path_count 5 -corner slow > $reports/eco_be
 report_checks -path_delay min -group_path_count 5 -corner fast > $reports/eco_before_hold.rpt
 
 # REPAIR
-# The cell of every instance is noted first, so that the nets of added, moved and resized cells
-# can be found afterwards.
+# The cell and place of every instance are noted first, so that the nets of added, moved and
+# resized cells can be found afterwards. Pin swaps, gate cloning and buffer removal change nets
+# of cells that stay as they are, so they are left out.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -43,13 +44,76 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# SCAN ENABLE AND TEST MODE
+# buffer_ports leaves out inputs under case analysis, so both ports reached their loads
+# unbuffered, and scan_en drove 10,569 scan flops straight from the pin. Each gets a buffer beside
+# its pin, and repair_design builds the enable's tree with the case analysis lifted.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {scan_en test_mode} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$core yMax]) / $dbu - 2.0}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# SCAN PORTS
+# The chains are stitched after placement, so some scan pins reach a flop with no buffer between.
+# Each such pin gets a buffer of its own beside it: an input buffer takes over all loads, and an
+# output buffer drives the pin alone.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc eis::buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  if {$output} {
+    set driver [lindex [lmap iterm $iterms { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {[llength $iterms] == 1 && [eis::buffer [$driver getInst]]} continue
+  } else {
+    set unbuffered [lmap iterm $iterms { expr {[eis::buffer [$iterm getInst]] ? [continue] : $iterm} }]
+    if {$unbuffered eq {}} continue
+  }
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer ${label}_port_buffer]
+  set inner [odb::dbNet_create $block ${label}_port_net]
+  if {$output} {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $summary "port buffer for $name"
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+eis::timing_line $summary "ports buffered"
+
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(EIS_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(EIS_ECO_HOLD_MARGIN) -setup_margin 0 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 set_dont_use $delay_cells
-repair_timing -setup -setup_margin $::env(EIS_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $::env(EIS_ECO_SETUP_MARGIN) -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
+eis::timing_line $summary "repaired"
 
 # REROUTE
 set changed 0
