@@ -70,7 +70,7 @@ run yet.
      - serious
      - Each stream's cache and adders sit in the pin channel of its macro pair, so only the tap
        beat travels from the west edge.
-     - placed congestion map of revision A, global route of revision B (neither run yet)
+     - congestion map of revision A at global route (r07), global route of revision B (r06)
    * - DR-8
      - A strip is about 36 bursts. With four outstanding the fill takes 9 x (L + 20) cycles and
        misses the 4,096-cycle tile above L = 435, so the warp stalls at every stream switch.
@@ -83,7 +83,8 @@ run yet.
        380 ps of wire and fan-out against 380 ps available.
      - minor
      - Two-entry skid buffer at the encoder port.
-     - placed timing from enc_tready (not yet run)
+     - routed timing (r07): the worst setup paths are profile macro reads and cache
+       writes; no report of the enc_tready paths alone was made
    * - DR-10
      - A registered minimum tree of 63 nodes carrying the minimum and two neighbours is about
        15,000 instances.
@@ -99,7 +100,8 @@ run yet.
        21.4%, see SP-6), profile
        pins face shared vertical channels, and the first clock tree decides between hold cells
        and early macro clocks.
-     - hold repair count of the first clock tree (not yet run)
+     - hold repair count of the first clock tree (r05: 1,206 buffers at macro inputs; r07, with
+       delay cells: 73, so the macro clocks stay on the register tree)
    * - DR-12
      - With y down, reading the column and row roll estimates the same way averages any roll to
        zero.

@@ -1104,12 +1104,14 @@ These flow runs and scripts cover the floorplan, clocking and test:
 
    * - Check
      - State
-   * - placed congestion map of revision A
-     - not yet run
+   * - congestion map of revision A
+     - r07: no gcell over capacity after global route; r06 compares the profile channels of both
+       revisions
    * - global route of revision B
-     - not yet run
+     - r06: no overflow, 18.4% of the routing resources (14.9% in revision A); setup -4.2 ps
    * - placed timing from enc_tready
-     - not yet run
+     - routed timing (r07): the worst setup paths are profile macro reads and cache
+       writes; no report of the enc_tready paths alone was made
    * - hold repair count of the first clock tree
      - r05: 12,963 buffers (1,206 at macro inputs) with the platform's buffers; r07: 5,598 HB
        delay cells, 73 of them at macro inputs, with the SRAM clock pins on the register tree
@@ -1119,7 +1121,7 @@ These flow runs and scripts cover the floorplan, clocking and test:
        lengths
    * - scan shift simulation through all 16 chains, ending with both resets and a functional
        frame (scripts/scan_shift.sh, Verilator, netlist from the database)
-     - passes on the placed netlist in CI: every chain returns its input after exactly its
+     - passes on the placed netlist in CI and on the final netlist (r07): every chain returns its input after exactly its
        length (654 or 655 flops on clk_core, 752 on clk_ring), then one 256 x 16 frame pair
        matches the model beat by beat; fails on a netlist with two scan inputs swapped and a chain
        cut, and without the resets after shift

@@ -70,3 +70,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - -
      - 53,769 core (299.9 x 179.3)
+   * - r07 revision A to GDS, first whole sign-off
+     - fce808f (layout), 3ff2794 (sign-off)
+     - GDS, whole sign-off
+     - -39.3
+     - -66.2
+     - -21.5 slow, -18.1 fast
+     - 0
+     - 0
+     - 60,247 core, 51.5% routed
