@@ -138,11 +138,14 @@ Causes, as far as they are known:
 - IR drop: 138.5 mW of the 158.7 mW is macro power (the specification's figures on top of the
   macros' Liberty power), concentrated at the bank macros, while the grid was sized for 172 mW
   spread evenly over the core. The worst point is at the east end of the stream 1 banks.
-- rtl: 168 of the differing registers are rows 1 and 2 of the profile word registers of both
-  streams, behind their clock gates, and the macro inputs are the profile macros' write data from
-  the same rows. equiv (final against synthesized netlist) passes and the bench passes on both
-  netlists, so the difference lies between the RTL as the check reads it and synthesis. It is not
-  yet diagnosed.
+- rtl: 168 of the differing registers carry the names of rows 1 and 2 of the profile word
+  registers, and the macro inputs are the profile macros' write data from them. Synthesis keeps
+  each word register (12 rows of 21 bits) as three 84-bit groups, one for each kind of flop
+  (row 0 with no clear, the others with a synchronous clear), and names the groups
+  ``left_row[0..2][0..83]``. The netlist's ``left_row[1][0]`` is therefore not the RTL's, and the
+  check, which pairs registers by name, compares unrelated next states. equiv (final against
+  synthesized netlist) passes and the bench passes on both netlists. Synthesis must keep the
+  flops' names (split the nets and name each flop before mapping) for the check to pair them.
 
 Our own checks on the final database: ``scripts/check_floorplan.tcl`` passed every item
 (utilization 51.54%, SLVT 1.8%, pins, routing layers, 16 chains), and ``scripts/clock_report.tcl``

@@ -72,8 +72,9 @@ Open (each in signoff/pending or the run records):
   the port registers to the mean.
 - IR drop 5.7% against 3%, at the bank macros on the east edge.
 - The rtl check finds 257 registers and 168 macro inputs that differ from the RTL in its proof,
-  while equivalence with the synthesized netlist and the bench on both netlists pass. Not yet
-  diagnosed.
+  while equivalence with the synthesized netlist and the bench on both netlists pass. Synthesis
+  regroups the profile word registers under names that no longer match the RTL's rows (r07), so
+  synthesis must keep the flops' names.
 - Revision B after global route misses setup by 4.2 ps; it has not been routed.
 - Hand-off views other than GDS, netlist, SPEF and SDC (LEF abstract and Liberty) are not built.
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
