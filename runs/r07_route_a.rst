@@ -161,3 +161,36 @@ passed::
 
     SCAN-SHIFT PASS frame pair: 44077 core cycles, 1 pairs and 8192 beats checked
     SCAN-SHIFT PASS: 16 chains, both resets after the shift and the frame pair
+
+Timing ECO on the routed database
+---------------------------------
+
+``make eco`` repairs in the flow variant eco, starting from this run's 6_final.odb with its
+extraction read for both corners. Its repair closes timing in its own estimate (extracted
+parasitics for the nets it keeps, estimates for the new ones)::
+
+    routed         slow setup wns    -39.3 ps  tns      -66.2 ps  hold wns   -26.9 ps  tns    -28.2 ps
+    routed         fast setup wns    194.0 ps  tns        0.0 ps  hold wns   -18.1 ps  tns   -253.9 ps
+    ports buffered slow setup wns    -39.3 ps  tns      -66.2 ps  hold wns   -23.6 ps  tns    -24.9 ps
+    ports buffered fast setup wns    194.0 ps  tns        0.0 ps  hold wns   -29.1 ps  tns   -276.0 ps
+    repaired       slow setup wns      6.1 ps  tns        0.0 ps  hold wns    10.6 ps  tns      0.0 ps
+    repaired       fast setup wns    194.0 ps  tns        0.0 ps  hold wns     5.0 ps  tns      0.0 ps
+
+It puts a buffer at scan_en, test_mode and seven scan pins, lets repair_design build the enable's
+tree (183 buffers), and adds 338 hold cells and resizes 8 cells for setup. Pin swaps, cloning and
+buffer removal are left out, since they rewire cells that do not move.
+
+The reroute has not yet finished in a run:
+
+- The first attempt ran beside the sign-off run and was killed by the kernel for memory at 34 GB
+  in detailed routing.
+- The second let detailed placement move unchanged cells and rerouted only the nets of added,
+  moved and resized cells. Detailed routing stopped in its second iteration::
+
+      [ERROR DRT-1231] Pin u_motion_fit/mul_a\[15\]$_DFFE_PP_/D does not have access point
+
+- The third locked every unchanged cell during legalization and also rerouted the nets of every
+  cell within 0.3 um of a changed one (18,460 violations after the first pass). It stopped in the
+  second iteration on the same pin, so the pin is blocked by a new neighbour's cell shapes rather
+  than by wires.
+- The fourth keeps a free site on each side of every new cell while it is legalized.

@@ -111,28 +111,78 @@ repair_timing -hold -hold_margin $::env(EIS_ECO_HOLD_MARGIN) -setup_margin 0 \
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(EIS_ECO_SETUP_MARGIN) -skip_last_gasp \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# Unchanged cells are locked while the new and resized ones are legalized, so that no routed
+# cell moves. New cells keep a site free on each side: twice the same flop pin was left with no
+# access point next to a new cell (DRT-1231).
+set_placement_padding -global -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 eis::timing_line $summary "repaired"
 
 # REROUTE
-set changed 0
-set nets {}
+# The nets of added, moved and resized cells are rerouted, and so are the nets of every cell
+# within 0.3 um of one (the same row or the next).
+set bin [expr {5 * $dbu}]
+set margin [expr {$dbu * 3 / 10}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
+  lappend changed $inst
+}
+set touched {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  dict set touched [$inst getName] $inst
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach other [dict get $bins $x,$y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        dict set touched [$other getName] $other
+      }
+    }
+  }
+}
+set nets {}
+foreach inst [dict values $touched] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
 }
+set changed [llength $changed]
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts $summary "changed instances: $changed, rerouted nets: [dict size $nets]"
+puts $summary "changed instances: $changed, with neighbours [dict size $touched], rerouted nets: [dict size $nets]"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -66,8 +66,13 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
-- Timing: setup -39.3 ps and hold -21.5 ps on revision A after routing; `make eco` (a repair on
-  the routed database) is written and was being run when these figures were taken.
+- Timing: setup -39.3 ps and hold -21.5 ps on revision A after routing. `make eco`, a repair on
+  the routed database, closes both in its own estimate (+6.1 ps setup, +5.0 ps hold) and buffers
+  the scan enable and scan pins, but its reroute has not yet completed in a run (r07).
+- The scan enable has no buffer tree in the routed database of r07 (10,587 pins over the slew
+  limit), and six scan pins have no port buffer: the flow reads the mode constraints, whose case
+  analysis keeps repair away from scan_en. The ECO mends both; the flow itself should read the
+  enable free.
 - Port skew of the ISP tap registers (117 ps against 42 ps): the register tree does not balance
   the port registers to the mean.
 - IR drop 5.7% against 3%, at the bank macros on the east edge.
