@@ -194,3 +194,15 @@ The reroute has not yet finished in a run:
   second iteration on the same pin, so the pin is blocked by a new neighbour's cell shapes rather
   than by wires.
 - The fourth keeps a free site on each side of every new cell while it is legalized.
+
+Notes on the run
+----------------
+
+- The clock tree stage ran a second time in the same folder, after ``scripts/clock_report.tcl``
+  (one of its inputs) was edited while the first run was going. The second run gave the same
+  figures (5,598 hold cells, +1.3 ps setup, +7.2 ps hold at the slow corner). A global route
+  started behind it was stopped before it wrote anything but its log, so the global route lines
+  above come from the first run's log, as read during the run. The stage stamps of global route,
+  detailed route and final were then written again for the unchanged outputs.
+- Not checked on this database: the LEF abstract and the Liberty views, which the flow does not
+  build yet.
