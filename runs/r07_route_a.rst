@@ -193,7 +193,15 @@ The reroute has not yet finished in a run:
   cell within 0.3 um of a changed one (18,460 violations after the first pass). It stopped in the
   second iteration on the same pin, so the pin is blocked by a new neighbour's cell shapes rather
   than by wires.
-- The fourth keeps a free site on each side of every new cell while it is legalized.
+- The fourth kept a free site on each side of every new cell while it was legalized. The first
+  pin was routed, but detailed routing stopped in the second iteration on another flop's data
+  pin::
+
+      [ERROR DRT-1231] Pin u_profile/g_stream\[0\].cache\[3\]\[5\]$_DFFE_PP_/D does not have access point
+
+  Both failing pins are data pins of unchanged flops whose nets were rerouted. The next attempt
+  should reroute every net from the global-route guides, as a full detailed route (about 70
+  minutes here), rather than search for the blocking shapes one pin at a time.
 
 Notes on the run
 ----------------
