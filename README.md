@@ -85,8 +85,8 @@ Open (each in signoff/pending or the run records):
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
   output for any input; the reasons are in the specification.
 - The design is about 55% above the planned 50,000 instances at the smallest lane count.
-- CI takes about an hour, against an aim of 20 minutes: placement and the scan shift simulation
-  are most of it.
+- CI takes about 45 minutes, against an aim of 20: placement and the scan shift simulation are
+  most of it.
 
 ## Using it
 
@@ -100,7 +100,8 @@ faults, and the scan shift simulation on the placed netlist with its faults.
 `make signoff` rebuilds revision A to GDS and revision B through global route from a clean
 checkout, runs `signoff run signoff/eis_a.toml` and our own checks on the routed database (the
 floorplan check, the clock report, the scan shift simulation, the four-state reset simulation),
-and fails if any of them fails. It takes about three hours on 8 threads.
+and fails if any of them fails. From its stage times it takes about four hours on 8 threads; it
+has not yet been run end to end from a clean checkout, only stage by stage.
 
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`,
 `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
