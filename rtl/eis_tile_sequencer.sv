@@ -196,25 +196,32 @@ module eis_tile_sequencer
   // origin 0.05 (W-1, H-1), which in Q20 is 52429 (W-1) and 52429 (H-1) exactly. With
   // W = 256 u, H = 16 v and 52429 = 4 x 51 x 257 + 1 these are
   //   51 u (2^18 + 2^10) + (256 u - 52429)   and   51 v (2^14 + 2^6) + (16 v - 52429).
-  // The products by 51 and the bracketed terms are registered at pair_done, and the sums are
-  // formed in the cycle of the start, which is one cycle later at the earliest.
+  // The products by 51 and the sizes are registered at pair_done, and the sums are formed in the
+  // cycle of the start, which is one cycle later at the earliest. The bracketed terms are formed
+  // from the registered sizes, because several of their bits are the same for every size and a
+  // register would hold a constant there.
   localparam logic signed [21:0] ZERO_A      = 22'sd943718;
   localparam logic signed [16:0] ZERO_OFFSET = 17'sd52429;
 
   logic [9:0]         zero_width51;
   logic [13:0]        zero_height51;
+  logic [3:0]         zero_width_units;   // width / 256
+  logic [7:0]         zero_height_units;  // height / 16
   logic signed [16:0] zero_width_rest;
   logic signed [16:0] zero_height_rest;
   eis_terms_t         zero_terms;
 
   always_ff @(posedge clk) begin
     if (pair_done) begin
-      zero_width51     <= 10'(pair_cfg.width[11:8]) * 10'd51;
-      zero_height51    <= 14'(pair_cfg.height[11:4]) * 14'd51;
-      zero_width_rest  <= $signed({5'd0, pair_cfg.width[11:8], 8'd0}) - ZERO_OFFSET;
-      zero_height_rest <= $signed({5'd0, pair_cfg.height[11:4], 4'd0}) - ZERO_OFFSET;
+      zero_width51      <= 10'(pair_cfg.width[11:8]) * 10'd51;
+      zero_height51     <= 14'(pair_cfg.height[11:4]) * 14'd51;
+      zero_width_units  <= pair_cfg.width[11:8];
+      zero_height_units <= pair_cfg.height[11:4];
     end
   end
+
+  assign zero_width_rest  = $signed({5'd0, zero_width_units, 8'd0}) - ZERO_OFFSET;
+  assign zero_height_rest = $signed({5'd0, zero_height_units, 4'd0}) - ZERO_OFFSET;
 
   assign zero_terms.ox = $signed({6'd0, zero_width51, 18'd0}) + $signed({14'd0, zero_width51, 10'd0})
                        + 34'(zero_width_rest);
