@@ -24,11 +24,12 @@ STAGE     = flow/stage.sh $(STAMPS)
 # Revision B's settings include revision A's, so those are an input of every revision B stage.
 REVISION_FILES  = $(if $(filter $(REVISION_B),$(CONFIG)),flow/eis_a.mk)
 SYNTH_FILES     = design.json $(or $(VERILOG_FILES),$(RTL_FILES)) flow/constraints/eis_func.sdc \
+                  flow/constraints/eis_flow.sdc flow/scripts/synth.tcl \
                   flow/scripts/set_rc.tcl $(REVISION_FILES)
 FLOORPLAN_FILES = $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl) \
                   $(if $(REVISION_FILES),$(addprefix flow/scripts/,outline_b.tcl floorplan_b.tcl)) $(REVISION_FILES)
 PLACE_FILES     = flow/constraints/eis_shift.sdc \
-                  $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_checks.tcl) $(REVISION_FILES)
+                  $(addprefix flow/scripts/,scan_stitch.tcl scan_ports.tcl place_repair.tcl place_checks.tcl) $(REVISION_FILES)
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fault image test \
         bench coverage mutants reset-x reset-x-fault scan-shift scan-shift-fault ci \
@@ -130,7 +131,8 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # CLOCK TREE AND GLOBAL ROUTE
-CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl) $(REVISION_FILES)
+CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl) \
+            $(REVISION_FILES)
 GRT_FILES = flow/scripts/grt_reports.tcl $(REVISION_FILES)
 
 .PHONY: grt congestion route final layout-image eco
@@ -160,7 +162,8 @@ congestion: grt
 # DETAILED ROUTE AND FINAL VIEWS
 # The final stage writes 6_final.odb, .def, .v, .sdc and .spef, then streams the GDS.
 route: grt
-	$(STAGE) route grt $(RESULTS)/5_route.odb "DETAILED_ROUTING" $(CONFIG) "$(DONT_USE)" -- \
+	$(STAGE) route grt $(RESULTS)/5_route.odb "DETAILED_ROUTING" $(CONFIG) "$(DONT_USE)" \
+	  flow/scripts/route_post.tcl -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
@@ -181,7 +184,8 @@ ECO_RESULTS = $(BUILD)/results/asap7/kaituna_eis/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
 eco: final
-	$(STAGE) eco final $(ECO_RESULTS)/6_final.gds "ECO" $(CONFIG) "$(DONT_USE)" flow/scripts/eco.tcl -- sh -c '\
+	$(STAGE) eco final $(ECO_RESULTS)/6_final.gds "ECO" $(CONFIG) "$(DONT_USE)" \
+	  flow/scripts/eco.tcl flow/scripts/scan_ports.tcl -- sh -c '\
 	  $(ECO_ORFS) EIS_ECO_DB=../base/6_final.odb EIS_ECO_SDC=../base/6_final.sdc \
 	    EIS_ECO_SPEF=$(abspath $(RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_0_eco \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl && \

@@ -13,9 +13,11 @@ endif
 export VERILOG_FILES
 export SYNTH_HDL_FRONTEND = slang
 
-# The SDC is sourced again after the clock tree, when SDC_FILE is no longer set.
-export SDC_FILE         = $(EIS_FLOW_DIR)/constraints/eis_func.sdc
+# The flow's SDC is the functional one with scan_en and test_mode free. It is sourced again
+# after the clock tree, when SDC_FILE is no longer set.
+export SDC_FILE         = $(EIS_FLOW_DIR)/constraints/eis_flow.sdc
 export EIS_SDC_FILE     = $(SDC_FILE)
+export EIS_FUNC_SDC_FILE = $(EIS_FLOW_DIR)/constraints/eis_func.sdc
 export EIS_SHIFT_SDC_FILE = $(EIS_FLOW_DIR)/constraints/eis_shift.sdc
 
 # MACROS
@@ -32,6 +34,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(EIS_SCRIPTS)/set_rc.tcl
 
 # SYNTHESIS
+# The own script keeps the register arrays' word names that opt_mem_widen would change.
+export SYNTH_SCRIPT     = $(EIS_SCRIPTS)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 842
 export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
@@ -66,9 +70,15 @@ export TNS_END_PERCENT = 5
 # PRE_CTS_TCL and join the register tree afterwards.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+# Port registers later than the mean clock arrival by more than this (ps) get a branch of their own
+# after the tree is built (cts_port_registers.tcl). The specification allows 42 ps.
+export EIS_PORT_REGISTER_TOLERANCE = 25
 export PRE_CTS_TCL      = $(EIS_SCRIPTS)/cts_sram_clocks.tcl
 export POST_CTS_TCL     = $(EIS_SCRIPTS)/cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# r07 lost 22 ps of hold and 40 ps of setup from global route to sign-off, so both repairs keep
+# a margin.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 # Global route on M2 to M7, then repair with global-route parasitics.
@@ -78,7 +88,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(EIS_SCRIPTS)/grt_reports.tcl
 
 # DETAILED ROUTING
+# The flow's check_antennas after detailed routing is replaced by a note in POST_DETAIL_ROUTE_TCL:
+# with no antenna rules in the technology LEF it took 24 minutes in r07 to find nothing.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(EIS_SCRIPTS)/route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO

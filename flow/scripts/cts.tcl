@@ -108,6 +108,12 @@ source $::env(EIS_SDC_FILE)
 estimate_parasitics -placement
 eis::timing_line $summary "after tree"
 
+# PORT REGISTERS
+source $::env(EIS_SCRIPTS)/cts_port_registers.tcl
+eis::balance_port_registers $block clk_core {clk_core clk_ring rst_core_n rst_ring_n scan_en test_mode} \
+  $::env(EIS_PORT_REGISTER_TOLERANCE) $summary
+eis::timing_line $summary "ports balanced"
+
 # TIMING REPAIR
 # The last-gasp passes are skipped, as in placement.
 repair_timing_helper -setup -skip_last_gasp

@@ -39,6 +39,12 @@ set layers {
   M8 1.6   0.34 4.32
   M9 1.6   0.36 4.32
 }
+# Over the macros the load is not spread. A chroma macro draws 5.3 mW (the specification's 2 mW and
+# 3.3 mW of its own Liberty power in the workload of run r07) over 361 um2, five times the core's
+# average, and with the pitches above all of it reached the grid through one M7 strap at the
+# macro's edge (5.7% drop). M7 to M9 are therefore set so that every macro is crossed at least
+# twice by each of them on each net.
+set macro_pitch {M7 8.64 M8 8.64 M9 8.64}
 set below_pitch $rail_pitch
 set below_load [expr {$rail_ohm_per_um}]
 set pitch_report {}
@@ -51,6 +57,7 @@ foreach row [$block getRows] {
 foreach {layer width sheet grid} $layers {
   set pitch [expr {sqrt(8.0 * $budget / ($current_density * $below_pitch * $below_load))}]
   if {$layer eq "M5"} { set pitch [expr {min($pitch, $shortest_row - 2 * $width - 0.096)}] }
+  if {[dict exists $macro_pitch $layer]} { set pitch [expr {min($pitch, [dict get $macro_pitch $layer])}] }
   set pitch [expr {max($grid, floor($pitch / $grid) * $grid)}]
   dict set strap_pitch $layer $pitch
   dict set strap_width $layer $width
@@ -82,13 +89,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # The macros' supply pins are M4 bars across their full width. M5 straps over each macro pick
-# them up and join the core grid's M6, so every macro is fed from above.
-set macro_pitch 2.16
+# them up, and M6 straps at the same pitch carry the current to the core grid's M7.
+set macro_strap_pitch 2.16
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [dict keys $macro_mw] \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.096 -pitch $macro_pitch -offset 0.54
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch [dict get $strap_pitch M6] \
-  -offset [expr {[dict get $strap_pitch M6] / 4}]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.096 -pitch $macro_strap_pitch -offset 0.54
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_strap_pitch -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

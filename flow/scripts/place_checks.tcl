@@ -69,7 +69,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-foreach sdc [list $::env(EIS_SDC_FILE) $::env(EIS_SHIFT_SDC_FILE)] {
+foreach sdc [list $::env(EIS_FUNC_SDC_FILE) $::env(EIS_SHIFT_SDC_FILE) $::env(EIS_SDC_FILE)] {
   if {[catch {read_sdc $sdc} message]} { utl::error FLW 962 "[file tail $sdc]: $message" }
 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {

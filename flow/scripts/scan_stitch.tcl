@@ -101,3 +101,8 @@ close $order_file
 
 set lengths [lmap chain $chains { llength $chain }]
 utl::info FLW 953 "Scan chains stitched by location, lengths: [join $lengths { }]."
+
+# SCAN PORT BUFFERS
+source $::env(EIS_SCRIPTS)/scan_ports.tcl
+set buffered [eis::buffer_scan_ports $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]]
+utl::info FLW 954 "Scan ports given a buffer after stitching: [llength $buffered]."
