@@ -134,13 +134,24 @@ proc eis::balance_port_registers {block clock skip tolerance summary} {
     if {!$placed} { lappend groups [list $top $x $y [list $inst]] }
   }
 
+  # Every branch from one top starts at a single trunk buffer beside it, so that the tree above
+  # takes one load more and the other registers keep their arrival.
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set step [expr {40 * $dbu}]
+  set trunks {}
   set index 0
   foreach group $groups {
     lassign $group top gx gy members
-    set top_net [$top getNet]
     lassign [[$top getInst] getLocation] top_x top_y
+    if {![dict exists $trunks $top]} {
+      set trunk [eis::place_buffer $block $master clkbuf_port_trunk_[dict size $trunks] $top_x $top_y]
+      [$trunk findITerm A] connect [$top getNet]
+      set trunk_net [odb::dbNet_create $block clknet_port_trunk_[dict size $trunks]]
+      $trunk_net setSigType CLOCK
+      [$trunk findITerm Y] connect $trunk_net
+      dict set trunks $top $trunk_net
+    }
+    set top_net [dict get $trunks $top]
     set x 0
     set y 0
     foreach inst $members {

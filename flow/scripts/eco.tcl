@@ -74,7 +74,9 @@ eis::timing_line $summary "ports buffered"
 
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(EIS_ECO_HOLD_MARGIN) -setup_margin 0 \
+# Hold repair keeps the setup margin. In r07 a delay cell that it put on the enc_tready input
+# missed setup by 79 ps after the reroute, while its own estimate gave +6.1 ps at worst.
+repair_timing -hold -hold_margin $::env(EIS_ECO_HOLD_MARGIN) -setup_margin $::env(EIS_ECO_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(EIS_ECO_SETUP_MARGIN) -skip_last_gasp \
