@@ -114,6 +114,29 @@ eis::balance_port_registers $block clk_core {clk_core clk_ring rst_core_n rst_ri
   $::env(EIS_PORT_REGISTER_TOLERANCE) $summary
 eis::timing_line $summary "ports balanced"
 
+# CLOCK PIN SLEW
+# A register far from its leaf buffer sees a slow edge: 91 ps at typical against 60 ps on one flop
+# of revision B's r08 tree. Each register clock pin over 55 ps at the slow corner gets a buffer of
+# its own beside it.
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 55} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set feed [$iterm getNet]
+  set buffer [odb::dbInst_create $block $clock_master clkbuf_pin_$slow_pins]
+  set net [odb::dbNet_create $block clknet_pin_$slow_pins]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr slow_pins
+}
+estimate_parasitics -placement
+puts $summary "clock pins given a buffer of their own for slew: $slow_pins"
+
 # TIMING REPAIR
 # The last-gasp passes are skipped, as in placement.
 repair_timing_helper -setup -skip_last_gasp
