@@ -79,3 +79,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - 0
      - 60,247 core, 51.5% routed
+   * - r08 revision A rebuilt with r07's fixes, second whole sign-off; revision B stopped in global route
+     - 5933cad (placement), edfc9c9 (clock tree to GDS), 00aa382 (sign-off)
+     - GDS, whole sign-off
+     - -34.0
+     - -2,450 (flow); 181 endpoints at sign-off
+     - -3.1 slow, -23.3 fast
+     - 0
+     - pass
+     - 60,269 core, 51.6% routed

@@ -51,10 +51,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops at the floorplan and stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
-[[retimed]]
-registers = ["u_motion_fit.count"]
-reason = "synthesis builds the count's load values as a table read by op and merges the op register into the table's read port, so the five flops that hold the count have generated names"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_cdc/commit_req", "u_config_cdc/resend_ack", "u_config_cdc/snap_ack"]
