@@ -109,7 +109,14 @@ Causes, as far as they are known:
   builds behind a table read by op. The check then left the count unpaired on both sides, and
   the registers that it steers (the divider, the multiplier and the fit's state) could not be
   proved. The entry is removed. The tile sequencer's 84 current-correction registers and the
-  profile words, r07's other misses, are proved now.
+  profile words, r07's other misses, are proved now. The rtl check alone on this database,
+  without the entry (``signoff run signoff/eis_a.toml --only rtl`` at e26eeb7, 241 s)::
+
+      fail registers: 5 of 10865 registers' next states differ from the RTL: u_motion_fit.count[0], u_motion_fit.count[1], u_motion_fit.count[2], u_motion_fit.count[3], u_motion_fit.count[4]
+
+  Synthesis merges an op register into the read port of the count's load table, so the
+  netlist's count follows a register that the RTL does not have. The RTL should give the load
+  value in a form from which synthesis builds no table.
 - Setup: the worst endpoint is a profile cache register loaded from ``a_entry``. The flow's own
   final report also gave -34.0 ps, against -16.1 ps on functional paths after the repair at
   global route; the paths were not read further in this run.
@@ -127,7 +134,7 @@ Causes, as far as they are known:
      - r08
    * - rtl: registers that differ from the RTL
      - 257 (and 168 macro inputs)
-     - 610 (all in the motion fit, see below)
+     - 610 under the retimed entry; 5 without it (the motion fit's count)
    * - Setup, slow corner
      - -39.3 ps, 6 endpoints
      - -34.0 ps, 181 endpoints

@@ -45,7 +45,7 @@ entry removed).
 | Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | r08 |
 | DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | r08 sign-off |
 | Static IR drop | at most 3% per rail | 1.48% VDD, 1.34% VSS at 159.2 mW | r08 sign-off |
-| RTL against the routed netlist (rtl check) | every register proved | 610 registers differ, all in the motion fit (a retimed entry, since removed) | r08 sign-off |
+| RTL against the routed netlist (rtl check) | every register proved | 5 registers differ (the motion fit's count); 610 in the whole sign-off run, under a retimed entry since removed | r08 rtl check and sign-off |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | r08 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | r08 sign-off |
 
@@ -81,9 +81,11 @@ Open (each in signoff/pending or the run records):
   +5.1 ps hold), but its reroute of r08 has not finished: the first was killed for memory beside
   the sign-off run. On r07 the ECO's reroute finished and made setup worse (-87.1 ps), so the
   ECO is not yet a closing step.
-- The rtl check: 610 registers of the motion fit differ in r08 under a retimed entry for its
-  count, which has been removed. Whether the count still lacks a partner without it is not yet
-  measured.
+- The rtl check: 5 registers differ in r08, the motion fit's count, which synthesis builds
+  behind a table whose read port takes over an op register. The RTL should give the count's load
+  value in a form from which synthesis builds no table. (The whole sign-off run of r08 found 610
+  under a retimed entry for the count; the entry is removed, and the check run alone without it
+  found these 5.)
 - Revision B: global route stopped on two long-wire buffers that found no legal site inside the
   profile macro row (DPL-0036), after a clock tree with 7,354 hold buffers (r08). Its
   [frozen] or equivalence entry against revision A is not configured.
