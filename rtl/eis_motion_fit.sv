@@ -121,11 +121,22 @@ module eis_motion_fit (
   // PROGRAM CONTROL
   logic [4:0] op;
   logic [4:0] count;
+  logic [4:0] count_load;
   logic       op_is_div;
   logic       op_is_alu;
 
   assign op_is_div = (op == OP_DIV_COLUMNS) || (op == OP_DIV_ROWS);
   assign op_is_alu = (op == OP_CLAMP) || (op == OP_ORIGIN);
+
+  // Step lengths are a select chain, not a case. Synthesis turns a constant case into a ROM
+  // whose read port absorbs a copy of op, and count would then no longer match the RTL.
+  assign count_load = op_is_div ? 5'd31 :
+                      ((op >= OP_FILTER_X) && (op <= OP_FILTER_ROLL)) ? 5'd9 :
+                      (op == OP_SQUARE) ? 5'd15 :
+                      (op == OP_CUBE) ? 5'd10 :
+                      (op == OP_SINE) ? 5'd18 :
+                      ((op == OP_TERM_A) || (op == OP_TERM_B)) ? 5'd20 :
+                      5'd12;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -188,15 +199,7 @@ module eis_motion_fit (
       op <= op + 5'd1;
     end
     if (phase == PHASE_SETUP) begin
-      case (op)
-        OP_DIV_COLUMNS, OP_DIV_ROWS:          count <= 5'd31;
-        OP_FILTER_X, OP_FILTER_Y, OP_FILTER_ROLL: count <= 5'd9;
-        OP_SQUARE:                            count <= 5'd15;
-        OP_CUBE:                              count <= 5'd10;
-        OP_SINE:                              count <= 5'd18;
-        OP_TERM_A, OP_TERM_B:                 count <= 5'd20;
-        default:                              count <= 5'd12;
-      endcase
+      count <= count_load;
     end else if (phase == PHASE_RUN) begin
       count <= count - 5'd1;
     end
