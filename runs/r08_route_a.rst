@@ -115,8 +115,10 @@ Causes, as far as they are known:
       fail registers: 5 of 10865 registers' next states differ from the RTL: u_motion_fit.count[0], u_motion_fit.count[1], u_motion_fit.count[2], u_motion_fit.count[3], u_motion_fit.count[4]
 
   Synthesis merges an op register into the read port of the count's load table, so the
-  netlist's count follows a register that the RTL does not have. The RTL should give the load
-  value in a form from which synthesis builds no table.
+  netlist's count follows a register that the RTL does not have. Commit c20cbf5 gives the load
+  value as a select chain; on a floorplan of the resynthesized netlist the rtl check then proved
+  10,837 registers and settled the other 28 by its random runs. That netlist has not been laid
+  out.
 - Setup: the worst endpoint is a profile cache register loaded from ``a_entry``. The flow's own
   final report also gave -34.0 ps, against -16.1 ps on functional paths after the repair at
   global route; the paths were not read further in this run.

@@ -58,10 +58,11 @@ Closed at this commit:
 - Specification, interface, review table and integration notes in doc/, and the bit-exact
   reference model in model/.
 - Full-size RTL in rtl/ (LANES = 32) and the self-checking testbench in tb/: all twelve runs pass,
-  with 100% line and branch coverage. The RTL is proposed for freeze at commit 4cfd111. Its one
-  change since fe4d921 answers the rtl check of r07: the tile sequencer registered terms whose
-  bits were partly constant, which synthesis turned into constants while the RTL's copies start
-  arbitrary.
+  with 100% line and branch coverage. The RTL is proposed for freeze at commit c20cbf5. Its two
+  changes since fe4d921 answer the rtl check: the tile sequencer registered terms whose bits were
+  partly constant, which synthesis turned into constants while the RTL's copies start arbitrary
+  (r07), and the motion fit loaded its count from a constant case, which synthesis built as a
+  table with a register of its own (r08). No layout has the second change yet.
 - Constraints for func and shift, and the flow's own constraints with the test controls free;
   the flow of revision A through placement, clock tree, global route, detailed route and GDS,
   with our own synthesis script, floorplan, power grid, scan, clock tree, port-register branches,
@@ -81,11 +82,11 @@ Open (each in signoff/pending or the run records):
   +5.1 ps hold), but its reroute of r08 has not finished: the first was killed for memory beside
   the sign-off run. On r07 the ECO's reroute finished and made setup worse (-87.1 ps), so the
   ECO is not yet a closing step.
-- The rtl check: 5 registers differ in r08, the motion fit's count, which synthesis builds
-  behind a table whose read port takes over an op register. The RTL should give the count's load
-  value in a form from which synthesis builds no table. (The whole sign-off run of r08 found 610
-  under a retimed entry for the count; the entry is removed, and the check run alone without it
-  found these 5.)
+- The rtl check: 5 registers differ in r08, the motion fit's count, which synthesis built
+  behind a table whose read port took over an op register. Commit c20cbf5 gives the load value
+  as a select chain, and the check then proves every register on a floorplan of the new netlist;
+  no routed layout has it yet. (The whole sign-off run of r08 found 610 under a retimed entry for
+  the count; the entry is removed, and the check run alone without it found these 5.)
 - Revision B: global route stopped on two long-wire buffers that found no legal site inside the
   profile macro row (DPL-0036), after a clock tree with 7,354 hold buffers (r08). Its
   [frozen] or equivalence entry against revision A is not configured.
