@@ -78,10 +78,9 @@ Closed at this commit:
 Open (each in signoff/pending or the run records):
 
 - Timing on revision A after routing: setup -34.0 ps, hold -23.3 ps at the fast corner, and 80
-  pins over the slew limit (r08). `make eco` repairs them in its own estimate (-3.0 ps setup,
-  +5.1 ps hold), but its reroute of r08 has not finished: the first was killed for memory beside
-  the sign-off run. On r07 the ECO's reroute finished and made setup worse (-87.1 ps), so the
-  ECO is not yet a closing step.
+  pins over the slew limit (r08). `make eco` on r08 closed every hold check and left 50 pins
+  over the slew limit, but setup stayed at -37.8 ps (91 endpoints, profile cache registers)
+  against -3.0 ps in its own estimate, so it is not yet a closing step (r08 record).
 - The rtl check: 5 registers differ in r08, the motion fit's count, which synthesis built
   behind a table whose read port took over an op register. Commit c20cbf5 gives the load value
   as a select chain, and the check then proves every register on a floorplan of the new netlist;
