@@ -238,9 +238,11 @@ temporary configuration outside the repository; drc, lvs and the rest were not r
     fail setup/func/SS: -0.0378 ns (at least 0), u_profile/a_entry[1]$_DFFE_PP_/QN to u_profile/g_stream[1].cache[0][13]$_DFFE_PP_/D; 91 of 23341 endpoints miss, by 0.8822 ns in all
     fail slew/func/SS: 50 pins over; worst u_profile/_30431_/B1 0.3507 ns (at most 0.32), u_warp/_20870_/B 0.3436 ns (at most 0.32)
     PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
 
-Every hold check passes at every corner after the ECO (r08: -23.3 ps at the fast corner), and
-the pins over the slew limit fall from 80 to 50. Setup does not close: 91 endpoints at -37.8 ps
+Every hold check passes at every corner after the ECO (r08: -23.3 ps at the fast corner), the
+routing check finds no router violation, open or short, electrical misses only on slew, and the
+pins over the slew limit fall from 80 to 50. Setup does not close: 91 endpoints at -37.8 ps
 at worst (181 at -34.0 ps before), again the profile cache registers loaded from ``a_entry``,
 against -3.0 ps in the ECO's own estimate. The repair's estimate and the routed result still
 differ by 35 ps on these paths, so the next step is to read them from global route onward rather
