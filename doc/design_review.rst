@@ -242,3 +242,292 @@ run yet.
      - minor
      - The straps are pitched for revision B's density and used in both revisions.
      - revision B sign-off (IR drop), not yet run
+
+Revision B floorplan proposal
+=============================
+
+This is a proposal awaiting review, and none of it is implemented. Its figures were read from
+revision B's databases and reports in ``build/eis_b``: the placement of r10, which r12 reused, and
+the clock tree and global route of r12. We read them with OpenROAD queries on 4 threads that changed
+nothing and are not kept in the repository.
+
+Finding
+-------
+
+The four profile macros stand side by side along the west 57% of the north edge
+(x = 2.2 to 172.6 um, from y = 97.2 um), with 8.0 um of rows between the two pairs since r10. The
+correlator lies in the 28 um band under them and below it. The read data of all four macros meet in
+stream 1's pin channel, the channel between the streams and the band (their loads' median x is
+84.5 um for stream 0 and 131.9 um for stream 1), and the stage A registers that both streams load
+stand just east of the row.
+
+r12 misses setup at global route by 48.6 ps (TNS -8,751 ps) on ``u_profile/a_entry[0]`` into
+``g_stream[0].cache[2][16]``. The four ``a_entry`` registers stand at x = 175 to 178 um, and the
+path runs about 130 um west to stream 0's cache, over three macros. Its only buffers are at
+x = 176.5, 127.2 (stream 1's pin channel) and 87.6 um (the channel between the streams), so its two
+slow stages, 109 ps and the 135 ps OA211x2, end the runs over ``u_ram_s1_m1`` and ``u_ram_s0_m1``.
+At placement (r10) the closest profile paths are stage A's ``a_sum[0]`` into stream 1's row sums
+(+11.5 ps).
+
+The congestion report of r12 gives the profile row M2 90% and M3 93%. That region contains the four
+macros, and the router counts their obstructions as used (97% to 98% on M2 to M4 over the macros),
+so the figure says little about the logic. Rows alone, from r12's gcell usage, with the macros and
+their halos left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows of r12, global route
+     - Gcells
+     - At 95% or more on a layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Under the row, x = 2 to 173 um, y = 68 to 96 um
+     - 14,950
+     - 4,131 (27.6%)
+     - 72%
+     - 52%
+     - 60%
+     - 39%
+     - 62%
+     - 46%
+   * - Under the core east of the row, x = 173 to 303 um, y = 68 to 96 um
+     - 11,400
+     - 1,380
+     - 69%
+     - 51%
+     - 48%
+     - 33%
+     - 38%
+     - 43%
+   * - Channel between the streams
+     - 2,058
+     - 504
+     - 61%
+     - 78%
+     - 34%
+     - 72%
+     - 46%
+     - 62%
+   * - East of the row, y above 97 um
+     - 33,222
+     - 4,117
+     - 63%
+     - 53%
+     - 38%
+     - 36%
+     - 36%
+     - 43%
+   * - South middle, between the bank groups
+     - 23,826
+     - 1,611
+     - 58%
+     - 45%
+     - 37%
+     - 32%
+     - 50%
+     - 41%
+   * - Every row of the core
+     - 98,694
+     - 13,737 (13.9%)
+     - 63%
+     - 52%
+     - 43%
+     - 38%
+     - 45%
+     - 44%
+
+Over the profile macros M5 and M6 are at 82% and 69% (M5 includes the macro grid's straps), where
+the core's rows average 38% and 45%.
+
+The empty parts of the placement are smaller than the picture of r10 suggests. Cell area over free
+area in bins of 30 by 30 um, top row first (``--`` is a bin mostly under macros):
+
+.. code-block:: text
+
+    y 152-181    --   36%   47%    --   36%   32%   26%    6%    3%    4%
+    y 122-152    --   29%   32%    --   29%   47%   49%   45%   34%   26%
+    y  92-122   22%   36%   39%   30%   28%   47%   51%   50%   52%   47%
+    y  62- 92    1%   40%   51%   53%   52%   49%   52%   52%   52%   11%
+    y  32- 62   21%    --   32%   41%   41%   40%   52%   27%    --   23%
+    y   2- 32   20%    --   27%    1%    2%   11%   17%   26%    --   21%
+    x from       2    32    62    92   122   152   182   212   242   273
+
+The core's mean is about 31%. The north-east quarter as a whole (east of the row, above 97 um) holds
+3,543 um2 of cells, 32% of its area: profile logic of both streams, the motion fit, the tile
+sequencer, the configuration crossing, the register file and the ring node. Only its top 30 um east
+of x = 212 um is nearly empty. In the south middle the bins below 32 um between x = 92 and 182 um
+hold 1% to 11%.
+
+Proposed placement
+------------------
+
+Stream 0's profile pair, the bank groups and the west, south and east pins stay where r12 has them.
+Stream 1's pair moves to the east end of the north edge, and the north pins move, in their order, to
+the middle of the rows between the pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Group
+     - Placement (um)
+     - Rule in ``floorplan_b.tcl``
+   * - Stream 0 profile pair, ``u_ram_s0_m0`` (MY) and ``u_ram_s0_m1`` (R0)
+     - x = 2.160 and 49.032, y = 97.2
+     - as ``floorplan.tcl`` places it
+   * - Stream 1 profile pair, ``u_ram_s1_m0`` (MY) and ``u_ram_s1_m1`` (R0)
+     - x = 213.516 and 260.388, y = 97.2
+     - moved east with its two hold blockages until at least a bank channel's rows (7.992 um)
+       lie between its halo and the core's east edge. The shift is the core edge less a bank
+       channel plus one halo less the east edge of ``u_ram_s1_m1``, rounded down to 0.108 um
+       (121.068 um, leaving 8.006 um of rows).
+   * - Bank groups
+     - x = 2.160 to 91.564 and 213.300 to 302.704, y up to 66.96
+     - unchanged
+   * - North pins, test and scan, clocks and resets, ring, irq
+     - x = 121.0 to 174.8 (clk_core at about 138.7)
+     - the span of the north groups (53.76 um) centred on the rows between the pairs' halos
+       (83.362 to 212.436 um), in today's order and pitch
+   * - West, south and east pins
+     - as in revision A
+     - unchanged
+
+The step that opens the channel between the streams becomes this move. A second step removes the
+north pins and places them again with ``eis::place_side`` from the new start. The pairs then face
+each other across 129.1 um of rows, and no two macro backs meet, so the channel between the streams
+is not needed. The script would stop if the north span and 5 um each side do not fit between the
+halos, or if the rows east of the pair are narrower than a bank channel's.
+
+Why it should relieve the row
+-----------------------------
+
+The nets between the two streams' parts of the profile unit are:
+
+- the read data of every macro to the stream select in front of the correlator (4 x 256 nets, bits
+  255 to 252 carry no entry)
+- up to 65 stage A and stage B register outputs (``a_sum``, ``a_entry``, the addresses, slot and row
+  word) that both streams' caches, row sums and macro ports load
+- the correlator's stream, enables and two addresses into each pair's address select (19 nets)
+- a few pair-control nets (write macro, ownership).
+
+With the pairs at the two ends, this traffic meets in 10,840 um2 of rows between them (today about
+4,900 um2 in the same box, in stream 1's pin channel, the channel between the streams and east of
+the row). The correlator and the stream select can rise from the 28 um band into those rows, and the
+motion fit, tile sequencer, configuration crossing, register file and ring node (about 2,650 um2)
+move from the north-east corner to the rows under the north pins, beside the ring pins. No region or
+placement constraint is added, so that the run shows the floorplan's own effect. Stream 0's read
+data then cross ``u_ram_s0_m1`` and stream 1's cross ``u_ram_s1_m0``, two crossings 131 um apart,
+where today the traffic of both pairs meets over ``u_ram_s0_m1``, the channel between the streams
+and ``u_ram_s1_m0``. At 12 M4 and 9 M6 tracks per 0.57 um gcell, the 84 um height of the row offers
+about 3,100 horizontal tracks, of which the 512 read-data nets from each side take about 16%.
+
+The wire does not get shorter. Each bit of the correlator's read data joins a bit of stream 0 and
+the same bit of stream 1, so the two wires of each bit pair together span at least the distance
+between the two pin edges. That distance grows by the move, from 90.3 to 211.4 um, which adds at
+least 62,000 um for the 512 bit pairs (7% of r12's 887,519 um after global route). In r10's
+placement the read-data nets have a mean HPWL of 57.3 um (stream 0) and 29.6 um (stream 1). The
+stage A registers load both pin channels, whose middles move from 90 to 211 um apart. In the middle
+of the new rows (x = 147.9 um), ``a_entry`` would reach each channel over about 106 um of rows and
+one macro, against today's 130 um and three macros to stream 0 and 43 um and one macro to stream 1.
+The gain has to come from spreading, not from length.
+
+Risks
+-----
+
+- One set of stage A registers drives both streams. If the placer leaves it near one pair, the far
+  stream's ``a_entry`` and ``a_sum`` paths get longer than r12's worst. A floorplan cannot split
+  these registers, and the RTL is proposed for freeze.
+- A macro output arrives after 240 ps with its derate, which leaves about 550 ps for the wire and
+  the read select (Kaituna-EIS specification, Timing). Each pair's read data will run about 106 um
+  to a select in the middle, over one macro (33 um with no site).
+- The hold blockages move with the pair, so each profile pin edge keeps its band. Each macro's clock
+  branch is aimed at the register mean, and with the clock pin near the middle every branch changes
+  length (the profile macros lie 101 to 238 um from clk_core's pin in x today, 73 to 138 um in the
+  plan). The profile macro inputs made most of the difference between the two revisions' hold repair
+  in r08, and r12 meets hold at global route with little margin.
+- The top encoder pins reach y = 97.85 um, above the bottom of stream 1's pair (97.2 um) and its
+  halo (96.12 um). With the pair against the core edge, the top four or five would face its halo or
+  its M4 obstruction. The 8.0 um of rows east of the pair is there for them, but pin access is seen
+  only at detailed route. The north pins face rows.
+- The M5 strap pitch follows the shortest row segment. The rows east of the pair (8.006 um) replace
+  the channel between the streams (8.006 um), and no row is shorter than a bank channel's (7.99 um),
+  so the grid should stay as in r10 (M5 6.48 um, M6 15.12 um, M7 to M9 8.64 um). The floorplan log's
+  grid line shows it.
+- For the legalizer (DPL-0036 in r08), every point over stream 1's pair is at most 17.7 um (half a
+  macro with its halo) from a row, within the legalizer's 27 um. The far west of ``u_ram_s0_m0``
+  above 123 um stays out of reach, as in r10.
+- The north pins' 53.76 um span fits 129.1 um of rows with 37.7 um to spare each side. The floorplan
+  check compares every north pin's x with revision A, so it will fail. It must compare the side and
+  order of the north pins instead, and be seen to fail on two north pins swapped.
+- clk_core's pin moves from x = 256.6 to about 138.7 um, 14 um from the core's middle. The tap's
+  port registers get nearer the root and the encoder's farther, and the port-register branches, SRAM
+  branches and late and early leaves were tuned on r12's tree (register skew 88.6 ps at typical).
+  clk_ring's tree follows the register file and ring node. Scan chains are stitched by location and
+  follow the scan pins, and r10's closest placed path (+5.1 ps) ends at ``scan_out[8]``.
+- The specification's floorplan (Macros and logic, Clock trees) and the README's pin row describe
+  one profile row and the register file in the north-east corner. Both change if the proposal is
+  taken up.
+
+How it will be judged
+---------------------
+
+The run is ``make grt check-floorplan image congestion CONFIG=flow/eis_b.mk BUILD=build/eis_b`` on 4
+threads with r12's netlist. The congestion report's regions assume one row of four macros, so they
+will be replaced by rows-only regions (the band under each pair, the rows between the pairs, the
+south middle, every row) and run on r12's database as well. The pictures are compared with
+``runs/img/r10_b_place.png`` and ``runs/img/r12_b_congestion.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and figure
+     - r10 or r12
+     - Expected
+   * - Floorplan: stream 1's shift, rows east of the pair
+     - 7.992 um shift, 8.006 um between the streams
+     - 121.068 um, 8.006 um
+   * - Floorplan: shortest row, M5 pitch
+     - 7.99 um, 6.48 um
+     - unchanged
+   * - Placement: setup slow
+     - +5.1 ps (r10)
+     - at least +5.1 ps
+   * - Placement: densest 30 um bin
+     - 53% (r10)
+     - below 50%
+   * - Placement: stage A registers
+     - x = 175 to 178 um, east of the row
+     - in the rows between the pairs
+   * - Placement: utilization
+     - 55.92%
+     - unchanged (same netlist)
+   * - Clock tree: register skew, hold buffers
+     - 88.6 ps, 3,961 (r12)
+     - no worse
+   * - Global route: overflow, wire
+     - 0, 887,519 um (r12)
+     - 0, within 10% of r12
+   * - Global route: rows at 95% or more on a layer, x = 2 to 173 um, y = 68 to 96 um
+     - 27.6% of gcells (r12)
+     - near the core's 13.9%
+   * - Global route: setup slow (TNS)
+     - -48.6 ps (-8,751 ps) (r12)
+     - better than r12, with the worst ``a_entry`` path of each stream and the worst read-data
+       path reported
+   * - Global route: hold slow and fast
+     - +14.6 and +5.4 ps (r12)
+     - at least 0
+   * - Global route: utilization
+     - 57.97% (r12)
+     - at most 58%
+   * - Floorplan check
+     - passes against r11's revision A
+     - passes, north pins by order
+
+We take the floorplan if setup at global route is better than r12's, with hold met and no overflow.
+Otherwise revision B keeps r12's floorplan, and the run is recorded.
