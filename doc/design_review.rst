@@ -531,3 +531,111 @@ south middle, every row) and run on r12's database as well. The pictures are com
 
 We take the floorplan if setup at global route is better than r12's, with hold met and no overflow.
 Otherwise revision B keeps r12's floorplan, and the run is recorded.
+
+Review of the proposal
+----------------------
+
+The proposal was checked against revision B's r10 placement and r12 clock tree and global route in
+``build/eis_b`` (their reports, logs and ``5_1_grt.odb``), the floorplan scripts and the
+specification's Floorplan and Clocks parts, with read-only OpenROAD queries on 4 threads. These
+figures were reproduced: the macro and pin positions, stream 1's shift of 121.068 um with 8.006 um
+of rows east of the pair, the north span of 53.76 um from 121.0 um, clk_core's move from 256.6 to
+138.7 um, the cells of the -48.6 ps path, and the rows-only gcell usage (every row 98,694 gcells,
+13,737 at 95% or more; under the row 27.1% with our halo mask against the proposal's 27.6%). The
+30 um bin table, the read-data HPWL and the 4,900 um2 of today's rows were not checked.
+
+Nothing in the specification forbids the move. Revision B's macros may move, every profile pair
+stays mirrored on the north edge and clk_core still enters there. The west, south and east pins
+keep revision A's coordinates and the north pins keep their order and pitch. The findings are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 47 8 38
+
+   * - ID
+     - Finding and evidence
+     - Severity
+     - Required change
+   * - RB-1
+     - The integration notes (Revision B) state that the north pins keep their x coordinates, and
+       the proposal moves them from 238.9 to 292.7 um (r12) to 121.0 to 174.8 um. The risk list
+       names only the specification and the README. Keeping them would put them over stream 1's
+       new pair (213.5 to 293.6 um), with clk_core at 256.6 um in its pin channel.
+     - serious
+     - State the north-pin move as a change of the block's interface, and list the integration
+       notes and the LEF abstract among what changes with it.
+   * - RB-2
+     - Part of the miss is clock, which the finding leaves out. On the r12 path the launch clock
+       arrives at 445.0 ps and the capture clock at 417.3 ps, less 6.8 ps of CRPR, which is
+       20.9 ps of the 48.6 ps. After global route the setup skew is 326.4 ps
+       (``g_stream[1].right_row[3][12]`` at 694.6 ps). The proposal only judges the tree's
+       88.6 ps register skew, which comes from placement parasitics.
+     - serious
+     - Split the miss into wire and clock in the finding, and judge the clock arrivals of the
+       profile unit after global route as well as at the tree.
+   * - RB-3
+     - r12 has 14 pins over the 320 ps slew limit after global route, all in the profile unit.
+       The worst is 508.8 ps, at leaf buffer inputs of ``g_stream[1].right_gclk`` and
+       ``g_stream[0].left_gclk``. Stream 0's ``left_gclk`` leaves are spread from x = 42.8 to
+       192.3 um, and stream 1's stand from 194.8 to 222.0 um, east of the row. This is the same
+       crowd, but neither the finding nor the judging table mentions it.
+     - serious
+     - Add the count and worst value of the slew misses after global route to the judging
+       table, no worse than r12's 14 and 508.8 ps.
+   * - RB-4
+     - The cause rests on the final worst path. When r12's setup repair at global route started,
+       there were 745 failing endpoints at -142.2 ps, and the worst were a correlator lane
+       (``gen_lane[31].prev_in[18]``), then stream 1's macro write data and row sums. The repair
+       ended at -37.7 ps on ``scan_out[9]``. After 1,474 hold buffers, ``a_entry`` gave -48.6 ps.
+       The final figure therefore moves by about 11 ps with repair steps alone, and "better
+       than r12" can be met by that noise.
+     - serious
+     - Report the figures at the start of the repair (WNS, TNS, endpoints) and the final
+       figures, each with the failing endpoints grouped by unit, for r12 and for the new run.
+       The final setup must be at least 11 ps better than r12's, with TNS and the endpoint
+       count lower.
+   * - RB-5
+     - The path is unlikely to gain 48.6 ps from length. By the proposal's own figures the run to
+       stream 0 shortens from 130 to about 106 um, and the run to stream 1 grows from 43 to about
+       106 um. The 135 ps stage (``_24903_`` at x = 43.6 um in stream 0's channel, driven from
+       87.4 um) still crosses ``u_ram_s0_m1`` or has to detour through the band. With no
+       constraint, the stage A registers can again settle far from one stream.
+     - minor
+     - After placement, stop before the tree (860 s and 3,712 s in r12) if the stage A
+       registers are not between the two pin channels, or if placed setup is below +5.1 ps.
+       Report each stream's worst ``a_entry`` path at placement.
+   * - RB-6
+     - The decision rule uses only setup, hold and overflow. The table's other rows do not bind,
+       although a utilization above 58% fails the floorplan check (r10: 58.14%). "Near the core's
+       13.9%" is not a bound.
+     - minor
+     - Make every row of the table that decides the outcome binding, with a number: the
+       floorplan check passes, rows under the row at 95% or more on at most 20% of gcells, and
+       wire within 10%.
+   * - RB-7
+     - clk_core moves 118 um west, while the encoder port registers stay low on the east edge.
+       The spread of the port registers from the mean clock arrival is a sign-off figure (at
+       most 42 ps, 28 ps in r11), and it is not among the judging figures.
+     - minor
+     - Add the port-register spread from the clock report of the tree database.
+   * - RB-8
+     - The run in ``build/eis_b`` overwrites r12's databases. These are the fallback, and the new
+       rows-only regions are to run on them too. ``make check-floorplan`` there compares with
+       ``build/eis_a`` by default, which failed in r12.
+     - minor
+     - Build the candidate in a build folder of its own, and name r11's revision A database as
+       the floorplan check's reference.
+   * - RB-9
+     - ``floorplan_b.tcl`` stops with FLW-0935 once the profile row ends at 293.6 um. Placing the
+       north pins again also fails with FLW-0926 unless their entries are cleared first, as the
+       west pins' entries are.
+     - minor
+     - Replace FLW-0935 with the check between the halos, and clear the north entries before
+       the pins are placed again.
+
+Verdict: accept with the changes RB-1 to RB-9. The move is likely to relieve the rows under the
+profile macros and the channel between the streams, because it opens 10,840 um2 of contiguous
+rows where the traffic of both pairs meets today. It is not shown to close the -48.6 ps path,
+because 20.9 ps of that miss is clock and the worst run shortens by only about 24 um. The run
+is therefore an experiment with a decision rule, and the rule must hold against repair noise and
+against the interface change it brings.
