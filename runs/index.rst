@@ -125,7 +125,7 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - -
      - 53,885 core (300.6 x 179.3), 58.0% after global route
    * - r13 revision B with stream 1's profile pair at the east end, stopped by the placement rule
-     - d5900f0 (floorplan of 1389370)
+     - cffbfc0 (floorplan)
      - placement
      - +0.9 (before repair -90.5)
      - 0 (before repair -7,108)

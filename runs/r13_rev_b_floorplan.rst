@@ -1,8 +1,9 @@
 r13: revision B with stream 1's profile pair at the east end, stopped at placement
 ==================================================================================
 
-Run: ``make place CONFIG=flow/eis_b.mk BUILD=build/eis_b`` on commit d5900f0, with the floorplan
-of commit 1389370, 4 threads, in a build folder of its own, so that r12's databases stayed as they
+Run: ``make place CONFIG=flow/eis_b.mk BUILD=build/eis_b`` with the floorplan of commit cffbfc0 and
+a floorplan check that compared the north pins by order and pitch (a change that was not kept,
+since the pin-table comparison replaced it), 4 threads, in a build folder of its own, so that r12's databases stayed as they
 were. Synthesis 190 s (the same netlist as r12, ``1_2_yosys.v`` is byte for byte identical),
 floorplan 116 s, placement 940 s. Then ``make check-floorplan image`` with
 ``REFERENCE_DB`` set to r11's routed revision A (``6_final.odb``). The clock tree and global route
@@ -53,7 +54,7 @@ Decision
 --------
 
 The stop rule fired on setup, so the floorplan is not taken and revision B keeps r12's floorplan.
-Commit 3856673 restores ``floorplan_b.tcl``, and the east pair stays in commit 1389370 for a later
+Commit 2650856 restores ``floorplan_b.tcl``, and the east pair stays in commit cffbfc0 for a later
 try. The specification and the integration notes are unchanged, since the north pins do not move.
 
 .. list-table::
@@ -138,7 +139,7 @@ forms a block beside the back of its inner macro. The top 30 um between the pair
 Floorplan check
 ---------------
 
-The reference comparison now holds the north pins to their order and pitch instead of their x
+The reference comparison of that run held the north pins to their order and pitch instead of their x
 coordinates, so that the row may move as a whole::
 
     PASS reference_pins         west 37 south 183 east 69 north 105 as in the reference, north in order and pitch from 121.008 um on the lowered edge
