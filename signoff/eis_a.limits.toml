@@ -75,3 +75,8 @@ min = 1.0
 figure = "correction_latency_4k_cycles"
 value = "bench_latency_short_cycles + (bench_latency_long_cycles - bench_latency_short_cycles) * (3000 - bench_latency_short_entries) / (bench_latency_long_entries - bench_latency_short_entries)"
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"
+min = 61350
+max = 63800
