@@ -58,6 +58,35 @@ place: floorplan
 early: place
 	signoff run signoff/eis_a.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff_early
 
+# PIN TABLE
+# Revision A's pins, written from its routed database, are what revision B's floorplan check
+# compares with. The committed table must equal one written afresh.
+PIN_TABLE       = flow/pins_a.csv
+PIN_TABLE_DB    = build/eis_a/results/asap7/kaituna_eis/base/6_final.odb
+PIN_TABLE_BUILT = build/eis_a/pins_a.csv
+
+.PHONY: pin-table pin-table-compare pin-table-fault
+
+pin-table:
+	@mkdir -p $(dir $(PIN_TABLE_BUILT))
+	EIS_PIN_DB=$(PIN_TABLE_DB) EIS_PIN_TABLE=$(PIN_TABLE_BUILT) openroad -no_init -no_splash -exit scripts/pin_table.tcl
+
+pin-table-compare: pin-table
+	diff $(PIN_TABLE) $(PIN_TABLE_BUILT)
+	@echo "pin-table-compare: $(PIN_TABLE) equals the table written from $(PIN_TABLE_DB)"
+
+# The comparison must fail on a copy of the committed table with isp_tdata[0] one pitch higher, and
+# show that row in its difference.
+PIN_TABLE_FAULT = build/eis_a/faults/pins_a_moved.csv
+
+pin-table-fault: pin-table
+	@mkdir -p $(dir $(PIN_TABLE_FAULT))
+	awk -F, -v OFS=, '$$1 == "isp_tdata[0]" { $$5 = sprintf("%.3f", $$5 + 0.384); $$7 = sprintf("%.3f", $$7 + 0.384) } 1' \
+	  $(PIN_TABLE) > $(PIN_TABLE_FAULT)
+	! $(MAKE) --no-print-directory pin-table-compare PIN_TABLE=$(PIN_TABLE_FAULT) > $(PIN_TABLE_FAULT:.csv=.log) 2>&1
+	grep '^< isp_tdata\[0\],west,' $(PIN_TABLE_FAULT:.csv=.log)
+	@echo "pin-table-compare failed on the moved pin, as it must"
+
 # Revision B's outline and pins are also checked against revision A's floorplan.
 REFERENCE_DB = $(if $(REVISION_FILES),build/eis_a/results/asap7/kaituna_eis/base/2_floorplan.odb)
 
