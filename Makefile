@@ -87,26 +87,34 @@ pin-table-fault: pin-table
 	grep '^< isp_tdata\[0\],west,' $(PIN_TABLE_FAULT:.csv=.log)
 	@echo "pin-table-compare failed on the moved pin, as it must"
 
-# Revision B's outline and pins are also checked against revision A's floorplan.
-REFERENCE_DB = $(if $(REVISION_FILES),build/eis_a/results/asap7/kaituna_eis/base/2_floorplan.odb)
+# Revision B's outline and pins are also checked against revision A's committed pin table.
+REFERENCE_PINS  = $(if $(REVISION_FILES),$(PIN_TABLE))
+FLOORPLAN_CHECK = EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+                  $(if $(REFERENCE_PINS),EIS_CHECK_REFERENCE_PINS=$(REFERENCE_PINS)) \
+                  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: place
-	EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(CONFIG) \
-	EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt $(if $(REFERENCE_DB),EIS_CHECK_REFERENCE_DB=$(REFERENCE_DB)) \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	EIS_CHECK_SETTINGS=$(CONFIG) $(FLOORPLAN_CHECK)
 
 # The check must fail on a copy of the placed design with one ISP pin moved to the north edge, and on
-# settings that allow signal routing on M9.
+# settings that allow signal routing on M9. Revision B's check must also fail its pin table item on
+# a copy with one ISP pin half a pitch up its edge, and on one with two scan inputs swapped.
 check-floorplan-fault: place
 	@mkdir -p $(BUILD)/faults
 	sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(BUILD)/faults/max_layer_m9.mk
-	! EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_MOVE_PIN="isp_tdata[0] north" \
-	  EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	! EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_SETTINGS=$(BUILD)/faults/max_layer_m9.mk \
-	  EIS_CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	! EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_MOVE_PIN="isp_tdata[0] north" $(FLOORPLAN_CHECK)
+	! EIS_CHECK_SETTINGS=$(BUILD)/faults/max_layer_m9.mk $(FLOORPLAN_CHECK)
+ifneq ($(REVISION_FILES),)
+	! EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_SHIFT_PIN="isp_tdata[0] 0.192" $(FLOORPLAN_CHECK) \
+	  > $(BUILD)/faults/shifted_pin.log 2>&1
+	grep "^FAIL reference_pins .*isp_tdata\[0\] at" $(BUILD)/faults/shifted_pin.log
+	! EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_SWAP_PINS="scan_in[3] scan_in[4]" $(FLOORPLAN_CHECK) \
+	  > $(BUILD)/faults/swapped_pins.log 2>&1
+	grep "^FAIL reference_pins .*north pin scan_in\[4\] .* is not east of scan_in\[3\]" $(BUILD)/faults/swapped_pins.log
+	@echo "check-floorplan failed on all four faulty inputs, as it must"
+else
 	@echo "check-floorplan failed on both faulty inputs, as it must"
+endif
 
 # Placement picture: macros, halos' soft blockages, pins and the standard cells coloured by unit.
 image: place

@@ -33,7 +33,9 @@ set core_top [check::um [$core yMax]]
 set utilization_target [check::setting EIS_UTILIZATION]
 set revision_b_target [check::setting EIS_REV_B_UTILIZATION]
 
-# A faulty copy for the check's own test: one pin moved to another edge.
+# FAULTY COPIES
+# For the check's own tests: one pin moved to another edge, one pin shifted along its edge by a
+# distance in um, or two pins swapped.
 if {[info exists ::env(EIS_CHECK_MOVE_PIN)]} {
   lassign $::env(EIS_CHECK_MOVE_PIN) pin side
   set die [$block getDieArea]
@@ -41,6 +43,45 @@ if {[info exists ::env(EIS_CHECK_MOVE_PIN)]} {
   set location [expr {$side eq "north" ? [list [check::um $middle] [check::um [$die yMax]]] : [list 0 [check::um [$die yMax]]]}]
   place_pin -pin_name $pin -layer M5 -location $location -pin_size {0.024 0.192} -force_to_die_boundary
   puts "NOTE moved $pin to the $side edge"
+}
+
+proc check::pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no pin $name" }
+  lindex [[lindex [$bterm getBPins] 0] getBoxes] 0
+}
+
+proc check::place_pin_at {name box x y} {
+  place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list $x $y] \
+    -pin_size [list [check::um [$box getDX]] [check::um [$box getDY]]]
+}
+
+proc check::centre {box} {
+  list [check::um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [check::um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+if {[info exists ::env(EIS_CHECK_SHIFT_PIN)]} {
+  lassign $::env(EIS_CHECK_SHIFT_PIN) pin distance
+  set box [check::pin_box $pin]
+  lassign [check::centre $box] x y
+  set die [$block getDieArea]
+  if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+    set y [expr {$y + $distance}]
+  } else {
+    set x [expr {$x + $distance}]
+  }
+  check::place_pin_at $pin $box $x $y
+  puts "NOTE shifted $pin by $distance um along its edge"
+}
+
+if {[info exists ::env(EIS_CHECK_SWAP_PINS)]} {
+  lassign $::env(EIS_CHECK_SWAP_PINS) first second
+  set first_box [check::pin_box $first]
+  set second_box [check::pin_box $second]
+  set first_centre [check::centre $first_box]
+  check::place_pin_at $first $first_box {*}[check::centre $second_box]
+  check::place_pin_at $second [check::pin_box $second] {*}$first_centre
+  puts "NOTE swapped $first and $second"
 }
 
 # UTILIZATION
@@ -209,58 +250,110 @@ check::result [expr {![llength $pin_faults]}] pin_sides \
   [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : "$sides, west and east below [format %.2f $revision_b_top] um"}]
 
 # PINS AGAINST REVISION A
-# With a reference database, the core keeps its width and south edge, every west, south and east
-# pin keeps its shape and layer, and every north pin keeps its x and layer, so the order holds.
-if {[info exists ::env(EIS_CHECK_REFERENCE_DB)]} {
-  set reference [odb::dbDatabase_create]
-  if {[catch {odb::read_db $reference $::env(EIS_CHECK_REFERENCE_DB)} message]} {
-    check::result 0 reference_outline "$::env(EIS_CHECK_REFERENCE_DB) unreadable: $message"
-    check::result 0 reference_pins "no reference database"
+# With revision A's pin table, the core and die keep their width and south edge, every west, south
+# and east pin keeps its box and layer, and the north pins keep their layer and order on the
+# lowered north edge.
+proc check::read_pin_table {path} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set number {^-?[0-9]+(\.[0-9]+)?$}
+  set outline {}
+  set pins {}
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set line_number 0
+  foreach line $lines {
+    incr line_number
+    if {$line eq "" || $line eq "name,side,layer,x_min,y_min,x_max,y_max"} continue
+    if {[regexp {^# (die|core) (\S+)$} $line -> name values]} {
+      set values [split $values ,]
+    } elseif {[string match "#*" $line]} {
+      continue
+    } else {
+      set values [lassign [split $line ,] name side layer]
+      if {$side ni {west south east north} || $layer eq ""} { error "line $line_number unparsed: $line" }
+    }
+    if {[llength $values] != 4} { error "line $line_number unparsed: $line" }
+    set box {}
+    foreach value $values {
+      if {![regexp $number $value]} { error "line $line_number unparsed: $line" }
+      lappend box [expr {round($value * $dbu)}]
+    }
+    if {$name in {die core}} {
+      dict set outline $name $box
+    } else {
+      lappend pins [list $name $side $layer {*}$box]
+    }
+  }
+  foreach name {die core} {
+    if {![dict exists $outline $name]} { error "no $name line in $path" }
+  }
+  if {![llength $pins]} { error "no pins in $path" }
+  dict create outline $outline pins $pins
+}
+
+if {[info exists ::env(EIS_CHECK_REFERENCE_PINS)]} {
+  set table_path $::env(EIS_CHECK_REFERENCE_PINS)
+  if {[catch {check::read_pin_table $table_path} table]} {
+    check::result 0 reference_outline "$table_path: $table"
+    check::result 0 reference_pins "no pin table"
   } else {
-    set reference_block [[$reference getChip] getBlock]
-    set reference_core [$reference_block getCoreArea]
-    set reference_die [$reference_block getDieArea]
     set outline_faults {}
-    foreach {name box other} [list core $core $reference_core die $die $reference_die] {
-      if {[$box xMin] != [$other xMin] || [$box xMax] != [$other xMax] || [$box yMin] != [$other yMin]} {
-        lappend outline_faults [format "%s x %.3f-%.3f y from %.3f um, reference x %.3f-%.3f y from %.3f um" $name \
+    foreach {name box} [list core $core die $die] {
+      lassign [dict get $table outline $name] left bottom right
+      if {[$box xMin] != $left || [$box xMax] != $right || [$box yMin] != $bottom} {
+        lappend outline_faults [format "%s x %.3f-%.3f y from %.3f um, table x %.3f-%.3f y from %.3f um" $name \
           [check::um [$box xMin]] [check::um [$box xMax]] [check::um [$box yMin]] \
-          [check::um [$other xMin]] [check::um [$other xMax]] [check::um [$other yMin]]]
+          [check::um $left] [check::um $right] [check::um $bottom]]
       }
     }
     check::result [expr {![llength $outline_faults]}] reference_outline \
-      [expr {[llength $outline_faults] ? [join $outline_faults "; "] : [format "core width %.3f um and south edge as in the reference" [check::um [$core dx]]]}]
+      [expr {[llength $outline_faults] ? [join $outline_faults "; "] : [format "core width %.3f um and south edge as in %s" [check::um [$core dx]] $table_path]}]
 
     set reference_faults {}
     set compared {west 0 south 0 east 0 north 0}
-    foreach reference_bterm [$reference_block getBTerms] {
-      if {[$reference_bterm getSigType] in {POWER GROUND}} continue
-      set name [$reference_bterm getName]
+    set listed {}
+    set north_order {}
+    foreach row [dict get $table pins] {
+      lassign $row name side layer left bottom right top
+      dict set listed $name 1
       set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL" || ![llength [$bterm getBPins]] || ![llength [$reference_bterm getBPins]]} {
-        lappend reference_faults "$name missing here or in the reference"
+      if {$bterm eq "NULL" || ![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+        lappend reference_faults "$name missing or unplaced"
         continue
       }
       set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-      set other [lindex [[lindex [$reference_bterm getBPins] 0] getBoxes] 0]
-      set north [expr {[$other yMax] == [$reference_die yMax]}]
-      if {$north} {
-        set same [expr {[$box xMin] == [$other xMin] && [$box xMax] == [$other xMax] && [$box yMax] == [$die yMax]}]
-        set side north
+      set box_layer [[$box getTechLayer] getName]
+      if {$side eq "north"} {
+        set same [expr {[$box yMax] == [$die yMax]}]
+        lappend north_order $name [$box xMin]
       } else {
-        set same [expr {[$box xMin] == [$other xMin] && [$box xMax] == [$other xMax] && [$box yMin] == [$other yMin] && [$box yMax] == [$other yMax]}]
-        set side [expr {[$other xMin] == [$reference_die xMin] ? "west" : [$other xMax] == [$reference_die xMax] ? "east" : "south"}]
+        set same [expr {[$box xMin] == $left && [$box yMin] == $bottom && [$box xMax] == $right && [$box yMax] == $top}]
       }
-      if {[[$box getTechLayer] getName] ne [[$other getTechLayer] getName]} { set same 0 }
-      if {!$same} {
-        lappend reference_faults [format "%s at (%.3f %.3f) %s, reference (%.3f %.3f) %s" $name \
-          [check::um [$box xMin]] [check::um [$box yMin]] [[$box getTechLayer] getName] \
-          [check::um [$other xMin]] [check::um [$other yMin]] [[$other getTechLayer] getName]]
+      if {!$same || $box_layer ne $layer} {
+        lappend reference_faults [format "%s at (%.3f %.3f) %s, table (%.3f %.3f) %s" $name \
+          [check::um [$box xMin]] [check::um [$box yMin]] $box_layer [check::um $left] [check::um $bottom] $layer]
       }
       dict incr compared $side
     }
+
+    # North pins in the table's order, each east of the one before.
+    set previous ""
+    foreach {name x} $north_order {
+      if {$previous ne "" && $x <= $previous_x} {
+        lappend reference_faults [format "north pin %s at x %.3f um is not east of %s at %.3f um" $name \
+          [check::um $x] $previous [check::um $previous_x]]
+      }
+      set previous $name
+      set previous_x $x
+    }
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+        lappend reference_faults "[$bterm getName] is not in the table"
+      }
+    }
     check::result [expr {![llength $reference_faults]}] reference_pins \
-      [expr {[llength $reference_faults] ? "[llength $reference_faults] pins moved: [join [lrange $reference_faults 0 9] {; }]" : "$compared as in the reference, north on the lowered edge"}]
+      [expr {[llength $reference_faults] ? "[llength $reference_faults] pins out of place: [join [lrange $reference_faults 0 9] {; }]" : "$compared as in $table_path, north in order on the lowered edge"}]
   }
 }
 

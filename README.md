@@ -78,9 +78,13 @@ Closed at this commit:
   (`make scan-shift`), passing on the placed and the routed netlist.
 - Static IR drop within 3%, port skew within 42 ps, DRC, LVS and routing clean (r11).
 - Revision B's floorplan: a channel of rows between the two profile pairs lets global route
-  legalize every repair buffer (r10), and the outline and pins equal revision A's (r12).
+  legalize every repair buffer (r10), and the outline and pins equal revision A's (r12). The
+  floorplan check compares revision B with revision A's committed pin table, so it needs no
+  build of revision A: the core's width and south edge, every west, south and east pin's box and
+  layer, and the order and layer of the north pins on the lowered edge.
 - The project's own checks, each seen to fail on a faulty input: the four-state reset
-  simulation, the floorplan, utilization, SLVT, pin and scan check, the clock report, the scan
+  simulation, the floorplan, utilization, SLVT, pin and scan check (for revision B also on one
+  ISP pin shifted and two scan inputs swapped), the pin table comparison, the clock report, the scan
   shift simulation and the views check.
 
 Open (each in signoff/pending or the run records):
@@ -103,9 +107,6 @@ Open (each in signoff/pending or the run records):
 - The flow's check_antennas after detailed routing is replaced by a note, because no layer of
   ASAP7's technology LEF has an antenna rule; sign-off's antenna check is not applicable for the
   same reason.
-- The floorplan check of revision B compares with `build/eis_a`'s floorplan, which must come
-  from the same netlist; in a work tree where revision A was last built from older RTL, the two
-  reference items fail (r12).
 
 ## Using it
 
