@@ -22,10 +22,14 @@ ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 STAGE     = flow/stage.sh $(STAMPS)
 
 # Revision B's settings include revision A's, so those are an input of every revision B stage.
+# Revision B has no synthesis of its own: its synth stage takes revision A's netlist as it is.
 REVISION_FILES  = $(if $(filter $(REVISION_B),$(CONFIG)),flow/eis_a.mk)
-SYNTH_FILES     = design.json $(or $(VERILOG_FILES),$(RTL_FILES)) flow/constraints/eis_func.sdc \
-                  flow/constraints/eis_flow.sdc flow/scripts/synth.tcl \
-                  flow/scripts/set_rc.tcl $(REVISION_FILES)
+REVISION_A_NETLIST = build/eis_a/results/asap7/kaituna_eis/base/1_2_yosys.v
+SYNTH_FILES     = $(if $(REVISION_FILES), \
+                    $(REVISION_A_NETLIST) flow/constraints/eis_func.sdc flow/constraints/eis_flow.sdc \
+                    flow/scripts/set_rc.tcl $(REVISION_FILES), \
+                    design.json $(or $(VERILOG_FILES),$(RTL_FILES)) flow/constraints/eis_func.sdc \
+                    flow/constraints/eis_flow.sdc flow/scripts/synth.tcl flow/scripts/set_rc.tcl)
 FLOORPLAN_FILES = $(addprefix flow/scripts/,outline.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl) \
                   $(if $(REVISION_FILES),$(addprefix flow/scripts/,outline_b.tcl floorplan_b.tcl)) $(REVISION_FILES)
 PLACE_FILES     = flow/constraints/eis_shift.sdc \
@@ -38,10 +42,15 @@ PLACE_FILES     = flow/constraints/eis_shift.sdc \
 all: place
 
 # SYNTHESIS, FLOORPLAN, PLACEMENT
+# For revision B, revision A's synthesis runs first, and the flow copies its netlist through
+# SYNTH_NETLIST_FILES. The copy must equal revision A's netlist byte for byte.
 synth:
+	$(if $(REVISION_FILES),$(MAKE) --no-print-directory synth CONFIG=flow/eis_a.mk BUILD=build/eis_a)
 	$(STAGE) synth "" $(RESULTS)/1_synth.odb "SOURCES MACROS LIBRARIES SYNTHESIS" $(CONFIG) \
 	  "$(SYNTH_DONT_USE)" $(SYNTH_FILES) -- \
-	  $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	  $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(if $(REVISION_FILES),SYNTH_NETLIST_FILES=$(CURDIR)/$(REVISION_A_NETLIST) do-yosys,do-yosys-canonicalize do-yosys) do-1_synth
+	$(if $(REVISION_FILES),cmp $(REVISION_A_NETLIST) $(RESULTS)/1_2_yosys.v)
 
 floorplan: synth
 	$(STAGE) floorplan synth $(RESULTS)/2_floorplan.odb "FLOORPLAN" $(CONFIG) \
@@ -269,17 +278,25 @@ views-fault: views
 # SIGN-OFF
 # Revision A to GDS with the whole sign-off run, and revision B through global route beside it on
 # its own 4 threads, with the project's own checks on both. Every step runs, and the target fails at
-# the end if any of them failed.
+# the end if any of them failed. Revision B is built from revision A's netlist, so revision A's
+# synthesis is finished before revision B starts, and neither run writes it again.
 FINAL = build/eis_a/results/asap7/kaituna_eis/base
 REVISION_B_MAKE = $(MAKE) --no-print-directory CONFIG=$(REVISION_B) BUILD=build/eis_b
 
 signoff:
 	@status=0; \
 	run() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
+	run $(MAKE) --no-print-directory synth CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
 	mkdir -p build/eis_b; \
-	( $(REVISION_B_MAKE) grt check-floorplan image congestion > build/eis_b/signoff.log 2>&1; \
-	  echo $$? > build/eis_b/signoff.status ) & \
-	revision_b=$$!; \
+	rm -f build/eis_b/signoff.status; \
+	if [ $$status = 0 ]; then \
+	  ( $(REVISION_B_MAKE) grt check-floorplan image congestion > build/eis_b/signoff.log 2>&1; \
+	    echo $$? > build/eis_b/signoff.status ) & \
+	  revision_b=$$!; \
+	else \
+	  echo "revision A's synthesis failed, so revision B was not started" > build/eis_b/signoff.log; \
+	  revision_b=; \
+	fi; \
 	run $(MAKE) --no-print-directory final layout-image views views-fault CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
 	run signoff run signoff/eis_a.toml --out build/signoff/eis_a; \
 	run env EIS_CHECK_DB=$(FINAL)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_a.mk \

@@ -118,7 +118,8 @@ unconnected supply), `signoff run --early` on the placed database, the floorplan
 faults, and the scan shift simulation on the placed netlist with its faults.
 
 `make signoff` rebuilds revision A to GDS and its hand-off views, and revision B through global
-route on 4 threads beside it, from a clean checkout. It then runs `signoff run
+route on 4 threads beside it, from a clean checkout. Revision A's synthesis runs first, because
+revision B starts from its netlist. It then runs `signoff run
 signoff/eis_a.toml` and our own checks on the routed database (the floorplan check, the clock
 report, the scan shift simulation, the four-state reset simulation) and fails if any step
 fails. It took 2 h 29 min on 15 cores in r09 (before the views were added). Note that a stage
@@ -128,7 +129,9 @@ later stage there.
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
 (LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`),
 `eco`, `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
-revision B. A stage runs again only when the content of its inputs changes. Other targets:
+revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
+date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
+the copy is byte-identical. A stage runs again only when the content of its inputs changes. Other targets:
 `make bench`, `coverage`, `mutants`, `early`, `check-floorplan`, `reset-x`, `scan-shift`,
 `views-fault`.
 
