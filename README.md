@@ -97,8 +97,13 @@ Open (each in signoff/pending or the run records):
   trees drift apart by up to 70 ps by global route; balancing again after global route, or an
   ECO on the routed database, is the next step. `make eco` is not yet a closing step (r08).
 - Revision B misses setup at global route by 48.6 ps (r12, the profile cache path of revision A
-  at a denser row) and has not been routed. Its [frozen] or equivalence entry against revision A
-  is not configured.
+  at a denser row) and has not been routed. Its sign-off configuration compares it with revision
+  A: equiv with revision A's synthesized netlist, and [frozen] (logic and pin order) with revision
+  A's final database. Tried on revision B's placed database against r11's, equiv and the pin
+  order pass, and frozen's logic item fails with 10,407 changes, which are exactly the 10,391
+  flops whose scan input comes from another flop than in revision A and the 16 scan outputs. The
+  chains are stitched by location in each outline, which the specification allows, and the frozen
+  check has no way to accept that short of listing every one of those flops.
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
   output for any input; the reasons are in the specification.
 - The design is about 55% above the planned 50,000 instances at the smallest lane count.
