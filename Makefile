@@ -71,7 +71,7 @@ early: place
 # Revision A's pins, written from its routed database, are what revision B's floorplan check
 # compares with. The committed table must equal one written afresh.
 PIN_TABLE       = flow/pins_a.csv
-PIN_TABLE_DB    = build/eis_a/results/asap7/kaituna_eis/base/6_final.odb
+PIN_TABLE_DB    = build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb
 PIN_TABLE_BUILT = build/eis_a/pins_a.csv
 
 .PHONY: pin-table pin-table-compare pin-table-fault
@@ -177,18 +177,18 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # CLOCK TREE AND GLOBAL ROUTE
-CTS_FILES = scripts/clock_report.tcl $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl) \
-            $(REVISION_FILES)
+CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl) $(REVISION_FILES)
 GRT_FILES = flow/scripts/grt_reports.tcl $(REVISION_FILES)
 
 .PHONY: grt congestion route final layout-image eco
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
+# The report reads the database without changing it, so it runs each time and is no stage input.
 cts: place
-	$(STAGE) cts place $(RESULTS)/4_cts.odb "CTS" $(CONFIG) "$(DONT_USE)" $(CTS_FILES) -- sh -c '\
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts && \
-	  EIS_CLOCK_DB=$(RESULTS)/4_cts.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl \
-	    > $(REPORTS)/4_cts_clocks.rpt; status=$$?; cat $(REPORTS)/4_cts_clocks.rpt; exit $$status'
+	$(STAGE) cts place $(RESULTS)/4_cts.odb "CTS" $(CONFIG) "$(DONT_USE)" $(CTS_FILES) -- \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	EIS_CLOCK_DB=$(RESULTS)/4_cts.odb openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	  > $(REPORTS)/4_cts_clocks.rpt; status=$$?; cat $(REPORTS)/4_cts_clocks.rpt; exit $$status
 
 # Global routing stops on any overflow.
 grt: cts
@@ -217,58 +217,82 @@ final: route
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish && \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds'
 
-# Routed layout picture from the GDS, signal metals only.
-layout-image: final
-	$(STAGE) layout-image final $(REPORTS)/6_final.png "" $(CONFIG) "" flow/scripts/layout_image.py -- \
-	  klayout -zz -rd gds_file=$(RESULTS)/6_final.gds -rd image_file=$(REPORTS)/6_final.png \
-	    -r flow/scripts/layout_image.py
-
-# TIMING ECO
-# Repair on the routed database with the final stage's parasitics, reroute the touched nets, then
-# the final views and GDS again, all in the flow variant eco.
+# CLOSING STAGE
+# On the routed database with the final stage's parasitics: clock balance, reroute of the touched
+# nets and extraction, then repair at the three corners and reroute again, then the final report,
+# extraction and GDS, all in the flow variant eco. Its database is the one that sign-off, the
+# views and the own checks read.
 ECO_RESULTS = $(BUILD)/results/asap7/kaituna_eis/eco
+ECO_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
 eco: final
 	$(STAGE) eco final $(ECO_RESULTS)/6_final.gds "ECO" $(CONFIG) "$(DONT_USE)" \
-	  flow/scripts/eco.tcl flow/scripts/scan_ports.tcl -- sh -c '\
+	  $(addprefix flow/scripts/,eco_clock.tcl eco.tcl eco_route.tcl) -- sh -c '\
 	  $(ECO_ORFS) EIS_ECO_DB=../base/6_final.odb EIS_ECO_SDC=../base/6_final.sdc \
-	    EIS_ECO_SPEF=$(abspath $(RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_0_eco \
+	    EIS_ECO_SPEF=$(abspath $(RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_0_clock \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl && \
+	  $(ECO_ORFS) EIS_ECO_DB=6_0_clock.odb EIS_ECO_SDC=../base/6_final.sdc \
+	    EIS_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_0_clock.spef RUN_LOG_NAME_STEM=6_0_eco \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  $(ECO_ORFS) do-6_report && $(ECO_ORFS) do-gds'
+
+# Routed layout picture from the closing stage's GDS, signal metals only.
+layout-image: eco
+	$(STAGE) layout-image eco $(ECO_REPORTS)/6_final.png "" $(CONFIG) "" flow/scripts/layout_image.py -- \
+	  klayout -zz -rd gds_file=$(ECO_RESULTS)/6_final.gds -rd image_file=$(ECO_REPORTS)/6_final.png \
+	    -r flow/scripts/layout_image.py
+
+# Clock report of the routed tree, with the register skew budget, and a copy with one leaf delayed
+# by six buffers, on which it must fail.
+CLOCK_RUN = EIS_CLOCK_DB=$(ECO_RESULTS)/6_final.odb EIS_CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+            openroad -no_init -no_splash -exit scripts/clock_report.tcl
+CLOCK_FAULT_LEAF = clkbuf_leaf_0_clk_core_regs
+
+.PHONY: clock-report clock-report-fault
+
+clock-report: eco
+	$(CLOCK_RUN) > $(ECO_REPORTS)/6_final_clocks.rpt; status=$$?; cat $(ECO_REPORTS)/6_final_clocks.rpt; exit $$status
+
+clock-report-fault: eco
+	mkdir -p $(BUILD)/faults
+	! EIS_CLOCK_CORNER=typical EIS_CLOCK_FAULT_LEAF=$(CLOCK_FAULT_LEAF) $(CLOCK_RUN) > $(BUILD)/faults/clock_report.log 2>&1
+	grep -q "^FAIL typical clk_core register skew" $(BUILD)/faults/clock_report.log
+	@echo "clock-report-fault: the skew budget failed on the delayed leaf, as it must"
 
 # HAND-OFF VIEWS
 # The LEF abstract and a Liberty model for each corner, each corner in an openroad session of its
 # own, then read back by the views check.
 VIEWS_FILES = kaituna_eis.lef kaituna_eis_SS.lib kaituna_eis_TT.lib kaituna_eis_FF.lib
-VIEWS_RUN   = EIS_VIEWS_DB=$(RESULTS)/6_final.odb EIS_VIEWS_SPEF=$(RESULTS)/6_final.spef EIS_VIEWS_DIR=$(RESULTS) \
+VIEWS_RUN   = EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
+              EIS_VIEWS_DIR=$(ECO_RESULTS) \
               openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/scripts/views.tcl
 VIEWS_FAULT = $(BUILD)/faults/views
 
 .PHONY: views views-fault
 
-views: final
-	$(STAGE) views final $(RESULTS)/kaituna_eis_FF.lib "" $(CONFIG) "" \
+views: eco
+	$(STAGE) views eco $(ECO_RESULTS)/kaituna_eis_FF.lib "" $(CONFIG) "" \
 	  flow/scripts/views.tcl flow/constraints/eis_func.sdc -- sh -c '\
-	  rm -f $(addprefix $(RESULTS)/,$(VIEWS_FILES)) && \
-	  EIS_VIEWS_CORNER=SS EIS_VIEWS_LEF=$(RESULTS)/kaituna_eis.lef $(VIEWS_RUN) && \
+	  rm -f $(addprefix $(ECO_RESULTS)/,$(VIEWS_FILES)) && \
+	  EIS_VIEWS_CORNER=SS EIS_VIEWS_LEF=$(ECO_RESULTS)/kaituna_eis.lef $(VIEWS_RUN) && \
 	  EIS_VIEWS_CORNER=TT $(VIEWS_RUN) && \
 	  EIS_VIEWS_CORNER=FF $(VIEWS_RUN)'
 	@for file in $(VIEWS_FILES); do \
-	  test -s $(RESULTS)/$$file || { echo "views: $(RESULTS)/$$file is missing or empty"; exit 1; }; \
+	  test -s $(ECO_RESULTS)/$$file || { echo "views: $(ECO_RESULTS)/$$file is missing or empty"; exit 1; }; \
 	done
-	EIS_VIEWS_DB=$(RESULTS)/6_final.odb EIS_VIEWS_DIR=$(RESULTS) openroad -no_init -no_splash -exit scripts/check_views.tcl
+	EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(ECO_RESULTS) openroad -no_init -no_splash -exit scripts/check_views.tcl
 
 # A pin taken out of the LEF and of the typical model, and the slow model renamed as the fast one:
 # the views check must fail on all three.
 views-fault: views
 	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
-	sed '/^  PIN noc_rready$$/,/^  END noc_rready$$/d' $(RESULTS)/kaituna_eis.lef > $(VIEWS_FAULT)/kaituna_eis.lef
-	cp $(RESULTS)/kaituna_eis_SS.lib $(VIEWS_FAULT)/
-	sed '/^    pin("isp_tvalid") {$$/,/^    }$$/d' $(RESULTS)/kaituna_eis_TT.lib > $(VIEWS_FAULT)/kaituna_eis_TT.lib
-	sed 's/kaituna_eis_SS/kaituna_eis_FF/' $(RESULTS)/kaituna_eis_SS.lib > $(VIEWS_FAULT)/kaituna_eis_FF.lib
-	! EIS_VIEWS_DB=$(RESULTS)/6_final.odb EIS_VIEWS_DIR=$(VIEWS_FAULT) openroad -no_init -no_splash -exit \
+	sed '/^  PIN noc_rready$$/,/^  END noc_rready$$/d' $(ECO_RESULTS)/kaituna_eis.lef > $(VIEWS_FAULT)/kaituna_eis.lef
+	cp $(ECO_RESULTS)/kaituna_eis_SS.lib $(VIEWS_FAULT)/
+	sed '/^    pin("isp_tvalid") {$$/,/^    }$$/d' $(ECO_RESULTS)/kaituna_eis_TT.lib > $(VIEWS_FAULT)/kaituna_eis_TT.lib
+	sed 's/kaituna_eis_SS/kaituna_eis_FF/' $(ECO_RESULTS)/kaituna_eis_SS.lib > $(VIEWS_FAULT)/kaituna_eis_FF.lib
+	! EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(VIEWS_FAULT) openroad -no_init -no_splash -exit \
 	  scripts/check_views.tcl > $(VIEWS_FAULT)/check.log 2>&1
 	grep -q "FAIL lef_pins" $(VIEWS_FAULT)/check.log
 	grep -q "FAIL lib_pins_TT" $(VIEWS_FAULT)/check.log
@@ -279,8 +303,12 @@ views-fault: views
 # Revision A to GDS with the whole sign-off run, and revision B through global route beside it on
 # its own 4 threads, with the project's own checks on both. Every step runs, and the target fails at
 # the end if any of them failed. Revision B is built from revision A's netlist, so revision A's
-# synthesis is finished before revision B starts, and neither run writes it again.
-FINAL = build/eis_a/results/asap7/kaituna_eis/base
+# synthesis is finished before revision B starts, and neither run writes it again. Detailed routing
+# takes about 40 GB, so revision B's routing and closing stage wait until revision A's are done.
+FINAL  = build/eis_a/results/asap7/kaituna_eis/eco
+FINAL_B = build/eis_b/results/asap7/kaituna_eis/eco
+CHAINS = build/eis_a/results/asap7/kaituna_eis/base/scan_chains.txt
+CHAINS_B = build/eis_b/results/asap7/kaituna_eis/base/scan_chains.txt
 REVISION_B_MAKE = $(MAKE) --no-print-directory CONFIG=$(REVISION_B) BUILD=build/eis_b
 
 signoff:
@@ -297,17 +325,27 @@ signoff:
 	  echo "revision A's synthesis failed, so revision B was not started" > build/eis_b/signoff.log; \
 	  revision_b=; \
 	fi; \
-	run $(MAKE) --no-print-directory final layout-image views views-fault CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
+	run $(MAKE) --no-print-directory eco layout-image views views-fault CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
 	run signoff run signoff/eis_a.toml --out build/signoff/eis_a; \
 	run env EIS_CHECK_DB=$(FINAL)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_a.mk \
-	  EIS_CHECK_CHAINS=$(FINAL)/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
-	run env EIS_CLOCK_DB=$(FINAL)/6_final.odb EIS_CLOCK_SPEF=$(FINAL)/6_final.spef \
-	  openroad -no_init -no_splash -exit scripts/clock_report.tcl; \
-	run scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt; \
+	  EIS_CHECK_CHAINS=$(CHAINS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
+	run $(MAKE) --no-print-directory clock-report clock-report-fault CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
+	run scripts/scan_shift.sh $(FINAL)/6_final.odb $(CHAINS); \
+	run $(MAKE) --no-print-directory pin-table-compare pin-table-fault; \
 	run $(MAKE) --no-print-directory reset-x; \
 	wait $$revision_b; \
 	echo "== revision B: grt check-floorplan image congestion"; cat build/eis_b/signoff.log; \
-	[ "$$(cat build/eis_b/signoff.status 2>/dev/null)" = 0 ] || { echo "== FAILED: revision B"; status=1; }; \
+	if [ "$$(cat build/eis_b/signoff.status 2>/dev/null)" = 0 ]; then \
+	  run $(REVISION_B_MAKE) eco layout-image views views-fault; \
+	  run signoff run signoff/eis_b.toml --out build/signoff/eis_b; \
+	  run env EIS_CHECK_DB=$(FINAL_B)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_b.mk \
+	    EIS_CHECK_CHAINS=$(CHAINS_B) EIS_CHECK_REFERENCE_PINS=$(PIN_TABLE) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
+	  run $(REVISION_B_MAKE) clock-report clock-report-fault; \
+	  run scripts/scan_shift.sh $(FINAL_B)/6_final.odb $(CHAINS_B); \
+	else \
+	  echo "== FAILED: revision B through global route"; status=1; \
+	fi; \
 	echo "signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some steps failed, see == FAILED above)"; \
 	exit $$status
 

@@ -988,6 +988,23 @@ and the 20 macros. clk_ring is a small tree over the ring node and register file
 corner. Revision B re-implements revision A's synthesized netlist, so only buffers, sizing and
 scan order may differ, and its macros may move.
 
+The register skew of clk_core must stay within 60 ps at the typical corner after routing. It is
+counted from the earliest early arrival to the latest late arrival at the registers' clock pins,
+so the 5% OCV of the whole insertion delay is inside it (about 36 ps at the typical corner for
+the 250 to 300 ps trees of r11). The budget comes from the two margins that skew uses up:
+
+- Setup. At the slow corner the same tree spreads about 1.3 times as wide, about 80 ps, which
+  with the 25 ps uncertainty stays under an eighth of the 842 ps period.
+- Hold. At the fast corner it shrinks to about 45 ps. A register-to-register path with no logic
+  (QN to SI of a scan chain) has at least 27 ps of clock-to-output there, against a hold time of
+  up to 4 ps and 8 ps of uncertainty, so such a path needs at most about 30 ps of delay cells.
+  Skew above the budget adds hold buffers across the 9,800 flops: r11's tree, 81 ps at the
+  typical corner by its placement estimate, took 3,910.
+
+The macros are balanced to the registers' mean arrival, and their hold is met with delay cells
+at their inputs (see Hold at the macros). The clock report (scripts/clock_report.tcl) measures
+the skew on the routed database and fails over the budget.
+
 Verification plan
 =================
 

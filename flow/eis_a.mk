@@ -99,5 +99,13 @@ export POST_DETAIL_ROUTE_TCL = $(EIS_SCRIPTS)/route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO
+# The closing stage repairs hold at the typical corner too, since sign-off judges it there.
+ifeq ($(FLOW_VARIANT),eco)
+  export CORNERS        = slow typ fast
+endif
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export EIS_ECO_HOLD_MARGIN = 5
 export EIS_ECO_SETUP_MARGIN = 15
+export EIS_ECO_SLEW_MARGIN = 10
+export EIS_ECO_CLOCK_TARGET_SHARE = 0.1
+export EIS_ECO_CLOCK_ROUNDS = 6

@@ -1,6 +1,7 @@
 namespace eval clock_report {
   variable root [file normalize [file join [file dirname [info script]] ..]]
   variable limit [expr {[info exists ::env(EIS_CLOCK_SLEW_LIMIT)] ? $::env(EIS_CLOCK_SLEW_LIMIT) : 60}]
+  variable skew_budget [expr {[info exists ::env(EIS_CLOCK_SKEW_BUDGET)] ? $::env(EIS_CLOCK_SKEW_BUDGET) : 60}]
 }
 
 # CORNERS
@@ -19,6 +20,7 @@ if {![info exists ::env(EIS_CLOCK_CORNER)]} {
 proc clock_report::run {} {
   variable root
   variable limit
+  variable skew_budget
   set corner $::env(EIS_CLOCK_CORNER)
   set corner_tag [dict get {typical TT slow SS fast FF} $corner]
   if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
@@ -37,6 +39,16 @@ proc clock_report::run {} {
     read_spef $::env(EIS_CLOCK_SPEF)
   } else {
     estimate_parasitics -placement
+  }
+
+  # FAULT
+  # A chain of buffers in front of one leaf driver stands for a skewed tree.
+  if {[info exists ::env(EIS_CLOCK_FAULT_LEAF)]} {
+    set pin [get_pins $::env(EIS_CLOCK_FAULT_LEAF)/A]
+    for {set stage 0} {$stage < 6} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name clock_fault_$stage -net_name clock_fault_net_$stage
+    }
   }
 
   # ARRIVALS AND SLEW AT CLOCK PINS
@@ -69,7 +81,10 @@ proc clock_report::run {} {
       puts [format "%-7s %-8s %-8s pins %6d  insertion min %6.1f  mean %6.1f  max %6.1f ps  skew %6.1f ps" \
         $corner $name $kind [llength $middle] [tcl::mathfunc::min {*}$early] $mean \
         [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
-      if {$kind eq "register"} { set register_mean($name) $mean }
+      if {$kind eq "register"} {
+        set register_mean($name) $mean
+        set register_skew($name) [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+      }
       if {$kind eq "macro" && [info exists register_mean($name)]} {
         puts [format "%-7s %-8s macro mean minus register mean %+.1f ps" $corner $name \
           [expr {$mean - $register_mean($name)}]]
@@ -87,6 +102,18 @@ proc clock_report::run {} {
   puts [format "%-7s clock buffers %d" $corner $clock_buffers]
   if {$clock_buffers == 0 || $worst_pin eq ""} {
     puts "FAIL $corner: no built clock tree"
+    incr failures
+  }
+  # The register skew budget holds for the routed tree at the typical corner. The tree step's
+  # placement estimate only reports it.
+  if {$corner eq "typical" && [info exists register_skew(clk_core)]} {
+    set routed [info exists ::env(EIS_CLOCK_SPEF)]
+    set skew_verdict [expr {!$routed ? "NOTE" : $register_skew(clk_core) <= $skew_budget ? "PASS" : "FAIL"}]
+    puts [format "%s %-7s clk_core register skew %.1f ps (budget %s ps at typical, routed)" $skew_verdict \
+      $corner $register_skew(clk_core) $skew_budget]
+    if {$skew_verdict eq "FAIL"} { incr failures }
+  } elseif {$corner eq "typical"} {
+    puts "FAIL $corner: no register skew for clk_core"
     incr failures
   }
   set verdict [expr {$corner ne "typical" || $worst_slew <= $limit ? "PASS" : "FAIL"}]

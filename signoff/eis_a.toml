@@ -4,5 +4,5 @@ patience = 4
 
 [files]
 synth = "build/eis_a/results/asap7/kaituna_eis/base/1_2_yosys.v"
-odb = "build/eis_a/results/asap7/kaituna_eis/base/6_final.odb"
-gds = "build/eis_a/results/asap7/kaituna_eis/base/6_final.gds"
+odb = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
+gds = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.gds"

@@ -1,0 +1,93 @@
+namespace eval eis {}
+
+# Cell, place and orientation of every instance, and the pins of every signal and clock net
+proc eis::snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  list $cells $nets
+}
+
+# LEGALIZATION
+# Unchanged cells are locked while the new and resized ones are legalized, so that no routed cell
+# moves. New cells keep a site free on each side: a flop pin was left with no access point next to
+# a new cell (DRT-1231 in r08).
+proc eis::legalize {block cells_before} {
+  set_placement_padding -global -left 1 -right 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+proc eis::destroy_wire {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { return 0 }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  return 1
+}
+
+# REROUTE
+# A net is rerouted when its pins changed, or when one of its cells was added, resized or moved.
+# Every other net keeps its detailed routing, so that the next extraction reads the same wires
+# that the repair was judged on. The router can stop on a pin of an untouched flop with no access
+# point (DRT-1231): that pin's net loses its wires too, and the route starts again, at most three
+# times. Returns the counts of changed cells and rerouted nets.
+proc eis::reroute {block cells_before nets_before reports stem} {
+  lassign [eis::snapshot $block] cells_after nets_after
+  set changed_cells {}
+  dict for {name now} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} { dict set changed_cells $name 1 }
+  }
+  set reroute {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set reroute $name 1
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $changed_cells [lindex $pin 0]]} { dict set reroute $name 1; break }
+    }
+  }
+  foreach name [dict keys $reroute] { eis::destroy_wire $block $name }
+  global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
+
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 1} {1} {incr attempt} {
+    set log_start [file size $log_file]
+    if {![catch {detailed_route -output_drc $reports/${stem}_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
+    set channel [open $log_file]
+    seek $channel $log_start
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set nets {}
+    foreach {line pin} $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+    }
+    if {$nets eq {}} { error "detailed route stopped on DRT-1231 without a pin that this stage can read" }
+    global_route -start_incremental
+    foreach name [lsort -unique $nets] { eis::destroy_wire $block $name }
+    global_route -end_incremental
+    utl::warn FLW 940 "route attempt $attempt stopped on DRT-1231, rerouting [join [lsort -unique $nets] {, }]"
+  }
+  if {![design_is_routed]} { error "unrouted nets after the reroute" }
+  list [dict size $changed_cells] [dict size $reroute] $attempt
+}
