@@ -8,7 +8,6 @@ odb = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
 gds = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.gds"
 
 # FAULTS
-# Each command is one of our own checks, run on the closing stage's database.
 [[fault]]
 name = "pin_table_moved"
 patch = "tests/faults/pin_table_moved.patch"

@@ -15,8 +15,8 @@ start = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
 keep = ["logic", "pin_order"]
 
 # FAULTS
-# The pin table is compared with the placed database, as the floorplan check does. The other
-# commands read the closing stage's database, as for revision A.
+# The pin table is compared with the placed database, as make check-floorplan does, so that
+# it is judged before revision B is routed.
 [[fault]]
 name = "pin_table_moved"
 patch = "tests/faults/pin_table_moved.patch"

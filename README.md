@@ -148,6 +148,29 @@ any difference from the committed table (`PIN_TABLE_DB=...` reads another databa
 `tb/run.sh -j N [test ...]` builds and runs the bench alone, and `python3 model/selftest.py`
 checks the model.
 
+### Faults of our own checks
+
+Signoff's faults check plants each fault below in a copy of the project and its build, then runs
+the named check there. The check must pass on the clean copy and fail on the faulty one with the
+given text. The entries are in `signoff/eis_a.toml` and `signoff/eis_b.toml`, each on its own
+revision's build, and their patches and scripts are in `tests/faults/`.
+
+| Fault | Planted by | Check run | Must print |
+| --- | --- | --- | --- |
+| pin_table_moved | patch: isp_tdata[0] one pitch higher in `flow/pins_a.csv` | A: `scripts/pin_table.tcl` and a diff with the table; B: the floorplan check on the placed database | A: `< isp_tdata[0],west,M4`; B: `pins out of place: isp_tdata[0] at` |
+| clock_leaf_delayed | `delay_clock_leaf.tcl`: six buffers in front of clkbuf_leaf_0_clk_core_regs | `scripts/clock_report.tcl` at typical, with the SPEF | `FAIL typical clk_core register skew` |
+| scan_flop_skipped | `skip_scan_flop.tcl`: the middle flop of chain 9 bypassed | `scripts/scan_shift.sh` on the final database | `SCAN-SHIFT FAIL chain 9:` |
+| reset_never_asserted | patch: the reset synchronizers never assert | `scripts/reset_x.sh rtl` | `RESET-X FAIL` |
+| views_lef_pin | `damage_views.sh`: noc_rready taken out of the LEF | `scripts/check_views.tcl` | `FAIL lef_pins` |
+| views_lib_pin | `damage_views.sh`: isp_tvalid taken out of the TT model | `scripts/check_views.tcl` | `FAIL lib_pins_TT` |
+| views_fast_corner | `damage_views.sh`: the SS model written as the FF one | `scripts/check_views.tcl` | `FAIL corner_order` |
+
+They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
+after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
+Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
+(113 ps in r11), because its clean copy fails the clock report too. Every revision B fault except
+reset_never_asserted needs revision B's placed or closing-stage database.
+
 Tools the project needs, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3. `.ci/run` checks that each
