@@ -153,54 +153,64 @@ puts $summary [format "target %.1f ps at the slow corner" $target]
 # Each round moves every group that is off the target by more than half a stage: a late one is
 # fed from the net above its driving buffer, which saves that buffer, and an early one gets one
 # BUFx2 in front. The arrivals are timed again before the next round.
-proc eis::bypass {block inst offset stage last} {
+proc eis::bypass {inst} {
   set input [eis::clock_input $inst]
-  if {$input eq ""} { return 0 }
+  if {$input eq ""} { return {} }
   set net [$input getNet]
   set parent ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
   }
-  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return 0 }
-
-  # The group would land earlier by the parent's delay and its own input wire. Up to a stage and a
-  # half early is mended by a buffer in the next round; in the last round only half a stage is.
-  set before [get_property [get_pins [$parent getName]/A] arrival_max_rise]
-  set after [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
-  set allowed [expr {$last ? 0.5 * $stage : 1.5 * $stage}]
-  if {$before eq "" || $after eq "" || $offset - ($after - $before) < -$allowed} { return 0 }
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return {} }
   set upper [[eis::clock_input $parent] getNet]
   $input disconnect
   $input connect $upper
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $parent
-    odb::dbNet_destroy $net
-  }
-  return 1
+  list $input $net $parent
 }
 
+# The incremental global route starts before the first edit, so that it sees every net that the
+# balance adds or changes.
 lassign [eis::snapshot $block] cells_before nets_before
+remove_fillers
+global_route -start_incremental
 set stage 23.5
 set inserted 0
 set bypassed 0
+set emptied {}
 foreach level {gate leaf} {
   for {set round 1} {$round <= $::env(EIS_ECO_CLOCK_ROUNDS)} {incr round} {
     set delayed {}
-    set skipped 0
+    set skips {}
     set candidates [expr {$level eq "gate" ? $gate_pins : $groups}]
     dict for {name pins} $candidates {
       set inst [$block findInst $name]
       if {$level eq "leaf" && ![string match clkbuf_* $name]} continue
       set offset [expr {[eis::arrival $pins] - $target}]
       if {$offset > 0.75 * $stage} {
-        incr skipped [eis::bypass $block $inst $offset $stage [expr {$round == $::env(EIS_ECO_CLOCK_ROUNDS)}]]
+        set skip [eis::bypass $inst]
+        if {$skip ne {}} { lappend skips [list $name {*}$skip] }
       } elseif {$offset < -0.5 * $stage} {
         set input [eis::clock_input $inst]
         if {$input eq ""} continue
         lappend delayed [eis::insert_before $block $input BUFx2_ASAP7_75t_L]
       }
     }
-    if {$delayed eq {} && $skipped == 0} break
+    if {$delayed eq {} && $skips eq {}} break
+
+    # A skip that leaves its group more than a stage and a half early is taken back, since one
+    # buffer in the next round would not mend it; in the last round, more than half a stage.
+    set allowed [expr {$round == $::env(EIS_ECO_CLOCK_ROUNDS) ? 0.5 * $stage : 1.5 * $stage}]
+    set skipped 0
+    foreach entry $skips {
+      lassign $entry name input net parent
+      if {[eis::arrival [dict get $candidates $name]] - $target < -$allowed} {
+        $input disconnect
+        $input connect $net
+      } else {
+        incr skipped
+        lappend emptied $parent
+      }
+    }
     incr inserted [llength $delayed]
     incr bypassed $skipped
     set delays {}
@@ -216,11 +226,20 @@ foreach level {gate leaf} {
     flush $summary
   }
 }
-puts $summary "clock buffers inserted $inserted, skipped $bypassed"
+
+# Buffers that a skip left without loads are taken out.
+set removed 0
+foreach parent [lsort -unique $emptied] {
+  set output [eis::output_net $parent]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts $summary "clock buffers inserted $inserted, skipped $bypassed, removed $removed"
 
 # LEGALIZATION AND ROUTE
-remove_fillers
-global_route -start_incremental
 eis::legalize $block $cells_before
 lassign [eis::reroute $block $cells_before $nets_before $reports eco_clock] changed rerouted attempts
 puts $summary "changed instances $changed, rerouted nets $rerouted, detailed route attempts $attempts"
