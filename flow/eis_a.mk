@@ -107,5 +107,9 @@ export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export EIS_ECO_HOLD_MARGIN = 5
 export EIS_ECO_SETUP_MARGIN = 15
 export EIS_ECO_SLEW_MARGIN = 10
+# The clock balance on the extracted tree is switched off: in r14 it brought the registers of the
+# slow corner from 345-436 ps to 386-414 ps, but took the skew that the repairs before routing had
+# used, and the repair after it left -14.4 ps of setup.
+export EIS_ECO_CLOCK_BALANCE = 0
 export EIS_ECO_CLOCK_TARGET_SHARE = 0.1
 export EIS_ECO_CLOCK_ROUNDS = 6

@@ -14,6 +14,15 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set summary [open $reports/eco_clock_summary.rpt w]
 
+# With the balance switched off, the routed database and its extraction pass through unchanged.
+if {!$::env(EIS_ECO_CLOCK_BALANCE)} {
+  puts $summary "clock balance switched off (EIS_ECO_CLOCK_BALANCE = 0)"
+  close $summary
+  orfs_write_db $::env(RESULTS_DIR)/6_0_clock.odb
+  file copy -force $::env(EIS_ECO_SPEF) $::env(RESULTS_DIR)/6_0_clock.spef
+  exit 0
+}
+
 set ::clock_tree_built 1
 source $::env(EIS_SDC_FILE)
 foreach corner $::env(CORNERS) {
