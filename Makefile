@@ -263,12 +263,14 @@ clock-report-fault: eco
 
 # HAND-OFF VIEWS
 # The LEF abstract and a Liberty model for each corner, each corner in an openroad session of its
-# own, then read back by the views check.
+# own, then read back by the views check. The hand-off folder collects them with the GDS, the
+# netlist, the SPEF and the SDC of each mode, and their checksums.
 VIEWS_FILES = kaituna_eis.lef kaituna_eis_SS.lib kaituna_eis_TT.lib kaituna_eis_FF.lib
 VIEWS_RUN   = EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
               EIS_VIEWS_DIR=$(ECO_RESULTS) \
               openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/scripts/views.tcl
 VIEWS_FAULT = $(BUILD)/faults/views
+HANDOFF     = $(BUILD)/handoff
 
 .PHONY: views views-fault
 
@@ -283,6 +285,14 @@ views: eco
 	  test -s $(ECO_RESULTS)/$$file || { echo "views: $(ECO_RESULTS)/$$file is missing or empty"; exit 1; }; \
 	done
 	EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(ECO_RESULTS) openroad -no_init -no_splash -exit scripts/check_views.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/kaituna_eis.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/kaituna_eis.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/kaituna_eis.spef
+	cp $(addprefix $(ECO_RESULTS)/,$(VIEWS_FILES)) $(HANDOFF)/
+	cp flow/constraints/eis_func.sdc $(HANDOFF)/kaituna_eis_func.sdc
+	cp flow/constraints/eis_shift.sdc $(HANDOFF)/kaituna_eis_shift.sdc
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 # A pin taken out of the LEF and of the typical model, and the slow model renamed as the fast one:
 # the views check must fail on all three.
