@@ -7,6 +7,17 @@ synth = "build/eis_a/results/asap7/kaituna_eis/base/1_2_yosys.v"
 odb = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
 gds = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models, written by flow/scripts/views.tcl, must equal the ones
+# that make views has just written into the hand-off folder.
+[[rebuilt]]
+committed = "views/eis_a/kaituna_eis.lef"
+built = "build/eis_a/handoff/kaituna_eis.lef"
+
+[[rebuilt]]
+committed = "views/eis_a/kaituna_eis_*.lib"
+built = "build/eis_a/handoff/kaituna_eis_*.lib"
+
 # FAULTS
 [[fault]]
 name = "pin_table_moved"
