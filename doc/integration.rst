@@ -9,9 +9,10 @@ revision B 304.884 x 183.600 um, and both have the same ports, registers, constr
 chain lengths. These notes cover what the chip must provide around the block. Ports and registers
 are specified in the Kaituna-EIS interface.
 
-Revision A is routed to GDS with its hand-off views (run r11). Revision B has been built through
-global route only (run r12), so every figure below that needs a routed database is given for
-revision A alone.
+Revision A is routed to GDS, closed by the closing stage and has its hand-off views (run r14,
+on r11's routed database; the figures below that name r11 hold for r14 too unless the closing
+stage changed them). Revision B has been built through global route only (run r12), so every
+figure below that needs a routed database is given for revision A alone.
 
 Clocks
 ======
@@ -173,9 +174,9 @@ times the models with propagated clocks sees the block's own clock arrival.
 In r11 the views check read back the LEF abstract and all three models, with every port and its
 direction, setup, hold and clock-to-output arcs on both clocks, and clock-to-output ordered FF
 below TT below SS on all 146 outputs (FF 160.5 to 426.9 ps, TT 203.9 to 517.7 ps, SS 279.5 to
-678.2 ps). Note that the models come from a database whose timing is still open (setup
--30.8 ps at SS and hold -11.7 ps at FF in r11), and that the macro timing rests on typical views,
-so its figures are estimates.
+678.2 ps). The committed models (views/eis_a) were written in r14 from the closing stage's database,
+whose setup and hold pass at every corner (+18.1 ps setup at SS, +4.9 ps hold at FF). Note that
+the macro timing rests on typical views, so its figures are estimates.
 
 Pins
 ====
@@ -302,7 +303,7 @@ and scan_en selects the scan input of every flop. Hold isp_tvalid, noc_arready, 
 enc_tready and ring_in_valid at 0. In functional mode both test pins must be 0. Only shift is
 constrained. A capture cycle (test_mode = 1 with scan_en = 0) has no mode of its own and is not
 timed. In r11 shift mode had +671 ps of setup at SS and the same hold misses at FF as functional
-mode.
+mode; after the closing stage (r14) hold passes in both modes at every corner.
 
 After shift, set test_mode and scan_en to 0 and apply both resets at their minimum lengths before
 any functional traffic, because the flops still hold scan data. The commit request is not reset,
@@ -348,7 +349,10 @@ For each revision the Makefile builds:
 * SPEF parasitics of the routed block,
 * the SDC of each mode (func and shift).
 
-Revision A's views were written and read back in r11. Revision B has none yet. The runs record
+Revision A's views were written and read back in r14 and are committed in views/eis_a; `make
+views` collects them with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff. The mode
+SDCs source sign-off's helper for the mean clock arrival (/opt/signoff/sdc.tcl), which the top
+must replace with its own latency. Revision B has no views yet. The runs record
 lists the sign-off state of each revision.
 
 Operating rules

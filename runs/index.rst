@@ -133,3 +133,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - -
      - -
      - 53,885 core (300.6 x 179.3), 55.9% placed
+   * - r14 revision A's closing stage on r11's database, whole sign-off
+     - a6de45b (clock tree to GDS), fa9e51a (closing stage), 53b3f43 (sign-off)
+     - closing stage, views, whole sign-off
+     - +18.1
+     - 0
+     - +13.2 slow, +4.9 fast
+     - 0
+     - pass
+     - 60,377 core, 51.4% routed

@@ -7,49 +7,52 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-![Revision A after detailed routing](runs/img/r11_route_a.png)
+![Revision A after the closing stage](runs/img/r14_route_a.png)
 
-Revision A after detailed routing (run r11), signal metals M2 to M7: the four profile macros
-along the north edge, the bank groups of the two streams along the south edge, and the logic
-between them.
+Revision A after detailed routing and the closing stage (run r14), signal metals M2 to M7: the
+four profile macros along the north edge, the bank groups of the two streams along the south
+edge, and the logic between them.
 
 ## Status
 
-Revision A is routed to GDS with no router violation, with its LEF abstract and Liberty models,
-and has had its fourth whole `signoff run` in both modes (r11). Every check passes except timing
-and slew, whose misses stand in signoff/pending with their figures: setup -30.8 ps at 5
-endpoints, hold -11.7 ps at the fast corner (36 endpoints) and 3 pins over the slew limit.
-`make signoff` has run end to end from a clean checkout (r09, 2 h 29 min). Revision B gets
-through global route with no overflow and hold met, and misses setup there by 48.6 ps (r12).
-Nothing is signed off.
+On revision A's closing-stage database every check that signoff makes of the design passes:
+setup, hold at all three corners, slew, DRC, LVS, routing, IR drop, the rtl check and the
+committed views (r14, commit 53b3f43). The whole run ends SIGNOFF OPEN, not PASS. Our own clock
+report finds 112.7 ps of register skew against the specification's 60 ps, and the sign-off fault
+that should show the skew budget catching a delayed leaf cannot be judged while the clean tree
+misses it. Both stand in signoff/pending. Revision B takes revision A's netlist and pins and has been through global route
+(r12, setup -48.6 ps there); it has not been routed, and its east-pair floorplan was stopped at
+placement by the review's rule (r13). Nothing is signed off.
 
-The figures below come from run r11: synthesis, floorplan and placement of commit 79826c3 (r09),
-clock tree to GDS at commit a6de45b, sign-off at commit 0165846, unless a row names another run.
+The figures of revision A come from run r14: synthesis, floorplan and placement of commit 79826c3
+(r09), clock tree to GDS at commit a6de45b (r11), the closing stage at commit fa9e51a and
+sign-off at commit 53b3f43. Revision B's come from r12 (commit 0165846), unless a row names
+another run.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | -30.8 ps (5 endpoints, warp unit's parked samples) | r11 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | met at SS and TT; -11.7 ps at FF (36 endpoints, strip fetch into a luma macro's wd_in) | r11 sign-off |
-| Clock-pin slew at typical | at most 60 ps | 23.4 ps | r11 clock report |
-| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 28 ps | r11 sign-off (clocks) |
-| Register skew and insertion, clk_core, typical | reported | insertion 228 to 340 ps (mean 264), skew 113 ps | r11 clock report |
-| Macro clocks against the registers, typical | reported | macro mean 8.4 ps after the register mean (240 to 316 ps) | r11 clock report |
-| Slew at every pin | at most 320 ps | 3 pins over at SS (worst 351 ps), 2 at FF | r11 sign-off |
-| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | r11 sign-off (bench) |
-| Correction latency at 4K | at most 40,000 cycles | 31,611 (2,971 at 136 entries, 7,051 at 544, extrapolated) | r11 sign-off (goals) |
-| Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells; 83,151 standard cells after global route | r09, r11 |
-| Utilization, revision A | 50% | 51.36% routed | r11 |
-| Utilization, revision B | 56% | 55.92% placed, 57.97% after global route | r12 |
-| Outline | 1.5 : 1 | A: 300.6 x 200.9 um core; B: 300.6 x 179.3 um | r11, r12 |
-| SLVT share | at most 28% of instances | 1.5% routed | r11 |
-| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; B's pins equal A's | r11, r12 |
-| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | r11 sign-off |
-| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | r11 sign-off |
-| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 160.6 mW | r11 sign-off |
-| RTL against the routed netlist (rtl check) | every register proved | every register (10,837 proved, 28 by random runs), output and macro input | r11 sign-off |
-| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | r11 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | r11 sign-off |
-| Hand-off views | LEF abstract, Liberty at SS, TT and FF | written and read back by the views check | r11 |
+| Target | Specification | Revision A | Revision B | Run |
+| --- | --- | --- | --- | --- |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +18.1 ps (worst u_profile/a_entry[1] into stream 0's cache) | -48.6 ps after global route | A: r14 sign-off; B: r12 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +13.2 ps slow, +9.4 ps typical, +4.9 ps fast | +14.6 ps slow, +5.4 ps fast after global route | A: r14 sign-off; B: r12 |
+| Slew at every pin | at most 320 ps | no pin over, both modes, SS and FF | not routed | r14 sign-off |
+| Register skew of clk_core, typical, routed | at most 60 ps | 112.7 ps (insertion 227.7 to 340.4 ps, mean 264.6 ps) | not routed | r14 clock report |
+| Clock-pin slew at typical | at most 60 ps | 23.4 ps | not routed | r14 clock report |
+| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 27.8 ps | not routed | r14 sign-off (clocks) |
+| Macro clocks against the registers, typical | reported | macro mean 8.3 ps after the register mean | not routed | r14 clock report |
+| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r14 sign-off (bench) |
+| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r14 sign-off (goals) |
+| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r14 sign-off; r12 |
+| Utilization | A 50%, B 56% | 51.38% routed | 55.92% placed, 57.97% after global route | r14; r12 |
+| Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 83,246 standard cells routed | same netlist | r14 |
+| SLVT share | at most 28% of instances | 1.5% | not measured | r14 |
+| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | r14; r12 |
+| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | not routed | r14 sign-off |
+| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | not routed | r14 sign-off |
+| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 160.6 mW | not routed | r14 sign-off |
+| RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | not routed | r14 sign-off |
+| Revision B against revision A | equal logic, pins kept | | equiv passes; frozen pin order passes, logic fails on the scan order (tool row) | placed revision B (r13 branch) |
+| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r14 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r14 sign-off |
+| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a, equal to the rebuilt ones | not written | r14 sign-off (rebuilt) |
 
 The figures of each run are in [runs/](runs/index.rst).
 
@@ -57,58 +60,55 @@ The figures of each run are in [runs/](runs/index.rst).
 
 Closed at this commit:
 
-- Specification, interface, review table and integration notes in doc/, and the bit-exact
-  reference model in model/.
+- Specification, interface, review table and integration notes for both revisions in doc/, and
+  the bit-exact reference model in model/.
 - Full-size RTL in rtl/ (LANES = 32) and the self-checking testbench in tb/: all twelve runs pass,
-  with 100% line and branch coverage. The RTL is proposed for freeze at commit c20cbf5. Its two
-  changes since fe4d921 answer the rtl check: the tile sequencer registered terms whose bits were
-  partly constant, which synthesis turned into constants while the RTL's copies start arbitrary
-  (r07), and the motion fit loaded its count from a constant case, which synthesis built as a
-  table with a register of its own (r08). The rtl check proves every register of the routed
-  netlist since r09.
+  with 100% line and branch coverage. The RTL is frozen at commit c20cbf5, and the rtl check
+  proves every register of the routed netlist.
 - Constraints for func and shift, and the flow's own constraints with the test controls free;
-  the flow of revision A through placement, clock tree, global route, detailed route, GDS and
-  hand-off views (LEF abstract, Liberty at SS, TT and FF), with our own synthesis script,
-  floorplan, power grid, scan, clock tree (SRAM branches, late and early leaves, port-register
-  branches), repair and ECO hooks.
-- `make signoff` from a clean checkout (r09): revision A to GDS, the whole sign-off run and our
-  own checks, revision B beside it.
+  the flow of revision A through placement, clock tree, global route, detailed route, GDS, the
+  closing stage and the hand-off views, with our own synthesis script, floorplan, power grid,
+  scan, clock tree (SRAM branches, late and early leaves, port-register branches) and repair.
+- The closing stage (`make eco`): repair of slew, hold and setup on the routed database with its
+  extraction at SS, TT and FF, and a reroute of only the touched nets. On r11's database it took
+  setup from -30.8 to +18.1 ps and fast hold from -11.7 ps to +4.9 ps, and left no pin over the
+  slew limit (r14). Every sign-off check of revision A passes on its database.
+- Hand-off views of revision A: the LEF abstract and Liberty models at SS, TT and FF, committed in
+  views/eis_a and compared with the rebuilt ones by sign-off, and a hand-off folder with the GDS,
+  netlist, SPEF and mode SDCs.
 - Scan: 16 chains stitched by location, each in one clock domain, every scan pin buffered, and
-  the scan shift simulation through every chain, ending with both resets and a frame pair
-  (`make scan-shift`), passing on the placed and the routed netlist.
-- Static IR drop within 3%, port skew within 42 ps, DRC, LVS and routing clean (r11).
-- Revision B's floorplan: a channel of rows between the two profile pairs lets global route
-  legalize every repair buffer (r10), and the outline and pins equal revision A's (r12). The
-  floorplan check compares revision B with revision A's committed pin table, so it needs no
-  build of revision A: the core's width and south edge, every west, south and east pin's box and
-  layer, and the order and layer of the north pins on the lowered edge.
-- The project's own checks, each seen to fail on a faulty input: the four-state reset
-  simulation, the floorplan, utilization, SLVT, pin and scan check (for revision B also on one
-  ISP pin shifted and two scan inputs swapped), the pin table comparison, the clock report, the scan
-  shift simulation and the views check.
+  the scan shift simulation through every chain, ending with both resets and a frame pair,
+  passing on the placed and the routed netlist.
+- Revision B takes revision A's synthesized netlist (byte-identical copy), and its floorplan
+  check compares it with revision A's committed pin table (`flow/pins_a.csv`). Its sign-off
+  configuration holds equiv against revision A's synthesized netlist and [frozen] logic and pin
+  order against revision A's final database.
+- The project's own checks, each seen to fail on a faulty input, and seven of them entered as
+  sign-off faults; six are judged and caught on revision A (r14).
 
 Open (each in signoff/pending or the run records):
 
-- Timing on revision A after routing (r11): setup -30.8 ps at 5 endpoints, on a path from the
-  warp unit's gated registers into its parked samples, whose launch clock arrives 37 ps after the
-  capture clock once the wires are extracted, through a select net of 102 loads. Hold -11.7 ps at
-  the fast corner (36 endpoints, macro write data). 3 pins over the slew limit at the slow corner.
-  The clock tree is balanced with placement parasitics, and the register tree and the gated
-  trees drift apart by up to 70 ps by global route; balancing again after global route, or an
-  ECO on the routed database, is the next step. `make eco` is not yet a closing step (r08).
-- Revision B misses setup at global route by 48.6 ps (r12, the profile cache path of revision A
-  at a denser row) and has not been routed. Its sign-off configuration compares it with revision
-  A: equiv with revision A's synthesized netlist, and [frozen] (logic and pin order) with revision
-  A's final database. Tried on revision B's placed database against r11's, equiv and the pin
-  order pass, and frozen's logic item fails with 10,407 changes, which are exactly the 10,391
-  flops whose scan input comes from another flop than in revision A and the 16 scan outputs. The
-  chains are stitched by location in each outline, which the specification allows, and the frozen
-  check has no way to accept that short of listing every one of those flops.
+- Register skew of clk_core: 112.7 ps at the typical corner after routing against the 60 ps
+  budget (r14). The tree is balanced on placement parasitics, which differ from the extraction
+  by 12 ps per leaf, 7.6 ps with global-route parasitics. Balancing the extracted tree in the
+  closing stage reached 85.1 ps but broke the skew that the repairs before routing had used, and
+  is switched off (r14). The balance belongs in the tree step. Until then the skew fault of the
+  sign-off run cannot be judged, so revision A's verdict is OPEN, not PASS.
+- Revision B: setup -48.6 ps after global route (r12), not routed; the east-pair floorplan was
+  stopped at placement (r13). The frozen check counts revision B's own scan order as a logic
+  change (a 'tool:' row; the scan shift simulation stands in). Its hand-off views are not written.
+- High-fanout selects: 525 signal nets have more than 32 loads in revision A's routed netlist.
+  The worst setup paths after the closing stage still run through a NOR2x1 driving a select
+  buffer; a fanout limit at placement needs a rebuild from placement and was not run.
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
   output for any input; the reasons are in the specification.
 - The design is about 55% above the planned 50,000 instances at the smallest lane count.
-- CI takes about 36 to 41 minutes, against an aim of 20: placement and the scan shift simulation are
-  most of it.
+- `make signoff` now routes revision B after revision A, one detailed route at a time (each
+  takes about 40 GB); it has not been run end to end since r09.
+- CI takes about 40 to 48 minutes, against an aim of 20: placement and the scan shift simulation
+  are most of it.
+- The mode SDCs of the hand-off folder source sign-off's helper for the mean clock arrival
+  (`/opt/signoff/sdc.tcl`), which an integrator does not have.
 - The flow's check_antennas after detailed routing is replaced by a note, because no layer of
   ASAP7's technology LEF has an antenna rule; sign-off's antenna check is not applicable for the
   same reason.
@@ -122,23 +122,26 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal macr
 unconnected supply), `signoff run --early` on the placed database, the floorplan check with its
 faults, and the scan shift simulation on the placed netlist with its faults.
 
-`make signoff` rebuilds revision A to GDS and its hand-off views, and revision B through global
-route on 4 threads beside it, from a clean checkout. Revision A's synthesis runs first, because
-revision B starts from its netlist. It then runs `signoff run
-signoff/eis_a.toml` and our own checks on the routed database (the floorplan check, the clock
-report, the scan shift simulation, the four-state reset simulation) and fails if any step
-fails. It took 2 h 29 min on 15 cores in r09 (before the views were added). Note that a stage
-target run in a build folder whose inputs have changed rebuilds every
-later stage there.
+`make signoff` rebuilds both revisions from a clean checkout. Revision A's synthesis runs first,
+because revision B starts from its netlist. Revision B then goes through global route on 4
+threads beside revision A, which goes to GDS, through the closing stage and to its hand-off
+views. Then `signoff run signoff/eis_a.toml` and our own checks on revision A's closing-stage
+database (the floorplan check, the clock report with its skew budget and fault, the pin table
+comparison and its fault, the scan shift simulation, the four-state reset simulation). Only then
+is revision B routed and closed, because one detailed route takes about 40 GB, followed by its
+sign-off run and own checks. The target fails if any step fails. It has not run end to end
+since r09 (2 h 29 min, revision A to GDS and revision B to global route); detailed routing and
+the closing stage take about an hour each per revision. Note that a stage target run in a build
+folder whose inputs have changed rebuilds every later stage there.
 
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
 (LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`),
-`eco`, `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
+`eco` (the closing stage), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
 revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
 date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
 the copy is byte-identical. A stage runs again only when the content of its inputs changes. Other targets:
 `make bench`, `coverage`, `mutants`, `early`, `check-floorplan`, `reset-x`, `scan-shift`,
-`views-fault`.
+`views-fault`, `clock-report` and `clock-report-fault` (on the closing stage's database).
 
 Revision A's pin table, `flow/pins_a.csv`, holds its die, core and every signal pin's box and
 layer, and is generated by `scripts/pin_table.tcl` from revision A's final database. `make
