@@ -135,7 +135,8 @@ the closing stage take about an hour each per revision. Note that a stage target
 folder whose inputs have changed rebuilds every later stage there.
 
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
-(LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`),
+(LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`, and
+collected with the GDS, netlist, SPEF and mode SDCs in `build/eis_a/handoff`),
 `eco` (the closing stage), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
 revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
 date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
@@ -171,7 +172,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(113 ps in r11), because its clean copy fails the clock report too. Every revision B fault except
+(112.7 ps in r14), because its clean copy fails the clock report too. Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
