@@ -5,10 +5,12 @@ RESULTS    = $(BUILD)/results/asap7/kaituna_eis/base
 REPORTS    = $(BUILD)/reports/asap7/kaituna_eis/base
 STAMPS     = $(BUILD)/stamps
 
-# OpenROAD runs use a fixed thread count, so that a rerun gives the same database: 8 for revision A
-# and 4 for revision B, which runs beside it.
+# OpenROAD runs use a fixed thread count, so that a rerun gives the same database: 8 for revision A,
+# and for revision B 4 up to global route, which make signoff runs beside revision A, and 8 from
+# detailed route on, which it runs alone (a detailed route takes about 40 GB of the machine's 47).
 REVISION_B = flow/eis_b.mk
-NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),4,8)
+LATE_STAGES = route final eco views views-fault layout-image
+NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),$(if $(filter $(LATE_STAGES),$@),8,4),8)
 
 # The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
 # synthesis would map every flop to it. SLVT is left to timing repair, to keep its share low.
