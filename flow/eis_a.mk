@@ -107,9 +107,14 @@ export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export EIS_ECO_HOLD_MARGIN = 5
 export EIS_ECO_SETUP_MARGIN = 15
 export EIS_ECO_SLEW_MARGIN = 10
-# The clock balance on the extracted tree is switched off: in r14 it brought the registers of the
-# slow corner from 345-436 ps to 386-414 ps, but took the skew that the repairs before routing had
-# used, and the repair after it left -14.4 ps of setup.
-export EIS_ECO_CLOCK_BALANCE = 0
+# The clock balance by added and bypassed buffers (EIS_ECO_CLOCK_BALANCE = 1) brought the registers
+# of the slow corner from 345-436 ps to 386-414 ps in r14, but took the skew that the repairs before
+# routing had used, and the repair after it left -14.4 ps of setup. The balance by threshold voltage
+# (vt) only swaps clock cells from LVT to SLVT on the late side, with no new wire: on r11's
+# database it took the register skew at typical from 112.8 to 84.5 ps, and setup at SS from -30.8
+# to -35.1 ps before the repair. It stops at 50 ps, 10 ps inside the budget.
+export EIS_ECO_CLOCK_BALANCE = vt
+export EIS_ECO_CLOCK_VT_GOAL = 50
+export EIS_ECO_CLOCK_VT_ROUNDS = 200
 export EIS_ECO_CLOCK_TARGET_SHARE = 0.1
 export EIS_ECO_CLOCK_ROUNDS = 6

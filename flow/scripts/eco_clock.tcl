@@ -7,6 +7,19 @@ namespace eval eis {}
 # wires, first whole gated subtrees at their clock gate, then leaf drivers: a late one skips the
 # buffer above it, and an early one gets a buffer in front. The target is the late side of the
 # register arrivals, since most groups can only be delayed.
+#
+# EIS_ECO_CLOCK_BALANCE = vt balances by threshold voltage instead (flow/scripts/eco_clock_vt.tcl):
+# no cell is added and no wire changes, so the extraction passes on unchanged. It runs in a session
+# of its own with the typical corner alone.
+if {$::env(EIS_ECO_CLOCK_BALANCE) eq "vt"} {
+  set eco_db [file join $::env(RESULTS_DIR) $::env(EIS_ECO_DB)]
+  exec env EIS_VT_DB=$eco_db EIS_VT_SPEF=$::env(EIS_ECO_SPEF) EIS_VT_OUT=$::env(RESULTS_DIR)/6_0_clock.odb \
+    EIS_VT_SUMMARY=$::env(REPORTS_DIR)/eco_clock_summary.rpt \
+    openroad -no_init -no_splash -exit $::env(EIS_SCRIPTS)/eco_clock_vt.tcl >@ stdout 2>@ stderr
+  file copy -force $::env(EIS_ECO_SPEF) $::env(RESULTS_DIR)/6_0_clock.spef
+  puts [read [set channel [open $::env(REPORTS_DIR)/eco_clock_summary.rpt]]][close $channel]
+  exit 0
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(EIS_SCRIPTS)/eco_route.tcl
 load_design $::env(EIS_ECO_DB) $::env(EIS_ECO_SDC)
