@@ -5,13 +5,18 @@ Kaituna-EIS design review
 Every fault below was shown with a concrete failing case. Rows DR-1 to DR-18 come from the review
 of the first plan before design work, rows R2-1 to R2-6 from a second review of the working
 design, and rows SP-1 to SP-7 were found while the specification was written. The fixes are in the
-Kaituna-EIS specification and the Kaituna-EIS interface. The last column names the testbench run
-(by its name in the bench) or the flow run that shows each fix, and marks flow runs that have not
-run yet.
+Kaituna-EIS specification and the Kaituna-EIS interface.
+
+The last column names the testbench run (by its ``+test`` name in the bench), the flow run or the
+script that shows each fix, with its result. Bench results come from one run of
+``signoff run signoff/eis_a.toml --only lock,design,bench`` on commit a2a99c8, in which all twelve
+bench runs passed. The four-state reset simulation was run on the RTL of the same commit. Flow
+results are as their run records (r05 to r14) state them. Where a run exercises only part of a
+case, the cell says which part is left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 37 8 32 16
+   :widths: 7 32 8 29 24
 
    * - ID
      - Failing case
@@ -26,14 +31,15 @@ run yet.
      - The last SAD of each pass is carried into the next, and a best on a pass's last lane
        takes its right neighbour from the next pass. At 32 lanes the boundaries are at -33/-32,
        -1/0, 31/32 and 63/64, and -1/0 still opens a pass.
-     - motion (shifts on the -1/0 boundary)
+     - motion, pass (shifts on the -1/0 boundary). The bench runs at 32 lanes only, and the
+       boundaries -33/-32, 31/32 and 63/64 are not aimed at.
    * - DR-2
      - At 4K60 a commit taken at the next tap frame start lands about 6 of 135 tile rows into
        the warp of the previous frame, so new bases or geometry govern the rest of that frame.
      - serious
      - The configuration is taken at the frame start and travels with the frame to its warp
        (per pair since R2-3).
-     - ring
+     - ring, pass (bases committed in the middle of a pair take effect at the next pair).
    * - DR-3
      - An encoder stall of 4 M cycles in a 4K frame, or 512 x 64 frames tapped in 16 k cycles
        but warped in 65 k, leave the warp busy at the next timed start.
@@ -41,7 +47,8 @@ run yet.
      - Corrections change only at the warp's frame boundary. A start while busy sets
        STATUS.overrun and skips the pair. The minimum frame period and the stall budget are
        derived (see SP-1).
-     - overrun
+     - overrun, pass (an encoder stall of 20,000 cycles, and frames every 8,048 cycles against a
+       warp of about 9,992, at 256 x 16).
    * - DR-4
      - At 512 x 64 and 64 lanes stream 1 is searched until about 3.3 k cycles after the last
        line, so four blank lines (1,024 cycles) let the next frame overwrite profile words not
@@ -49,13 +56,15 @@ run yet.
      - serious
      - The minimum vertical blanking is derived per geometry and lane count. An earlier frame
        sets STATUS.early, is not profiled, and the stream restarts.
-     - status (exact minimum blanking and one cycle short, both streams)
+     - status, pass (exact minimum blanking and one cycle short, both streams). Only 256 x 16 at 32
+       lanes is run, not 512 x 64.
    * - DR-5
      - After a core reset alone the core runs on the reset configuration while the ring side
        shows the commit as done.
      - serious
      - The core requests the held copy after the reset and applies it from its first pair.
-     - reset_core, reset_commit (core reset in each core cycle 0 to 71 of a commit)
+     - reset_core and reset_commit, both pass (core reset at the tap, search, fetch and warp, and in
+       each core cycle 0 to 71 of a commit).
    * - DR-6
      - At 256 x 16 every strip reads 8 luma and 4 chroma lines past the planes and 64 bytes past
        each line. At 4K a correction above about +99 lines on the last tile row reads past line
@@ -63,34 +72,41 @@ run yet.
      - serious
      - Strips are clipped to the frame, small frames fetch fewer lines and beats, the warp
        repeats edge samples, and ROLL_LIMIT is lowered by software for flat geometries.
-     - single, address checks in every run
+     - single, pass (corrections at the crop clamps at 512 x 32 and 256 x 16, and the roll at its
+       limit at 256 x 1120). Every run checks each burst against the frame. No 4K frame is run, and
+       lowering ROLL_LIMIT for flat geometries is left to software.
    * - DR-7
      - With the word caches at the west end, 2,056 nets cross the first profile macro on M6,
        about 60% of its tracks, and more in revision B's narrower band.
      - serious
      - Each stream's cache and adders sit in the pin channel of its macro pair, so only the tap
        beat travels from the west edge.
-     - congestion map of revision A at global route (r07), global route of revision B (r06)
+     - r06 and r07, pass as recorded. Revision A's global route has no gcell over capacity (r07). In
+       revision B (r06) the 2,056 nets end in the two pin channels, and M6 over the profile row is
+       at 58% with the straps.
    * - DR-8
      - A strip is about 36 bursts. With four outstanding the fill takes 9 x (L + 20) cycles and
        misses the 4,096-cycle tile above L = 435, so the warp stalls at every stream switch.
      - serious
      - Bursts outstanding raised to 40, and since R2-5 to 72, data goes straight to the banks,
        and the design point is L = 2,000.
-     - workload (pixels_per_clock at L = 2,000)
+     - workload, pass (pixels_per_clock 1.0 at L = 2,000).
    * - DR-9
      - Stalling every stage and the far bank enables straight from enc_tready needs about
        380 ps of wire and fan-out against 380 ps available.
      - minor
      - Two-entry skid buffer at the encoder port.
-     - routed timing (r07): the worst setup paths are profile macro reads and cache
-       writes; no report of the enc_tready paths alone was made
+     - r14, pass for timing only. Setup passes at every corner in both modes (worst +18.1 ps, on a
+       profile path) with the 380 ps encoder port budget. The enc_tready paths were never reported
+       on their own.
    * - DR-10
      - A registered minimum tree of 63 nodes carrying the minimum and two neighbours is about
        15,000 instances.
      - minor
      - Serial drain into one comparator, 640 cycles per stream at 32 lanes, inside the latency.
-     - latency (the four latency figures)
+     - latency, pass (LATENCY reads 2,971 cycles at 136 profile entries and 7,051 at 544). The 4K
+       figure derived from them, 31,611 cycles against at most 40,000, was judged by the goals check
+       of r14, not by the bench run.
    * - DR-11
      - The first plan put revision B's loss of free area at a fifth, faced the profile macros'
        pins down, which their west-edge pins cannot do, and left out the hold of the 2,240 macro
@@ -100,80 +116,89 @@ run yet.
        21.4%, see SP-6), profile
        pins face shared vertical channels, and the first clock tree decides between hold cells
        and early macro clocks.
-     - hold repair count of the first clock tree (r05: 1,206 buffers at macro inputs; r07, with
-       delay cells: 73, so the macro clocks stay on the register tree)
+     - r05 and r07, settled as recorded. r05 put 1,206 hold buffers at macro inputs, and r07 with
+       delay cells 73, so the macro clocks stay on the register tree. Hold passes at every corner in
+       r14. The area and pin-facing parts are floorplan figures and have no run.
    * - DR-12
      - With y down, reading the column and row roll estimates the same way averages any roll to
        zero.
      - minor
      - One sign convention, with roll from (m_T - m_B)/(H/2) and (m_R - m_L)/(W/2).
-     - motion (rolls of each sign)
+     - motion, pass (CORR_ROLL of each sign for rolls of +0.03 and -0.03 rad).
    * - DR-13
      - The macros drive rd_out unknown while ce_in is low, so read data lasts one cycle and a
        stall loses it.
      - minor
      - Every read is registered in the cycle its data appears, and a stalled word is parked.
-     - stalls (encoder stalls 1 to 48, NoC gaps 0 to 24, NoC latency 4,000)
+     - stalls, pass (encoder stalls 1 to 48, NoC gaps 0 to 24, NoC latency 4,000).
    * - DR-14
      - A flop behind a gate that is closed during reset is never reset, so enc_tvalid can be
        unknown after power-up.
      - minor
      - Every gate is open while its unit's reset is asserted.
-     - four-state reset simulation (scripts/reset_x.sh), passes on the RTL
+     - Four-state reset simulation (scripts/reset_x.sh), pass on the RTL of commit a2a99c8 and in
+       r14.
    * - DR-15
      - The ring has no ready, and the node cannot take packets for a few cycles after
        rst_ring_n rises.
      - minor
      - A quiet time of 4 clk_ring cycles is specified.
-     - reset_ring
+     - reset_ring, pass (a write in the last two cycles of the quiet time is dropped, and a read in
+       the next cycle is served). No packet is sent in the first two quiet cycles.
    * - DR-16
      - The later last line of both streams never comes when one camera is disabled and sends
        nothing.
      - minor
      - Only the streams enabled in the pair count.
-     - single
+     - single, pass (one stream enabled, the other silent or sending frames that are ignored).
    * - DR-17
      - The first frame after a reset or an enable has no correction and would flag late.
      - minor
      - That frame uses the zero correction and raises no error.
-     - reset_core, reset_ring, status
+     - reset_core and status, pass (STATUS.late clear after a core reset with WARP_DELAY 1, and
+       after a stream enable). reset_ring passes too, but it reads no STATUS after a first frame, so
+       it does not show this case.
    * - DR-18
      - test_mode masks the resets, so the flops hold scan data after shift.
      - minor
      - Both resets are applied after shift mode.
-     - scan shift simulation (scripts/scan_shift.sh)
+     - Scan shift simulation (scripts/scan_shift.sh) on r14's routed netlist, pass (16 chains, both
+       resets after the shift, then a frame pair). It needs a placed database, so it was not run
+       with the bench.
    * - R2-1
      - With the filter c = (1 - k)(c_prev - m) and the origin at nominal + c, the correction
        runs against the motion, so a shake of m pixels moves the output by about 2m.
      - serious
      - c = (1 - k)(c_prev + m), with the origin at nominal + c.
-     - motion
+     - motion, pass (the shaken pairs come out steadier than they go in). The steadiness is measured
+       on the model's output, and the bench checks the design's output beats against it.
    * - R2-2
      - On a flat frame all SADs are equal, so the first shift (-64) wins and reports a
        full-range motion, and L = B = R divides by zero.
      - serious
      - Equal SADs keep the shift nearest zero, then the negative one, and den = 0 gives no
        subpixel term.
-     - motion (still and flat frames)
+     - motion, pass (still frames give zero correction, and a pair after black frames gives no
+       motion).
    * - R2-3
      - A commit that completes between stream 0's and stream 1's frame starts gives the two
        frames of one pair different geometries, which the shared search and warp cannot serve.
      - serious
      - The configuration is taken once per pair, at its first tuser.
-     - ring (commit between the two streams' frame starts)
+     - ring, pass (stream 1 starts 1,500 cycles after stream 0, and a commit lands in between).
    * - R2-4
      - A frame searched against a previous profile of another length compares unrelated entries
        and reports a false shift.
      - minor
      - A geometry change between pairs restarts both streams.
-     - ring
+     - ring, pass (a geometry of 256 x 32 committed in mid-frame restarts both streams).
    * - R2-5
      - At a stride of 4,096 bytes all 36 lines of a strip cross a 4 KB boundary, which makes 72
        bursts. With 40 outstanding the rest wait a full latency, and the fill takes about
        2L + 350 cycles (4,350 at L = 2,000), longer than a tile.
      - serious
      - Up to 72 bursts outstanding.
-     - workload (a stride of 4,096 bytes, 72 bursts a strip, at L = 2,000)
+     - workload, pass (a stride of 4,096 bytes, 72 bursts a strip, at L = 2,000).
    * - R2-6
      - With the core sampling the held registers at its next frame start, a new commit or a ring
        reset can change them while they are sampled, and a ring reset that drops the request in
@@ -181,7 +206,9 @@ run yet.
      - serious
      - The core copies the held registers into a pending copy as soon as the request crosses,
        and a ring reset keeps the request and held data until acknowledged.
-     - reset_ring, reset_both (in each ring cycle of a commit transfer)
+     - reset_ring and reset_both, pass (resets in ring cycles 0 to 10 and 0 to 8 after the commit
+       write). A new commit during a transfer is run in ring (three commits back to back), which
+       passes.
    * - SP-1
      - Counting WARP_DELAY and the search time into the minimum frame period asks for about
        111,600 cycles at 512 x 64 (D = 40,000, L = 2,000), while a period of 70,000 runs
@@ -193,7 +220,8 @@ run yet.
        2WH + T_fill + T_pipe + 1, exactly 2WH + L + B + 61 = 10,637 cycles at 256 x 16 with
        L = 2,000, and with one stream tiles x (4,096 + T_fill) + T_pipe + 1. The stall budget is
        the period's slack over it.
-     - overrun (a period at the minimum is warped, one cycle below it is skipped)
+     - overrun, pass (a period at the minimum of 10,637 cycles, at 256 x 16 with L = 2,000, is
+       warped, and one cycle below it is skipped).
    * - SP-2
      - At 256 x 16 with the reset WARP_DELAY of 40,000 and a frame period of 20,000, the next
        pair_done arrives while the previous timed start is pending, which had no defined
@@ -201,7 +229,8 @@ run yet.
      - minor
      - The later pair_done replaces the pending start, and the earlier pair is skipped with
        STATUS.overrun. Software keeps D between the latency and the frame period.
-     - overrun
+     - overrun, pass (WARP_DELAY of 20,000 against frames every 8,048 cycles, so each pair_done
+       replaces the pending start).
    * - SP-3
      - With both streams enabled and camera 1 silent, stream 0's complete frame waits for a pair
        that never completes. Every later stream 0 frame is early, and a commit that disables
@@ -211,7 +240,7 @@ run yet.
      - A frame whose previous frame waits in a pair that another enabled stream has not joined
        is early and drops that pair. Every other frame is then early, which STATUS.early shows,
        and a commit that disables the silent stream takes effect at the next pair.
-     - single
+     - single, pass (both streams enabled with stream 1 silent, then stream 1 disabled by a commit).
    * - SP-4
      - At 256 x 16 and 32 lanes, a commit that disables stream 1 lets stream 0's next frame start
        after its release (1,326 cycles after the last tap beat) and be done at about 2,354, while
@@ -220,28 +249,34 @@ run yet.
      - minor
      - The correlator and the fit take such a pair one deep, with their own copy of the
        configuration, and handle it after the previous one.
-     - ring (enable change at 256 x 16)
+     - ring, pass (stream 1 disabled at 256 x 16, and stream 0's next frame at its minimum blanking
+       of 1,326 cycles).
    * - SP-5
      - A ring node that passes every beat on in one clk_ring cycle from a flop has already sent a
        header when it sees that no data beat follows, so it cannot drop a lone header.
      - minor
      - One cycle of latency is kept. A lone header is passed on without being executed, and ring
        masters drop it.
-     - ring (lone header)
+     - ring, pass (a lone header on its own and between two packets is passed on and not executed).
    * - SP-6
      - In revision B the whitespace around the cells shrinks from 28,179 to 22,141 um2 (21.4%),
        while the 16.5% figure holds only for the area outside the macros. Channels sized on
        16.5% assume 6% more whitespace than revision B has.
      - minor
      - Channels and congestion targets are judged against the whitespace.
-     - global route of revision B (not yet run)
+     - Not judged. Revision B's global route has run (r12, no overflow), and r13 read r12's rows
+       alone, macros and halos left out (13.9% of row gcells at 95% or more, 27.1% under the profile
+       row). Neither the specification nor a check gives a bound for these figures, so there is no
+       result.
    * - SP-7
      - 132 to 172 mW over revision B's 50,320 um2 is 2.6 to 3.4 W/mm2. A grid pitched for
        3 W/mm2, which is revision A's upper figure, carries 14% less current than revision B may
        draw.
      - minor
      - The straps are pitched for revision B's density and used in both revisions.
-     - revision B sign-off (IR drop), not yet run
+     - Not run. No recorded run has routed revision B, although make signoff now takes it to
+       its own sign-off. Revision A's drop of 1.26% (r14) is on a grid derived from its own power
+       density.
 
 Revision B floorplan proposal
 =============================
@@ -546,16 +581,18 @@ of rows east of the pair, the north span of 53.76 um from 121.0 um, clk_core's m
 
 Nothing in the specification forbids the move. Revision B's macros may move, every profile pair
 stays mirrored on the north edge and clk_core still enters there. The west, south and east pins
-keep revision A's coordinates and the north pins keep their order and pitch. The findings are:
+keep revision A's coordinates and the north pins keep their order and pitch. The findings are
+below, and the last column gives what run r13 showed for each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 47 8 38
+   :widths: 7 37 7 29 20
 
    * - ID
      - Finding and evidence
      - Severity
      - Required change
+     - Covered by
    * - RB-1
      - The integration notes (Revision B) state that the north pins keep their x coordinates, and
        the proposal moves them from 238.9 to 292.7 um (r12) to 121.0 to 174.8 um. The risk list
@@ -564,6 +601,8 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - serious
      - State the north-pin move as a change of the block's interface, and list the integration
        notes and the LEF abstract among what changes with it.
+     - r13, not needed. The floorplan was not taken, so the north pins and the interface are
+       unchanged.
    * - RB-2
      - Part of the miss is clock, which the finding leaves out. On the r12 path the launch clock
        arrives at 445.0 ps and the capture clock at 417.3 ps, less 6.8 ps of CRPR, which is
@@ -573,6 +612,7 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - serious
      - Split the miss into wire and clock in the finding, and judge the clock arrivals of the
        profile unit after global route as well as at the tree.
+     - Not reached. r13 stopped at placement, before the clock tree.
    * - RB-3
      - r12 has 14 pins over the 320 ps slew limit after global route, all in the profile unit.
        The worst is 508.8 ps, at leaf buffer inputs of ``g_stream[1].right_gclk`` and
@@ -582,6 +622,7 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - serious
      - Add the count and worst value of the slew misses after global route to the judging
        table, no worse than r12's 14 and 508.8 ps.
+     - Not reached. r13 stopped at placement.
    * - RB-4
      - The cause rests on the final worst path. When r12's setup repair at global route started,
        there were 745 failing endpoints at -142.2 ps, and the worst were a correlator lane
@@ -594,6 +635,8 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
        figures, each with the failing endpoints grouped by unit, for r12 and for the new run.
        The final setup must be at least 11 ps better than r12's, with TNS and the endpoint
        count lower.
+     - Not reached in r13. Global route keeps no database before its repair, so only the log line
+       (WNS, TNS, endpoint count) is available at that point.
    * - RB-5
      - The path is unlikely to gain 48.6 ps from length. By the proposal's own figures the run to
        stream 0 shortens from 130 to about 106 um, and the run to stream 1 grows from 43 to about
@@ -604,6 +647,8 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - After placement, stop before the tree (860 s and 3,712 s in r12) if the stage A
        registers are not between the two pin channels, or if placed setup is below +5.1 ps.
        Report each stream's worst ``a_entry`` path at placement.
+     - r13, applied. The stop fired on placed setup (+0.9 ps against +5.1 ps), with 50 of 51 stage A
+       registers between the pin channels and the worst a_entry paths at +0.9 and +21.3 ps.
    * - RB-6
      - The decision rule uses only setup, hold and overflow. The table's other rows do not bind,
        although a utilization above 58% fails the floorplan check (r10: 58.14%). "Near the core's
@@ -612,12 +657,16 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - Make every row of the table that decides the outcome binding, with a number: the
        floorplan check passes, rows under the row at 95% or more on at most 20% of gcells, and
        wire within 10%.
+     - r13, partly. Its table gives a bound for every figure it reached, and placed setup and the
+       densest bin (54% against below 50%) missed theirs. The bounds after global route were not
+       reached.
    * - RB-7
      - clk_core moves 118 um west, while the encoder port registers stay low on the east edge.
        The spread of the port registers from the mean clock arrival is a sign-off figure (at
        most 42 ps, 28 ps in r11), and it is not among the judging figures.
      - minor
      - Add the port-register spread from the clock report of the tree database.
+     - Not reached. r13 built no clock tree.
    * - RB-8
      - The run in ``build/eis_b`` overwrites r12's databases. These are the fallback, and the new
        rows-only regions are to run on them too. ``make check-floorplan`` there compares with
@@ -625,6 +674,9 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - minor
      - Build the candidate in a build folder of its own, and name r11's revision A database as
        the floorplan check's reference.
+     - r13, done. The candidate was built in a folder of its own and checked against r11's routed
+       revision A. The floorplan check of revision B now compares with revision A's committed pin
+       table and needs no reference database.
    * - RB-9
      - ``floorplan_b.tcl`` stops with FLW-0935 once the profile row ends at 293.6 um. Placing the
        north pins again also fails with FLW-0926 unless their entries are cleared first, as the
@@ -632,6 +684,8 @@ keep revision A's coordinates and the north pins keep their order and pitch. The
      - minor
      - Replace FLW-0935 with the check between the halos, and clear the north entries before
        the pins are placed again.
+     - r13, done. The floorplan came out as proposed, with the north pins placed again (FLW-0936,
+       FLW-0938). The change stays in commit cffbfc0 and is not in the current floorplan script.
 
 Verdict: accept with the changes RB-1 to RB-9. The move is likely to relieve the rows under the
 profile macros and the channel between the streams, because it opens 10,840 um2 of contiguous
