@@ -1086,17 +1086,26 @@ beat of a pair with enc_tready high), ``latency_short_entries`` and ``latency_lo
 ((W + H)/2 of the geometry) and ``latency_short_cycles`` and ``latency_long_cycles`` (LATENCY).
 
 The mutant check of the sign-off caught 29 of 30 drawn mutants overall and 19 of 20 in control
-logic, against bars of 26 and 14. The two survivors change no output under any input, so no test
-at the ports can catch them. The prover did not settle either within its time limit, and both pass
-all 12 runs when simulated as drawn.
+logic, against bars of 26 and 14 (r14, and again with ``make mutants`` on the frozen RTL and this
+bench). The two survivors change no output under any input, so no test at the ports can catch them.
+The prover did not settle either within its time limit, and both pass all 12 runs when simulated
+as drawn.
+
+Each survivor breaks a rule that holds inside the design, given in the table, and neither rule can
+be checked by a bench that the sign-off accepts. Its design check fails a bench that reaches inside
+the design (bench/inside). Its mutant check simulates the design as one flattened Yosys netlist, in
+which neither register keeps its name, so a hierarchical reference into dut does not build there.
+An assertion in the RTL would not help either, because the mutant check reads the RTL without
+assertions. Both mutants therefore stay survivors, within the bars.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 16 16 38 30
 
    * - Location
      - Mutation
      - Why no output changes
+     - Rule broken inside
    * - eis_correlator.sv, line 466
      - drain_stream inverted
      - The inverted register also feeds its own hold path, so after each load at the end of a
@@ -1104,6 +1113,8 @@ all 12 runs when simulated as drawn.
        taken at profile_done. At 32 lanes shift +64 is the first SAD drained in the last pass, so
        profile_done always comes three cycles after the load, when the register has toggled twice
        and holds the loaded value.
+     - Every SAD of one drain carries one stream, because drain_stream is loaded at last_4 and
+       held until the next drain. In the mutant in_stream changes between consecutive SADs.
    * - eis_tile_sequencer.sv, line 181
      - fit_keep[1] inverted in the logic of pending_state1
      - pending_state1 then follows fit_state in every cycle but the one in which stream 1's report
@@ -1112,6 +1123,8 @@ all 12 runs when simulated as drawn.
        it cannot change before that timed start, because stream 1 is fitted last, a report is
        kept only while no later pair waits for the fit, and a later pair's fit starts only after
        its pair_done, which replaces the pending timed start.
+     - pending_state1 changes only in the cycle after a fit report of stream 1 (fit_valid with
+       fit_stream high). In the mutant it follows fit_state through every fit.
 
 These flow runs and scripts cover the floorplan, clocking and test:
 

@@ -101,7 +101,8 @@ Open (each in signoff/pending or the run records):
   The worst setup paths after the closing stage still run through a NOR2x1 driving a select
   buffer; a fanout limit at placement needs a rebuild from placement and was not run.
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
-  output for any input; the reasons are in the specification.
+  output for any input. The rules they break inside the design cannot be checked by a bench that
+  the sign-off accepts, and the specification gives the rules and the reasons.
 - The design is about 55% above the planned 50,000 instances at the smallest lane count.
 - `make signoff` now routes revision B after revision A, one detailed route at a time (each
   takes about 40 GB); it has not been run end to end since r09.
