@@ -79,7 +79,9 @@ proc eis::reroute {block cells_before nets_before reports stem} {
     close $channel
     set nets {}
     foreach {line pin} $pins {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      # The router prints the database's own name, escapes included.
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
     }
     if {$nets eq {}} { error "detailed route stopped on DRT-1231 without a pin that this stage can read" }
