@@ -1005,6 +1005,12 @@ The macros are balanced to the registers' mean arrival, and their hold is met wi
 at their inputs (see Hold at the macros). The clock report (scripts/clock_report.tcl) measures
 the skew on the routed database and fails over the budget.
 
+The tree step balances on placement parasitics, which miss the routed clock wires by 12 ps per
+leaf buffer on revision A and by up to 150 ps on revision B's detoured profile clocks. The
+closing stage therefore balances once more on the extraction, before its repair, by swapping
+late-side clock cells from LVT to SLVT. A swap keeps the footprint and every wire, so the
+extraction stays valid, but it can only pull the late side in.
+
 Verification plan
 =================
 

@@ -142,3 +142,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - pass
      - 60,377 core, 51.4% routed
+   * - r15 revision B routed from r12's global route, its closing stage; the clock balance by threshold voltage
+     - a907311 (route, final), 4416d09 (closing stage)
+     - detailed route and final stage (closing stage stopped), sign-off of the final stage
+     - -63.9 (sign-off of the final stage), -16.3 estimated after the closing stage's repair
+     - -2,725
+     - -31.4 fast (sign-off of the final stage), +4.0 fast estimated after repair
+     - 0
+     - router 0, DRC pass (final stage)
+     - 31,443 cells, 58% routed

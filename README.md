@@ -15,41 +15,53 @@ edge, and the logic between them.
 
 ## Status
 
-On revision A's closing-stage database every check that signoff makes of the design passes:
-setup, hold at all three corners, slew, DRC, LVS, routing, IR drop, the rtl check and the
-committed views (r14, commit 53b3f43). The whole run ends SIGNOFF OPEN, not PASS. Our own clock
-report finds 112.7 ps of register skew against the specification's 60 ps, and the sign-off fault
-that should show the skew budget catching a delayed leaf cannot be judged while the clean tree
-misses it. Both stand in signoff/pending. Revision B takes revision A's netlist and pins and has been through global route
-(r12, setup -48.6 ps there); it has not been routed, and its east-pair floorplan was stopped at
-placement by the review's rule (r13). Nothing is signed off.
+Nothing is signed off. On revision A's closing-stage database every check that signoff makes of
+the design passes: setup, hold at all three corners, slew, DRC, LVS, routing, IR drop, the rtl
+check and the committed views (r14, commit 53b3f43). The whole run ends SIGNOFF OPEN, not PASS.
+Our own clock report finds 112.7 ps of register skew against the specification's 60 ps, and the
+sign-off fault that should show the skew budget catching a delayed leaf cannot be judged while
+the clean tree misses it. Both stand in signoff/pending. Since r14 the closing stage balances the
+routed tree by threshold voltage; on r11's database that took the skew to 84.5 ps, but the
+closing stage with it has not been routed on revision A (r15).
+
+Revision B was routed for the first time in r15 (no router violation), from r12's global route.
+Its routed tree has 299.8 ps of register skew at typical: stream 1's profile row clocks are
+routed about twice their placed length through the crowd under the profile row, and their leaf
+buffers see 500 ps of slew at the slow corner. The closing stage repaired setup from -62.0 to
+-16.3 ps before its detailed route, which stopped twice on a pin without access point and was
+then stopped (r15). The final stage's database was signed off with a copy of the configuration
+that reads it: LVS, DRC, routing, IR, equiv against revision A's netlist and the rtl check pass;
+setup (-63.9 ps), hold at the fast corner (-31.4 ps), slew, clock-pin slew, port-register skew
+and the frozen logic item (the 'tool:' row) fail. Our floorplan check (pins against revision A's
+table) and the scan shift simulation pass on it.
 
 The figures of revision A come from run r14: synthesis, floorplan and placement of commit 79826c3
 (r09), clock tree to GDS at commit a6de45b (r11), the closing stage at commit fa9e51a and
-sign-off at commit 53b3f43. Revision B's come from r12 (commit 0165846), unless a row names
+sign-off at commit 53b3f43. Revision B's come from r15 (route and final stage at commit a907311
+on r12's databases through global route, closing stage at commit 4416d09), unless a row names
 another run.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +18.1 ps (worst u_profile/a_entry[1] into stream 0's cache) | -48.6 ps after global route | A: r14 sign-off; B: r12 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +13.2 ps slow, +9.4 ps typical, +4.9 ps fast | +14.6 ps slow, +5.4 ps fast after global route | A: r14 sign-off; B: r12 |
-| Slew at every pin | at most 320 ps | no pin over, both modes, SS and FF | not routed | r14 sign-off |
-| Register skew of clk_core, typical, routed | at most 60 ps | 112.7 ps (insertion 227.7 to 340.4 ps, mean 264.6 ps) | not routed | r14 clock report |
-| Clock-pin slew at typical | at most 60 ps | 23.4 ps | not routed | r14 clock report |
-| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 27.8 ps | not routed | r14 sign-off (clocks) |
-| Macro clocks against the registers, typical | reported | macro mean 8.3 ps after the register mean | not routed | r14 clock report |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +18.1 ps (worst u_profile/a_entry[1] into stream 0's cache) | -63.9 ps on the final stage (226 endpoints), -16.3 ps estimated after the closing stage's repair | A: r14 sign-off; B: r15 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +13.2 ps slow, +9.4 ps typical, +4.9 ps fast | -9.2 ps slow, -14.9 ps typical, -31.4 ps fast on the final stage (into the luma macros); estimated after the closing stage's repair +11.5, +7.4, +4.0 ps | A: r14 sign-off; B: r15 |
+| Slew at every pin | at most 320 ps | no pin over, both modes, SS and FF | 17 pins over at SS and 23 at FF on the final stage, up to 506 ps on stream 1's profile row clocks (28 at SS after the closing stage's repair, estimated) | A: r14 sign-off; B: r15 |
+| Register skew of clk_core, typical, routed | at most 60 ps | 112.7 ps (insertion 227.7 to 340.4 ps, mean 264.6 ps); 84.5 ps after the balance by threshold voltage on r11's database (r15), not yet through the closing stage | 299.8 ps routed (237.4 to 537.1 ps), 260.2 ps after the balance by threshold voltage | A: r14 clock report; B: r15 closing stage |
+| Clock-pin slew at typical | at most 60 ps | 23.4 ps | 266.6 ps at stream 1's left row registers | A: r14 clock report; B: r15 clock report (final stage) |
+| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 27.8 ps | 88.6 ps at SS (tap_data[5]), 34 of 292 over | A: r14 sign-off (clocks); B: r15 sign-off (final stage) |
+| Macro clocks against the registers, typical | reported | macro mean 8.3 ps after the register mean | macro mean 7.0 ps after the register mean | A: r14 clock report; B: r15 clock report (final stage) |
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r14 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r14 sign-off (goals) |
 | Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r14 sign-off; r12 |
-| Utilization | A 50%, B 56% | 51.38% routed | 55.92% placed, 57.97% after global route | r14; r12 |
+| Utilization | A 50%, B 56% | 51.38% routed | 55.92% placed, 58% routed | r14; r12, r15 |
 | Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 83,246 standard cells routed | same netlist | r14 |
-| SLVT share | at most 28% of instances | 1.5% | not measured | r14 |
+| SLVT share | at most 28% of instances | 1.5% | 2.1% | r14; r15 |
 | Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | r14; r12 |
-| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | not routed | r14 sign-off |
-| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | not routed | r14 sign-off |
+| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | routing check passes (final stage) | r14 sign-off; r15 |
+| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | DRC pass, LVS pass, 0 router violations (final stage) | r14 sign-off; r15 |
 | Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 160.6 mW | not routed | r14 sign-off |
-| RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | not routed | r14 sign-off |
-| Revision B against revision A | equal logic, pins kept | | equiv passes; frozen pin order passes, logic fails on the scan order (tool row) | placed revision B (r13 branch) |
+| RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | passes (final stage) | r14 sign-off; r15 |
+| Revision B against revision A | equal logic, pins kept | | equiv passes; frozen pin order passes, logic fails on the scan order (tool row); every west, south and east pin as in the pin table, north in order | r15 sign-off and floorplan check (final stage) |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r14 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r14 sign-off |
 | Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a, equal to the rebuilt ones | not written | r14 sign-off (rebuilt) |
@@ -73,6 +85,8 @@ Closed at this commit:
   extraction at SS, TT and FF, and a reroute of only the touched nets. On r11's database it took
   setup from -30.8 to +18.1 ps and fast hold from -11.7 ps to +4.9 ps, and left no pin over the
   slew limit (r14). Every sign-off check of revision A passes on its database.
+- Revision B routed with no router violation (r15), and the closing stage's clock balance by
+  threshold voltage, which needs no new wire (r15).
 - Hand-off views of revision A: the LEF abstract and Liberty models at SS, TT and FF, committed in
   views/eis_a and compared with the rebuilt ones by sign-off, and a hand-off folder with the GDS,
   netlist, SPEF and mode SDCs.
@@ -89,14 +103,29 @@ Closed at this commit:
 Open (each in signoff/pending or the run records):
 
 - Register skew of clk_core: 112.7 ps at the typical corner after routing against the 60 ps
-  budget (r14). The tree is balanced on placement parasitics, which differ from the extraction
-  by 12 ps per leaf, 7.6 ps with global-route parasitics. Balancing the extracted tree in the
-  closing stage reached 85.1 ps but broke the skew that the repairs before routing had used, and
-  is switched off (r14). The balance belongs in the tree step. Until then the skew fault of the
-  sign-off run cannot be judged, so revision A's verdict is OPEN, not PASS.
-- Revision B: setup -48.6 ps after global route (r12), not routed; the east-pair floorplan was
-  stopped at placement (r13). The frozen check counts revision B's own scan order as a logic
-  change (a 'tool:' row; the scan shift simulation stands in). Its hand-off views are not written.
+  budget (r14), which counts the 5% OCV of the whole insertion delay. Three attempts on the
+  routed tree: buffers added and bypassed on the extraction (85.1 ps, broke setup, r14), and
+  LVT-to-SLVT swaps of late-side clock cells on the extraction (84.5 ps on r11's database, r15),
+  which cannot move the early side. The tree step balances on placement parasitics that miss the
+  routed clock wires; the fix is a tree balanced on parasitics that agree with the extraction, a
+  rebuild from the tree step. Until then the skew fault of the sign-off run cannot be judged.
+- Revision A's closing stage with the balance by threshold voltage has not been routed; its probe
+  reached +2.8 ps of setup and +5.0 ps of fast hold after legalization (r15).
+- Revision B: stream 1's profile row clocks are routed about 320 um for a 72 x 26 um spread of
+  leaf buffers, through the crowd under the profile row. The routed skew is 299.8 ps, the clock
+  slew at the leaf buffers 500 ps at SS, and setup -62.0 ps routed. The closing stage cannot mend
+  clock nets; the floorplan or the tree of that area needs a rebuild (r15). The east-pair
+  floorplan was stopped at placement (r13). The frozen check counts revision B's own scan order
+  as a logic change (a 'tool:' row, tried again with signoff 1.6d in r15; the scan shift
+  simulation stands in).
+- Revision B's closing stage: its detailed route stopped on DRT-1231 at an untouched scan-enable
+  pin, and the retry, which takes the wires off that pin's net, started over with 17,508
+  violations (r15). It has no closing-stage database, hand-off views or sign-off run of its
+  committed configuration; the rows of signoff/pending that name revision B come from the final
+  stage's database.
+- Detailed routing takes 31 to 38 GB whatever the number of nets it routes (the closing stage's
+  reroutes too), so only one fits on this 47 GB machine at a time. `MALLOC_ARENA_MAX=2` made its
+  pin access over four times slower and was stopped before its memory could be read (r15).
 - High-fanout selects: 525 signal nets have more than 32 loads in revision A's routed netlist.
   The worst setup paths after the closing stage still run through a NOR2x1 driving a select
   buffer; a fanout limit at placement needs a rebuild from placement and was not run.
@@ -104,8 +133,10 @@ Open (each in signoff/pending or the run records):
   output for any input. The rules they break inside the design cannot be checked by a bench that
   the sign-off accepts, and the specification gives the rules and the reasons.
 - The design is about 55% above the planned 50,000 instances at the smallest lane count.
-- `make signoff` now routes revision B after revision A, one detailed route at a time (each
-  takes about 40 GB); it has not been run end to end since r09.
+- `make signoff` routes revision B after revision A, one detailed route at a time. From the
+  stage times of r14 and r15 it takes about 7 hours (revision A about 3 h 45 min with its
+  sign-off run, then revision B's route, closing stage and sign-off run about 3 hours), and it has
+  not been run end to end since r09.
 - CI takes about 40 to 48 minutes, against an aim of 20: placement and the scan shift simulation
   are most of it.
 - The mode SDCs of the hand-off folder source sign-off's helper for the mean clock arrival
