@@ -11,8 +11,8 @@ are specified in the Kaituna-EIS interface.
 
 Revision A is routed to GDS, closed by the closing stage and has its hand-off views (run r14,
 on r11's routed database; the figures below that name r11 hold for r14 too unless the closing
-stage changed them). Revision B has been built through global route only (run r12), so every
-figure below that needs a routed database is given for revision A alone.
+stage changed them). Revision B is routed (run r15) but not closed, and has no views yet, so most
+figures below are given for revision A alone.
 
 Clocks
 ======
@@ -222,8 +222,10 @@ below are the outer edges of the first and last pin.
 Revision A's north edge is at y = 205.200 um. Revision B's die is 304.884 x 183.600 um, with its
 core from 2.160 to 181.440 um in y, and its north edge at y = 183.600 um. Its west, south and east
 pins have exactly the boxes and layers of revision A's table, and its north pins have revision
-A's order, layer and x coordinates on the lowered edge. We compared revision B's global-route
-database (r12) with flow/pins_a.csv for all 394 pins. Revision B has no LEF abstract yet.
+A's order, layer and x coordinates on the lowered edge. We compared revision B's routed
+database (r15, final stage) with flow/pins_a.csv for all 394 pins, and the sign-off run of the
+same database found the pin order equal to revision A's final database and revision B's netlist
+equivalent to revision A's synthesized netlist. Revision B has no LEF abstract yet.
 
 The LEF abstract blocks M1 to M9 over the whole outline outside the pins, so the top can't route
 over the block below the Pad layer. Signals inside the block use M2 to M7.
@@ -261,9 +263,9 @@ top must feed every strap, from the Pad layer through V9 or with M9 straps laid 
 SoC's own drop to those straps adds to the block's. The block's share of the SoC's IR budget is
 its own limit, 3% of the 0.7 V supply (21 mV) on each rail, so the SoC's grid must hold its drop
 to the straps within the SoC's budget less 21 mV. In r11 the block dropped 1.26% on VDD (8.8 mV)
-and 1.08% on VSS (7.6 mV) at 160.6 mW. Revision B's drop is not measured yet, since it has not
-been routed. Its grid has the same pitches, and it holds the same netlist in a core about 11%
-smaller.
+and 1.08% on VSS (7.6 mV) at 160.6 mW. Revision B's routed final stage dropped 1.81% (12.7 mV) on
+its worst rail at 160.9 mW (r15). Its grid has the same pitches, and it holds the same netlist in
+a core about 11% smaller.
 
 Scan
 ====
@@ -333,9 +335,10 @@ Revision B gives a strip of 21.6 um along the north edge to the ISP, which bring
 50% to 56% utilization at the same width (55.92% placed, r10). It is built from revision A's
 synthesized netlist, with only buffers, sizing and scan order changed, so it has revision A's
 interface, registers, constraints and chain lengths. Its macros may sit at other places. It has
-been built through global route, where setup misses by 48.6 ps (r12), and has not been routed.
-Its LEF abstract, Liberty models and SPEF are therefore not written yet, and its clock insertion
-delays, port skew and IR drop are not measured.
+been routed (r15), but its closing stage has not finished, and its routed tree is skewed by
+stream 1's profile row clocks (299.8 ps at typical, port registers up to 88.6 ps from the mean at
+SS). Its LEF abstract, Liberty models and SPEF are therefore not written yet, and its insertion
+delays are not given here.
 
 Hand-off views
 ==============

@@ -53,13 +53,13 @@ another run.
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r14 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r14 sign-off (goals) |
 | Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r14 sign-off; r12 |
-| Utilization | A 50%, B 56% | 51.38% routed | 55.92% placed, 58% routed | r14; r12, r15 |
+| Utilization | A 50%, B 56% | 51.38% routed | 55.92% placed, 58.35% routed with taps and endcaps | r14; r12, r15 |
 | Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 83,246 standard cells routed | same netlist | r14 |
 | SLVT share | at most 28% of instances | 1.5% | 2.1% | r14; r15 |
 | Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | r14; r12 |
 | Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | routing check passes (final stage) | r14 sign-off; r15 |
 | DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | DRC pass, LVS pass, 0 router violations (final stage) | r14 sign-off; r15 |
-| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 160.6 mW | not routed | r14 sign-off |
+| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 160.6 mW | 1.81% worst rail at 160.9 mW (final stage) | r14 sign-off; r15 |
 | RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | passes (final stage) | r14 sign-off; r15 |
 | Revision B against revision A | equal logic, pins kept | | equiv passes; frozen pin order passes, logic fails on the scan order (tool row); every west, south and east pin as in the pin table, north in order | r15 sign-off and floorplan check (final stage) |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r14 sign-off |
