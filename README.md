@@ -103,17 +103,18 @@ Closed at this commit:
 Open (each in signoff/pending or the run records):
 
 - Register skew of clk_core: 112.7 ps at the typical corner after routing against the 60 ps
-  budget (r14), which counts the 5% OCV of the whole insertion delay. Three attempts on the
-  routed tree: buffers added and bypassed on the extraction (85.1 ps, broke setup, r14), and
-  LVT-to-SLVT swaps of late-side clock cells on the extraction (84.5 ps on r11's database, r15),
-  which cannot move the early side. The tree step balances on placement parasitics that miss the
+  budget (r14), which counts the 5% OCV of the whole insertion delay. Three attempts: the tree
+  step's own balance of late and early leaves on placement parasitics (112.8 ps routed, r11),
+  buffers added and bypassed on the extraction (85.1 ps, broke setup, r14), and LVT-to-SLVT swaps
+  of late-side clock cells on the extraction (84.5 ps on r11's database, r15), which cannot move
+  the early side. The tree step balances on placement parasitics that miss the
   routed clock wires; the fix is a tree balanced on parasitics that agree with the extraction, a
   rebuild from the tree step. Until then the skew fault of the sign-off run cannot be judged.
 - Revision A's closing stage with the balance by threshold voltage has not been routed; its probe
   reached +2.8 ps of setup and +5.0 ps of fast hold after legalization (r15).
 - Revision B: stream 1's profile row clocks are routed about 320 um for a 72 x 26 um spread of
   leaf buffers, through the crowd under the profile row. The routed skew is 299.8 ps, the clock
-  slew at the leaf buffers 500 ps at SS, and setup -62.0 ps routed. The closing stage cannot mend
+  slew at the leaf buffers 500 ps at SS, and setup -63.9 ps at sign-off of the final stage. The closing stage cannot mend
   clock nets; the floorplan or the tree of that area needs a rebuild (r15). The east-pair
   floorplan was stopped at placement (r13). The frozen check counts revision B's own scan order
   as a logic change (a 'tool:' row, tried again with signoff 1.6d in r15; the scan shift
