@@ -88,7 +88,11 @@ On revision A the swaps moved setup at the slow corner from -30.8 to -35.1 ps (T
 -333.1 ps) and hold at the fast corner from -11.7 to -8.1 ps, before any repair. The probe of the
 whole closing stage on revision A then repaired to +2.8 ps of setup at the slow corner and +5.0 ps
 of hold at the fast corner after legalization (r14 without the balance: +17.5 and +5.0 ps), and
-was stopped at its detailed route, which could not share the machine with revision B's.
+was stopped at its detailed route, which could not share the machine with revision B's. Run
+again later as the whole closing stage (``make eco`` at commit 4416d09, 8 threads), it reached
+the same legalized figures (typical: +112.6 ps setup, +10.6 ps hold), and its detailed route
+ended its first iteration with 794 violations after 23 minutes. It had not finished when the
+session had to end, and was stopped, so revision A has no routed result with the balance yet.
 
 Revision B's closing stage
 --------------------------
