@@ -161,10 +161,10 @@ threads beside revision A, which goes to GDS, through the closing stage and to i
 views. Then `signoff run signoff/eis_a.toml` and our own checks on revision A's closing-stage
 database (the floorplan check, the clock report with its skew budget and fault, the pin table
 comparison and its fault, the scan shift simulation, the four-state reset simulation). Only then
-is revision B routed and closed, because one detailed route takes about 40 GB, followed by its
-sign-off run and own checks. The target fails if any step fails. It has not run end to end
+is revision B routed and closed on 8 threads, because one detailed route takes about 40 GB,
+followed by its sign-off run and own checks. The target fails if any step fails. It has not run end to end
 since r09 (2 h 29 min, revision A to GDS and revision B to global route); detailed routing and
-the closing stage take about an hour each per revision. Note that a stage target run in a build
+the closing stage take about an hour each per revision, and the whole target about 7 hours. Note that a stage target run in a build
 folder whose inputs have changed rebuilds every later stage there.
 
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
