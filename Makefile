@@ -180,7 +180,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 
 # CLOCK TREE AND GLOBAL ROUTE
 CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
-GRT_FILES = flow/scripts/grt_reports.tcl $(REVISION_FILES)
+GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl) $(REVISION_FILES)
 
 .PHONY: grt congestion route final layout-image eco
 

@@ -90,6 +90,16 @@ export SETUP_SLACK_MARGIN = 20
 # without a diode cell it spent over ten minutes finding that out.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(EIS_SCRIPTS)/grt_reports.tcl
+# Clock balance on the global route's parasitics at typical (flow/scripts/grt_balance.tcl), then
+# the stock repair on the balanced tree; the stock step's own repair is skipped, since it would run
+# before the balance. BUFx2 stages (about 19 ps each at typical) in front of early subtrees, and
+# SLVT on late ones. On r11's database, five rounds took the register skew at typical from 113.6
+# to 63.4 ps at global route, with 750 buffers, before the repair.
+export EIS_GRT_BALANCE        = 1
+export EIS_GRT_BALANCE_ROUNDS = 5
+export EIS_GRT_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export EIS_GRT_BALANCE_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = $(EIS_GRT_BALANCE)
 
 # DETAILED ROUTING
 # The flow's check_antennas after detailed routing is replaced by a note in POST_DETAIL_ROUTE_TCL:

@@ -1,5 +1,7 @@
 namespace eval eis {}
 
+if {$::env(EIS_GRT_BALANCE)} { source $::env(EIS_SCRIPTS)/grt_balance.tcl }
+
 # TIMING AFTER GLOBAL ROUTE
 # Parasitics are estimated from the global routes (estimate_parasitics -global_routing in the stock step).
 set reports $::env(REPORTS_DIR)
