@@ -102,8 +102,12 @@ file delete -force $::env(RESULTS_DIR)/5_1_grt_balance.odb
 puts [read [set channel [open $::eis::bal_summary]]][close $channel]
 
 # REPAIR
-# The stock step's repair, on the balanced tree.
+# The stock step's repair, on the balanced tree. After the balance's edits, repair_design stopped
+# with EST-0104 (inconsistent parasitics state) when only the global route's parasitics were
+# estimated again, and a timing update in that state aborted in a scratch session (r17); an
+# estimate from placement first clears the state.
 if {$::env(EIS_GRT_BALANCE_REPAIR)} {
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   repair_design_helper
   global_route -start_incremental
