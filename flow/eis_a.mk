@@ -94,7 +94,7 @@ export POST_GLOBAL_ROUTE_TCL = $(EIS_SCRIPTS)/grt_reports.tcl
 # the stock repair on the balanced tree; the stock step's own repair is skipped, since it would run
 # before the balance. BUFx2 stages (about 19 ps each at typical) in front of early subtrees, and
 # SLVT on late ones. On r11's database, five rounds took the register skew at typical from 113.6
-# to 63.4 ps at global route, with 750 buffers, before the repair.
+# to 63.4 ps at global route, with 781 buffers, before the repair.
 export EIS_GRT_BALANCE        = 1
 export EIS_GRT_BALANCE_ROUNDS = 5
 export EIS_GRT_BALANCE_BUFFER = BUFx2_ASAP7_75t_L

@@ -14,6 +14,16 @@ gds = "build/eis_b/results/asap7/kaituna_eis/eco/6_final.gds"
 start = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
 keep = ["logic", "pin_order"]
 
+# The committed views of revision B (views/eis_b, written by flow/scripts/views.tcl) against the
+# ones that make views builds.
+[[rebuilt]]
+committed = "views/eis_b/kaituna_eis.lef"
+built = "build/eis_b/handoff/kaituna_eis.lef"
+
+[[rebuilt]]
+committed = "views/eis_b/kaituna_eis_*.lib"
+built = "build/eis_b/handoff/kaituna_eis_*.lib"
+
 # FAULTS
 # The pin table is compared with the placed database, as make check-floorplan does, so that
 # it is judged before revision B is routed.

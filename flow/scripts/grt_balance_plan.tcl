@@ -45,8 +45,8 @@ set late_share  [expr {[info exists ::env(EIS_BAL_LATE_SHARE)] ? $::env(EIS_BAL_
 set tolerance   [expr {[info exists ::env(EIS_BAL_TOLERANCE)] ? $::env(EIS_BAL_TOLERANCE) : 4.0}]
 # Finer steps (EIS_BAL_RESIZE = 1): a leaf driver one size down or up, taken as about 3 ps at
 # typical, while the clock pins' slew stays under 45 ps (the limit is 60 ps at typical). On r11's
-# database this oscillated: eight rounds ended at 66.0 ps with 1,650 buffers, where delays alone
-# reached 63.4 ps in five rounds with 750, so it is off.
+# database this oscillated: eight rounds ended at 66.0 ps with 1,455 buffers, where delays alone
+# reached 63.4 ps in five rounds with 781, so it is off.
 set resize      [expr {[info exists ::env(EIS_BAL_RESIZE)] ? $::env(EIS_BAL_RESIZE) : 0}]
 set fine_step   3.0
 set fine_slew   45.0
