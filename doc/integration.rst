@@ -9,10 +9,11 @@ revision B 304.884 x 183.600 um, and both have the same ports, registers, constr
 chain lengths. These notes cover what the chip must provide around the block. Ports and registers
 are specified in the Kaituna-EIS interface.
 
-Revision A is routed to GDS, closed by the closing stage and has its hand-off views (run r14,
-on r11's routed database; the figures below that name r11 hold for r14 too unless the closing
-stage changed them). Revision B is routed (runs r15 and r16) but not closed, and has no views
-yet, so most figures below are given for revision A alone.
+Revision A is routed to GDS, closed by the closing stage and has its hand-off views (run r17,
+with the clock balance at global route; earlier figures below name r11 or r14, whose tree was
+not balanced, and hold for r17 only where it did not change them). Revision B went through its
+closing stage in r17 on r16's database and has its views, but misses setup and slew on the
+profile unit's select fan-out, so most figures below are given for revision A alone.
 
 Clocks
 ======
@@ -174,8 +175,9 @@ times the models with propagated clocks sees the block's own clock arrival.
 In r11 the views check read back the LEF abstract and all three models, with every port and its
 direction, setup, hold and clock-to-output arcs on both clocks, and clock-to-output ordered FF
 below TT below SS on all 146 outputs (FF 160.5 to 426.9 ps, TT 203.9 to 517.7 ps, SS 279.5 to
-678.2 ps). The committed models (views/eis_a) were written in r14 from the closing stage's database,
-whose setup and hold pass at every corner (+18.1 ps setup at SS, +4.9 ps hold at FF). Note that
+678.2 ps). The committed models (views/eis_a) were written in r17 from the closing stage's database,
+whose setup and hold pass at every corner (+16.6 ps setup at SS, +3.9 ps hold at FF); the
+clock-to-output ranges above are r11's and were not read again in r17. Note that
 the macro timing rests on typical views, so its figures are estimates.
 
 Pins
@@ -305,7 +307,7 @@ and scan_en selects the scan input of every flop. Hold isp_tvalid, noc_arready, 
 enc_tready and ring_in_valid at 0. In functional mode both test pins must be 0. Only shift is
 constrained. A capture cycle (test_mode = 1 with scan_en = 0) has no mode of its own and is not
 timed. In r11 shift mode had +671 ps of setup at SS and the same hold misses at FF as functional
-mode; after the closing stage (r14) hold passes in both modes at every corner.
+mode; after the closing stage (r14, and r17 with the balanced tree) hold passes in both modes at every corner.
 
 After shift, set test_mode and scan_en to 0 and apply both resets at their minimum lengths before
 any functional traffic, because the flops still hold scan data. The commit request is not reset,
@@ -335,11 +337,12 @@ Revision B gives a strip of 21.6 um along the north edge to the ISP, which bring
 50% to 56% utilization at the same width (55.92% placed, r10). It is built from revision A's
 synthesized netlist, with only buffers, sizing and scan order changed, so it has revision A's
 interface, registers, constraints and chain lengths. Its macros may sit at other places. It has
-been routed again in r16 with a tree that keeps every clock wire out of the profile row: 132.0 ps
-of register skew at typical (r15: 299.8 ps), and the port registers within the 42 ps of the mean
-at every corner by sign-off's clocks check. Its closing stage has not run on that database, so
-its LEF abstract, Liberty models and SPEF are not written yet, and its insertion delays are not
-given here.
+been routed again in r16 with a tree that keeps every clock wire out of the profile row, and
+closed in r17: 116.9 ps of register skew at typical after the closing stage (r15: 299.8 ps), and
+the port registers within the 42 ps of the mean at every corner by sign-off's clocks check. Its
+views (views/eis_b) come from that database, which misses setup by 30.3 ps at SS on 31 endpoints
+and one output by 5.9 ps, so its models carry those paths as they are; its insertion delays are
+not given here.
 
 Hand-off views
 ==============
@@ -353,10 +356,11 @@ For each revision the Makefile builds:
 * SPEF parasitics of the routed block,
 * the SDC of each mode (func and shift).
 
-Revision A's views were written and read back in r14 and are committed in views/eis_a; `make
+Revision A's views were written and read back in r17 and are committed in views/eis_a; `make
 views` collects them with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff. The mode
 SDCs source sign-off's helper for the mean clock arrival (/opt/signoff/sdc.tcl), which the top
-must replace with its own latency. Revision B has no views yet. The runs record
+must replace with its own latency. Revision B's views were written in r17 and are committed in
+views/eis_b (CONFIG=flow/eis_b.mk builds them in build/eis_b/handoff). The runs record
 lists the sign-off state of each revision.
 
 Operating rules

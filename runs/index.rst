@@ -160,3 +160,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - A: DRC pass, 0 router violations; B: DRC pass, LVS pass, 0 router violations (final stage)
      - B: 31,350 cells, 58% routed; skew 132.0 ps routed (r15 299.8)
+   * - r17 clock balance at global route; revision A rebuilt from its tree step with it; revision B's closing stage
+     - a636faa, 98190b7 (balance), cca8919 (sign-off); B: 97785f5 (closing stage)
+     - A: tree step to closing stage, views, whole sign-off; B: closing stage, views, whole sign-off
+     - A: +16.6 (sign-off); B: -30.3 (sign-off, 31 endpoints)
+     - A: 0; B: -472.9
+     - A: +3.9 fast; B: +3.4 fast
+     - 0
+     - A and B: DRC pass, LVS pass, 0 router violations
+     - A: 85,215 cells, 51.96% routed, skew 78.2 ps (r14 112.7); B: skew 116.9 ps

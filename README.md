@@ -7,69 +7,67 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-![Revision A after the closing stage](runs/img/r14_route_a.png)
+![Revision A after the closing stage](runs/img/r17_closing_a.png)
 
-Revision A after detailed routing and the closing stage (run r14), signal metals M2 to M7: the
+Revision A after detailed routing and the closing stage (run r17), signal metals M2 to M7: the
 four profile macros along the north edge, the bank groups of the two streams along the south
 edge, and the logic between them.
 
 ## Status
 
-Nothing is signed off. On revision A's closing-stage database every check that signoff makes of
-the design passes: setup, hold at all three corners, slew, DRC, LVS, routing, IR drop, the rtl
-check and the committed views (r14, commit 53b3f43). The whole run ends SIGNOFF OPEN, not PASS.
-Our own clock report finds 112.7 ps of register skew against the specification's 60 ps, and the
-sign-off fault that should show the skew budget catching a delayed leaf cannot be judged while
-the clean tree misses it. Both stand in signoff/pending. r16 ran the closing stage with the
-balance by threshold voltage through detailed route and sign-off: 84.6 ps of skew, but -7.6 ps of
-setup at SS, because the swaps sped up the clock of the registers that the select paths feed. The
-balance is off again, so revision A's flow is r14's. Global route reads the skew of the routed
-tree within 1 ps (113.6 ps at global route, 112.8 ps extracted), where the tree step's placement
-estimate reads 81.1 ps: a balance on the global route's parasitics is the next attempt.
+Nothing is signed off. Revision A was rebuilt in r17 from its tree step with the clock balance at
+global route (`EIS_GRT_BALANCE`, flow/scripts/grt_balance.tcl): BUFx2 stages in front of early
+subtrees and SLVT on late ones, planned on the global route's parasitics at typical, before the
+global route's repair. Its register skew after routing and the closing stage fell from 112.7 ps
+(r14) to 78.2 ps, and setup, hold at all three corners, slew, DRC, LVS, IR, the rtl check and
+every other check that signoff makes of the design pass on its closing-stage database (whole
+sign-off run of r17, commit cca8919). The run ends SIGNOFF OPEN, not PASS: the skew is still over
+the specification's 60 ps in our own clock report, and the sign-off fault that should show the
+skew budget catching a delayed leaf cannot be judged while the clean tree misses it. Both stand in
+signoff/pending. The extraction reads the leaf groups' insertion 44 ps lower than the global
+route, with 6.5 ps of standard deviation from group to group, and that spread is what is left
+(67.7 ps at global route, 78.3 ps extracted).
 
-Revision B was routed again in r16 with a clock tree that no longer crosses the profile row: the
-tree step moves the stock tree's cells so that every clock wire runs up a pin channel from the
-row's south edge. Its routed skew fell from 299.8 to 132.0 ps at typical and its clock-pin slew
-from 266.6 to 32.3 ps. Signed off at its final stage (23 checks, the RTL-level checks left
-out for time, with a copy of the configuration that reads the final stage): clocks (port
-registers and clock-pin slew), DRC, LVS, equiv against revision A's netlist, IR and the rest pass;
-setup (-55.0 ps at SS, 66 endpoints on the profile unit's select fan-out), hold at FF (-11.3 ps),
-data-pin slew (37 pins up to 384 ps) and the frozen logic item (the 'tool:' row) fail. The first
-three are what the closing stage repairs on revision A; it was not run on revision B's new
-database. Revision B has no closing-stage database, views or sign-off run of its committed
-configuration yet.
+Revision B went through the closing stage on r16's database with the flow before the balance
+(commit 97785f5). Hold now passes at all corners, setup misses by 30.3 ps at SS (31 endpoints,
+from -55.0 ps) and one output by 5.9 ps, 13 pins at FF are over the slew limit by up to 6.2 ps,
+and its skew is 116.9 ps (r17). All these misses lie on the profile unit's select fan-out
+(a_entry, a_sum), finding 2 of the review, which no run has addressed yet. Everything else in
+its whole sign-off run passes, DRC and LVS included, apart from the frozen logic item (the 'tool:'
+row). Revision B was not rebuilt with the balance; in a scratch session on its global route the
+balance took the skew from 151.9 to 65.6 ps before repair.
 
-The figures of revision A come from run r14: synthesis, floorplan and placement of commit 79826c3
-(r09), clock tree to GDS at commit a6de45b (r11), the closing stage at commit fa9e51a and
-sign-off at commit 53b3f43; r16 (commit 731af0e) tried the closing stage with the balance by
-threshold voltage and is not kept. Revision B's come from r16: r12's placement, the tree step at
-commit 2fc7e7f, global route, detailed route and final stage at commit 48601e4, and a sign-off
-run of the final stage, unless a row names another run.
+The figures of revision A come from run r17: synthesis, floorplan and placement of commit 79826c3
+(r09), the tree step, global route with the balance (commit 98190b7), detailed route, final
+stage, closing stage and views, and the whole sign-off run at commit cca8919. Revision B's come
+from r16 (r12's placement, the tree step at commit 2fc7e7f, global route, detailed route and
+final stage at commit 48601e4) and r17 (closing stage with the flow of commit 97785f5, views and
+the whole sign-off run at commit cca8919), unless a row names another run.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +18.1 ps (worst u_profile/a_entry[1] into stream 0's cache) | -55.0 ps on the final stage (66 endpoints, the profile unit's select fan-out from a_sum[0]); -23.9 ps at global route; the closing stage not run | A: r14 sign-off; B: r16 sign-off of the final stage |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +13.2 ps slow, +9.4 ps typical, +4.9 ps fast | -9.9 ps slow, -10.0 ps typical, -11.3 ps fast on the final stage (scan inputs of stream 0's profile registers, 135 endpoints at FF) | A: r14 sign-off; B: r16 sign-off of the final stage |
-| Slew at every pin | at most 320 ps | no pin over, both modes, SS and FF | 37 pins over at SS and 28 at FF on the final stage, up to 384 ps, all data pins in the profile unit (r15: up to 506 ps at the profile row's clock leaf buffers) | A: r14 sign-off; B: r16 sign-off of the final stage |
-| Register skew of clk_core, typical, routed | at most 60 ps | 112.7 ps (insertion 227.7 to 340.4 ps, mean 264.6 ps); 84.6 ps through the closing stage with the balance by threshold voltage (r16), which left -7.6 ps of setup and is not kept | 132.0 ps routed (214.6 to 346.5 ps, mean 280.3 ps) on the final stage; 151.9 ps at global route; r15's tree 299.8 ps | A: r14 clock report; B: r16 clock report (final stage) |
-| Clock-pin slew at typical | at most 60 ps | 23.4 ps | 32.3 ps | A: r14 clock report; B: r16 clock report (final stage) |
-| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 27.8 ps | clocks check passes (r15: 88.6 ps at SS) | A: r14 sign-off (clocks); B: r16 sign-off (final stage) |
-| Macro clocks against the registers, typical | reported | macro mean 8.3 ps after the register mean | macro mean 5.3 ps after the register mean | A: r14 clock report; B: r16 clock report (final stage) |
-| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r14 sign-off (bench) |
-| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r14 sign-off (goals) |
-| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r14 sign-off; r12 |
-| Utilization | A 50%, B 56% | 51.38% routed | 55.92% placed, 58% routed with taps and endcaps (31,350 um2 of cells) | r14; r12, r16 |
-| Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 83,246 standard cells routed | same netlist | r14 |
-| SLVT share | at most 28% of instances | 1.5% | 2.1% | r14; r15 |
-| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | r14; r12 |
-| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | routing check passes (final stage) | r14 sign-off; r16 |
-| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | DRC pass, LVS pass, 0 router violations (final stage) | r14 sign-off; r16 |
-| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 160.6 mW | 1.64% VDD, 1.57% VSS at 162.7 mW (final stage) | r14 sign-off; r16 |
-| RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | passes on r15's final stage; not run in r16 | r14 sign-off; r15 |
-| Revision B against revision A | equal logic, pins kept |  | equiv passes; frozen pin order passes, logic fails on the scan order (tool row, the same 10,407 changes in r15 and r16); every west, south and east pin as in the pin table, north in order | r16 sign-off (final stage); r15 floorplan check |
-| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r14 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r14 sign-off |
-| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a, equal to the rebuilt ones | not written | r14 sign-off (rebuilt) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +16.6 ps (worst u_warp/s4_code[9] into parked_samples[68]) | -30.3 ps after the closing stage (31 endpoints, u_profile/a_entry[1] into stream 0's cache); -5.9 ps on one output (a_sum[0] to scan_out[9]) | A: r17 sign-off; B: r17 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +5.6 ps slow, +7.0 ps typical, +3.9 ps fast | +4.2 ps slow, +5.7 ps typical, +3.4 ps fast after the closing stage (r16's final stage: -11.3 ps at FF) | A: r17 sign-off; B: r17 sign-off |
+| Slew at every pin | at most 320 ps | no pin over, both modes, SS and FF | 13 pins over at FF after the closing stage, up to 326.2 ps (u_profile/_25657_/A), both modes | A: r17 sign-off; B: r17 sign-off |
+| Register skew of clk_core, typical, routed | at most 60 ps | 78.2 ps after the closing stage (insertion 256.0 to 334.2 ps, mean 289.7 ps), with the balance at global route; 67.7 ps at global route; r14 without it 112.7 ps | 116.9 ps after the closing stage (236.4 to 353.3 ps, mean 299.2 ps), not rebuilt with the balance; r15's tree 299.8 ps | A: r17 clock report; B: r17 clock report |
+| Clock-pin slew at typical | at most 60 ps | 23.0 ps | 28.5 ps | r17 clock reports |
+| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 22.0 ps at SS | clocks check passes | r17 sign-off (clocks) |
+| Macro clocks against the registers, typical | reported | macro mean 4.6 ps after the register mean | macro mean 1.6 ps after the register mean | r17 clock reports |
+| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r17 sign-off (bench) |
+| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r17 sign-off (goals) |
+| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r17 sign-off; r12 |
+| Utilization | A 50%, B 56% | 51.62% routed, 51.96% with taps and endcaps (11,488 um2 of cells) | 55.92% placed (r12), 58.23% routed after the closing stage (sign-off's figure, with taps and endcaps) | A: r17 floorplan check and sign-off; B: r12, r17 sign-off |
+| Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 85,215 placed cells routed (718 of them the balance's delay buffers) | same netlist | r17 |
+| SLVT share | at most 28% of instances | 1.6% | 2.1% | A: r17 floorplan check; B: r15 |
+| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | A: r17 floorplan check; B: r16 floorplan check |
+| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | no signal wire above M7 | r17 sign-off (routing) |
+| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | DRC pass, LVS pass, 0 router violations (closing stage) | r17 sign-off |
+| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW | 1.64% VDD, 1.57% VSS at 162.7 mW (closing stage) | r17 sign-off |
+| RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | passes (closing stage) | r17 sign-off |
+| Revision B against revision A | equal logic, pins kept |  | equiv passes; frozen pin order passes, logic fails on the scan order (tool row, the same 10,407 changes in r15, r16 and r17); every west, south and east pin as in the pin table, north in order | r17 sign-off; r16 floorplan check |
+| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r17 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r17 sign-off |
+| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a, equal to the rebuilt ones | committed in views/eis_b, equal to the rebuilt ones | r17 sign-off (rebuilt) |
 
 The figures of each run are in [runs/](runs/index.rst).
 
@@ -89,15 +87,25 @@ Closed at this commit:
 - The closing stage (`make eco`): repair of slew, hold and setup on the routed database with its
   extraction at SS, TT and FF, and a reroute of only the touched nets. On r11's database it took
   setup from -30.8 to +18.1 ps and fast hold from -11.7 ps to +4.9 ps, and left no pin over the
-  slew limit (r14). Every sign-off check of revision A passes on its database.
+  slew limit (r14); on r17's database of revision A, from -28.3 to +15.9 ps and from -12.1 to
+  +5.1 ps. Every sign-off check of revision A passes on its database (r17). A detailed route that
+  stops on DRT-1231 is run again in a session of its own with the named pin's net rerouted too;
+  revision B's closing stage needed it once (r17).
 - Revision B routed with no router violation (r15, and again in r16 with its new tree). The tree
   step keeps every clock wire of revision B out of the profile row (`flow/scripts/cts_channels.tcl`),
   which took its routed skew from 299.8 to 132.0 ps and its clock-pin slew from 266.6 to 32.3 ps,
   and made sign-off's clocks check pass (r16).
-- The clock report judges a tree at global route (`EIS_CLOCK_GLOBAL_ROUTE`), within about 5 ps
-  of the extraction on both revisions (r16).
-- Hand-off views of revision A: the LEF abstract and Liberty models at SS, TT and FF, committed in
-  views/eis_a and compared with the rebuilt ones by sign-off, and a hand-off folder with the GDS,
+- The clock report judges a tree at global route (`EIS_CLOCK_GLOBAL_ROUTE`). Its whole skew came
+  within about 5 ps of the extraction on both revisions' r11 and r12 trees (r16), but per leaf
+  group the two differ by 6.5 ps of standard deviation (r17).
+- The clock balance at global route (`EIS_GRT_BALANCE`, r17): delay stages in front of early
+  subtrees and SLVT on late ones, planned on the global route's parasitics at typical in a
+  session of its own, before the global route's repair. Revision A's register skew went from
+  113.6 to 67.7 ps at global route and from 112.7 to 78.2 ps after routing and the closing stage,
+  with setup and hold passing at sign-off.
+- Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF,
+  committed in views/eis_a (r17) and views/eis_b (r17, from revision B's closing stage on r16's
+  database), compared with the rebuilt ones by sign-off, and a hand-off folder with the GDS,
   netlist, SPEF and mode SDCs.
 - Scan: 16 chains stitched by location, each in one clock domain, every scan pin buffered, and
   the scan shift simulation through every chain, ending with both resets and a frame pair,
@@ -107,39 +115,40 @@ Closed at this commit:
   configuration holds equiv against revision A's synthesized netlist and [frozen] logic and pin
   order against revision A's final database.
 - The project's own checks, each seen to fail on a faulty input, and seven of them entered as
-  sign-off faults; six are judged and caught on revision A (r14).
+  sign-off faults; six are judged and caught on revision A (r14, r17).
 
 Open (each in signoff/pending or the run records):
 
-- Register skew of clk_core on revision A: 112.7 ps at the typical corner after routing against
-  the 60 ps budget (r14), which counts the 5% OCV of the whole insertion delay. Three attempts:
-  the tree step's own balance of late and early leaves on placement parasitics (112.8 ps routed,
-  r11), buffers added and bypassed on the extraction (85.1 ps, broke setup, r14), and LVT-to-SLVT
-  swaps of late-side clock cells through the whole closing stage (84.6 ps routed, but -7.6 ps of
-  setup at sign-off, r16, so it is off). The tree step's placement estimate reads 81.1 ps where
-  global route reads 113.6 ps and the extraction 112.8 ps (r16); a balance on the global route's
-  parasitics is the next attempt. A scratch prototype of it on revision B (delay before early
-  leaves, SLVT on late leaves) took the slow-corner spread of the leaf groups from 112.0 to
-  70.3 ps; it is not in the flow. Until the skew is met, the skew fault of the sign-off run
-  cannot be judged.
-- Revision B: 132.0 ps of skew after r16's tree (from 299.8); its late side is stream 0's right
-  row clock, whose ICG and registers stand in stream 1's pin channel. Its final stage misses setup
-  (-55.0 ps), hold at FF (-11.3 ps) and data-pin slew (37 pins), which the closing stage repairs on
-  revision A; the closing stage, views, and a sign-off run of the committed configuration have
-  not been run on the new database. The RTL-level checks (rtl, gatesim, bench, coverage,
-  mutants) were not run on it (r15's final stage passed rtl and gatesim). Our floorplan check
-  against the pin table and the scan shift simulation pass on it. The frozen check counts revision B's own scan order as a logic change (a
-  'tool:' row, tried again with signoff 1.6d in r15 and r16; the scan shift simulation stands
-  in). The east-pair floorplan was stopped at placement (r13).
-- The closing stage's detailed route now runs each attempt in a session of its own from the
-  repaired database, so that a DRT-1231 retry keeps the other nets' wires; the retry path itself
-  has only been exercised with a stand-in router, since no run has stopped on DRT-1231 since.
+- Register skew of clk_core on revision A: 78.2 ps at the typical corner after the closing stage
+  against the 60 ps budget (r17), which counts the 5% OCV of the whole insertion delay (about
+  29 ps at 290 ps). Four attempts: buffers added and bypassed on the extraction (85.1 ps, broke
+  setup, r14), LVT-to-SLVT swaps of late-side clock cells through the closing stage (84.6 ps,
+  -7.6 ps of setup, r16, off), and the balance at global route (78.2 ps with setup and hold
+  passing, r17, in the flow), after the tree step's own balance on placement parasitics (112.8 ps,
+  r11). What limits the last: the global route's parasitics read each leaf group's insertion
+  44 ps higher than the extraction, unevenly (6.5 ps of standard deviation, 28.5 ps from end to
+  end), so that 67.7 ps at global route became 78.3 ps extracted. Calibrating the estimate's
+  layer resistance and capacitance against the extraction, or a balance on the extraction, is
+  next. Until the skew is met, the skew fault of the sign-off run cannot be judged (both
+  revisions).
+- Revision B: its closing stage (r17, on r16's database with the flow before the balance) left
+  setup at -30.3 ps (31 endpoints) and one output at -5.9 ps on the profile unit's select
+  fan-out, 13 pins at FF up to 326.2 ps of slew, and 116.9 ps of skew; its late side is stream
+  0's right row clock, whose ICG and registers stand in stream 1's pin channel. Hold, DRC, LVS,
+  IR, equiv, rtl, gatesim and the rest pass in its whole sign-off run. It has not been rebuilt
+  with the balance at global route (in a scratch session: 151.9 to 65.6 ps before repair). The
+  frozen check counts revision B's own scan order as a logic change (a 'tool:' row, tried again
+  with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in). The floorplan
+  check and the scan shift simulation were last run on revision B's final stage (r16), not on
+  its closing-stage database. The east-pair floorplan was stopped at placement (r13).
+- High-fanout selects (finding 2 of the review): every setup miss of revision B, and revision
+  A's misses in r16, run through the profile unit's select registers (a_entry, a_sum) and their
+  buffer trees, up to 250 ps of a 735 ps data path (r17). 525 signal nets have more than 32 loads
+  in revision A's routed netlist. Duplicating the select registers in the RTL, or a fanout limit,
+  needs a rebuild of both revisions and was not run.
 - Detailed routing takes 31 to 38 GB whatever the number of nets it routes (the closing stage's
   reroutes too), so only one fits on this 47 GB machine at a time. `MALLOC_ARENA_MAX=2` made its
   pin access over four times slower and was stopped before its memory could be read (r15).
-- High-fanout selects: 525 signal nets have more than 32 loads in revision A's routed netlist.
-  The worst setup paths after the closing stage still run through a NOR2x1 driving a select
-  buffer; a fanout limit at placement needs a rebuild from placement and was not run.
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
   output for any input. The rules they break inside the design cannot be checked by a bench that
   the sign-off accepts, and the specification gives the rules and the reasons.
@@ -215,7 +224,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(112.7 ps in r14), because its clean copy fails the clock report too. Every revision B fault except
+(78.2 ps on revision A and 116.9 ps on revision B in r17), because its clean copy fails the clock report too. Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
