@@ -157,7 +157,11 @@ gatesim, equiv, bench, coverage, mutants 29 of 30, crossings, macros, routing an
 ``--record`` wrote revision A's row of ``runs/signoff.csv``. The only open item is the skew
 fault, whose clean copy fails our clock report. The floorplan check of the closing stage's
 database passed (utilization 51.62%, 51.96% with taps and endcaps; SLVT 1.6% of 85,215 cells;
-every pin as in ``flow/pins_a.csv``; 16 chains). [scan shift]
+every pin as in ``flow/pins_a.csv``; 16 chains), and so did the scan shift simulation through
+all 16 chains of its netlist::
+
+    SCAN-SHIFT PASS frame pair: 44077 core cycles, 1 pairs and 8192 beats checked
+    SCAN-SHIFT PASS: 16 chains, both resets after the shift and the frame pair
 
 Decision: the balance stays on. Revision A's figures in the README are this run's, its timing
 models are committed in ``views/eis_a``, and the skew stays open (``clock_skew_a``) with 78.2 ps
@@ -240,7 +244,10 @@ IR 1.64% VDD and 1.57% VSS at 162.7 mW, hold +4.2, +5.7 and +3.4 ps at SS, TT an
 gatesim, bench, coverage, mutants, crossings, clocks, macros and routing pass. The skew fault
 had no pending row for revision B, as it has for revision A; the row is added
 (``eis_b:faults:clock_leaf_delayed``). The record error is the missing ``--record``; the run
-with it is below. The floorplan check and the scan shift simulation were not run on this
-database (both passed on r16's final stage).
+with it is below. Our floorplan check passed on this database (utilization 57.84%, 58.23% with
+taps and endcaps; SLVT 2.2% of 84,370 cells; west, south and east pins as in
+``flow/pins_a.csv``, north in order on the lowered edge; 16 chains), and so did the scan shift
+simulation through all 16 chains (``SCAN-SHIFT PASS: 16 chains, both resets after the shift and
+the frame pair``).
 
 [record run]

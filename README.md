@@ -21,7 +21,8 @@ subtrees and SLVT on late ones, planned on the global route's parasitics at typi
 global route's repair. Its register skew after routing and the closing stage fell from 112.7 ps
 (r14) to 78.2 ps, and setup, hold at all three corners, slew, DRC, LVS, IR, the rtl check and
 every other check that signoff makes of the design pass on its closing-stage database (whole
-sign-off run of r17, commit cca8919). The run ends SIGNOFF OPEN, not PASS: the skew is still over
+sign-off run of r17, commit cca8919), as do our floorplan check (pin table, utilization 51.62%,
+SLVT 1.6%) and the scan shift simulation through all 16 chains. The run ends SIGNOFF OPEN, not PASS: the skew is still over
 the specification's 60 ps in our own clock report, and the sign-off fault that should show the
 skew budget catching a delayed leaf cannot be judged while the clean tree misses it. Both stand in
 signoff/pending. The extraction reads the leaf groups' insertion 44 ps lower than the global
@@ -56,10 +57,10 @@ the whole sign-off run at commit cca8919), unless a row names another run.
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r17 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r17 sign-off (goals) |
 | Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r17 sign-off; r12 |
-| Utilization | A 50%, B 56% | 51.62% routed, 51.96% with taps and endcaps (11,488 um2 of cells) | 55.92% placed (r12), 58.23% routed after the closing stage (sign-off's figure, with taps and endcaps) | A: r17 floorplan check and sign-off; B: r12, r17 sign-off |
+| Utilization | A 50%, B 56% | 51.62% routed, 51.96% with taps and endcaps (11,488 um2 of cells) | 55.92% placed (r12), 57.84% routed after the closing stage, 58.23% with taps and endcaps | A: r17 floorplan check and sign-off; B: r12, r17 floorplan check |
 | Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 85,215 placed cells routed (718 of them the balance's delay buffers) | same netlist | r17 |
-| SLVT share | at most 28% of instances | 1.6% | 2.1% | A: r17 floorplan check; B: r15 |
-| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | A: r17 floorplan check; B: r16 floorplan check |
+| SLVT share | at most 28% of instances | 1.6% | 2.2% | r17 floorplan checks |
+| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | r17 floorplan checks (closing-stage databases) |
 | Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | no signal wire above M7 | r17 sign-off (routing) |
 | DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | DRC pass, LVS pass, 0 router violations (closing stage) | r17 sign-off |
 | Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW | 1.64% VDD, 1.57% VSS at 162.7 mW (closing stage) | r17 sign-off |
@@ -138,9 +139,9 @@ Open (each in signoff/pending or the run records):
   IR, equiv, rtl, gatesim and the rest pass in its whole sign-off run. It has not been rebuilt
   with the balance at global route (in a scratch session: 151.9 to 65.6 ps before repair). The
   frozen check counts revision B's own scan order as a logic change (a 'tool:' row, tried again
-  with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in). The floorplan
-  check and the scan shift simulation were last run on revision B's final stage (r16), not on
-  its closing-stage database. The east-pair floorplan was stopped at placement (r13).
+  with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in). Our floorplan
+  check against the pin table and the scan shift simulation pass on its closing-stage database
+  (r17). The east-pair floorplan was stopped at placement (r13).
 - High-fanout selects (finding 2 of the review): every setup miss of revision B, and revision
   A's misses in r16, run through the profile unit's select registers (a_entry, a_sum) and their
   buffer trees, up to 250 ps of a 735 ps data path (r17). 525 signal nets have more than 32 loads
