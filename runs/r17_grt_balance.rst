@@ -250,4 +250,9 @@ taps and endcaps; SLVT 2.2% of 84,370 cells; west, south and east pins as in
 simulation through all 16 chains (``SCAN-SHIFT PASS: 16 chains, both resets after the shift and
 the frame pair``).
 
-[record run]
+The run with ``--record`` (6 jobs, in a checkout at commit cca8919, before the new pending row)
+gave the same figures and wrote revision B's rows of ``runs/signoff.csv``, which are committed::
+
+    SIGNOFF FAIL eis_b (not signed off): 27 passed; failed: faults; open: frozen, slack, electrical; not applicable: antenna, levels, record
+
+Its faults item fails on the same skew fault, which the new pending row now lists as open.

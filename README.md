@@ -35,7 +35,8 @@ from -55.0 ps) and one output by 5.9 ps, 13 pins at FF are over the slew limit b
 and its skew is 116.9 ps (r17). All these misses lie on the profile unit's select fan-out
 (a_entry, a_sum), finding 2 of the review, which no run has addressed yet. Everything else in
 its whole sign-off run passes, DRC and LVS included, apart from the frozen logic item (the 'tool:'
-row). Revision B was not rebuilt with the balance; in a scratch session on its global route the
+row) and the skew fault, which fails like revision A's; runs/signoff.csv now holds a row for
+each revision. Revision B was not rebuilt with the balance; in a scratch session on its global route the
 balance took the skew from 151.9 to 65.6 ps before repair.
 
 The figures of revision A come from run r17: synthesis, floorplan and placement of commit 79826c3
