@@ -32,8 +32,9 @@ route, with 6.5 ps of standard deviation from group to group, and that spread is
 Revision B went through the closing stage on r16's database with the flow before the balance
 (commit 97785f5). Hold now passes at all corners, setup misses by 30.3 ps at SS (31 endpoints,
 from -55.0 ps) and one output by 5.9 ps, 13 pins at FF are over the slew limit by up to 6.2 ps,
-and its skew is 116.9 ps (r17). All these misses lie on the profile unit's select fan-out
-(a_entry, a_sum), finding 2 of the review, which no run has addressed yet. Everything else in
+and its skew is 116.9 ps (r17). The setup misses lie on the profile unit's select fan-out
+(a_entry, a_sum), finding 2 of the review, which no run has addressed yet; the slew misses are
+data pins in the profile unit. Everything else in
 its whole sign-off run passes, DRC and LVS included, apart from the frozen logic item (the 'tool:'
 row) and the skew fault, which fails like revision A's; runs/signoff.csv now holds a row for
 each revision. Revision B was not rebuilt with the balance; in a scratch session on its global route the
