@@ -69,6 +69,21 @@ place: floorplan
 early: place
 	signoff run signoff/eis_a.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff_early
 
+# CLOCK LAYER RC
+# The clock balance at global route plans on layer RC fitted to a routed database's extraction
+# (flow/scripts/grt_clock_rc.tcl, committed). make clock-rc writes the fit afresh from the routed
+# database of BUILD, for comparison with the committed file; it is no stage of the flow.
+CLOCK_RC_CSV   = $(BUILD)/clock_rc.csv
+CLOCK_RC_BUILT = $(BUILD)/grt_clock_rc.tcl
+
+.PHONY: clock-rc
+
+clock-rc:
+	EIS_CLOCK_RC_CSV=$(CURDIR)/$(CLOCK_RC_CSV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_rc_dump.tcl
+	python3 scripts/clock_rc_fit.py $(CLOCK_RC_CSV) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(CLOCK_RC_BUILT) \
+	  "the routed database of $(BUILD) (6_final.odb's global route against 6_final.spef)"
+
 # PIN TABLE
 # Revision A's pins, written from its routed database, are what revision B's floorplan check
 # compares with. The committed table must equal one written afresh.
@@ -180,7 +195,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 
 # CLOCK TREE AND GLOBAL ROUTE
 CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
-GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl) $(REVISION_FILES)
+GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl grt_clock_rc.tcl) $(REVISION_FILES)
 
 .PHONY: grt congestion route final layout-image eco
 

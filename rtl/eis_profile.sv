@@ -387,8 +387,7 @@ module eis_profile
   // STAGE A: beat sum and word control, broadcast to both streams
   logic       a_valid;
   logic       a_stream;
-  logic [9:0] a_sum;
-  logic [3:0] a_entry;
+  logic [9:0] tap_sum;
   logic       a_fresh;
   logic       a_word_end;
   logic       a_read_next;
@@ -411,11 +410,13 @@ module eis_profile
     end
   end
 
+  // The beat sum and the cache entry are registered in each stream's cache
+  // (STREAM COPIES below).
+  assign tap_sum = {2'd0, tap_data[7:0]} + {2'd0, tap_data[15:8]} + {2'd0, tap_data[23:16]} + {2'd0, tap_data[31:24]};
+
   always_ff @(posedge clk) begin
     if (tap_valid) begin
       a_stream      <= s;
-      a_sum         <= {2'd0, tap_data[7:0]} + {2'd0, tap_data[15:8]} + {2'd0, tap_data[23:16]} + {2'd0, tap_data[31:24]};
-      a_entry       <= entry;
       a_fresh       <= tap_first;
       a_word_end    <= word_end;
       a_read_next   <= read_next;
@@ -478,6 +479,26 @@ module eis_profile
     assign beat_here  = a_valid & (a_stream == g);
     assign fresh_here = beat_here & a_fresh;
 
+    // STREAM COPIES
+    // Stage A's beat sum and cache entry, loaded by this stream's beats only,
+    // and the entry as twelve one-hot selects. A beat of this stream is used
+    // only while a_stream names it, so the copies then hold what one shared
+    // register would. One shared 4-bit entry drove the read select, the write
+    // enables and the adders of both streams' caches: 250 ps of buffer tree
+    // at SS ahead of the cache's read, add and write (revision B's worst
+    // setup path after its closing stage, run r17).
+    logic [9:0]  a_sum;
+    logic [11:0] a_entry_hot;
+
+    always_ff @(posedge clk) begin
+      if (tap_valid && s == 1'(g)) begin
+        a_sum <= tap_sum;
+        for (int m = 0; m < 12; m++) begin
+          a_entry_hot[m] <= (entry == 4'(m));
+        end
+      end
+    end
+
     // WORD SWITCH
     // The next column word is read in the cycle of the last beat of a word
     // and captured into the cache while the finished word is written back.
@@ -513,12 +534,21 @@ module eis_profile
     logic [20:0]  cache [12];
     logic [251:0] cache_word;
     logic [255:0] read_word;
+    logic [20:0]  cache_pick;
     logic [20:0]  entry_sum;
     logic [20:0]  fix_result;
     logic         cache_gclk;
 
+    // The entry is at most 11 (the word ends there), so one select is set.
+    always_comb begin
+      cache_pick = 21'd0;
+      for (int m = 0; m < 12; m++) begin
+        cache_pick = cache_pick | (a_entry_hot[m] ? cache[m] : 21'd0);
+      end
+    end
+
     assign read_word  = ram_rdata[g][write_macro[g]];
-    assign entry_sum  = cache[a_entry] + {11'd0, a_sum};
+    assign entry_sum  = cache_pick + {11'd0, a_sum};
     assign fix_result = cache[0] + {11'd0, fix_sum};
 
     eis_clock_gate u_cache_gate (
@@ -534,7 +564,7 @@ module eis_profile
           cache[m] <= (m == 0) ? {11'd0, a_sum} : 21'd0;
         end else if (switch_now) begin
           cache[m] <= switch_zero ? 21'd0 : read_word[21*m +: 21];
-        end else if (beat_here && a_entry == 4'(m)) begin
+        end else if (beat_here && a_entry_hot[m]) begin
           cache[m] <= entry_sum;
         end else if (fix_now && m == 0) begin
           cache[m] <= fix_result;

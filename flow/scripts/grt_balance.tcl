@@ -68,23 +68,64 @@ proc eis::bal_plan {round} {
   return $lines
 }
 
+# BEST ROUND
+# A round whose edits made the skew worse is taken back, and the balance stops there: on
+# revision A (r17) rounds 4 and 5 each added about 25 buffers and took the skew from 64.3 to
+# 69.8 ps, since legalizing and routing the new buffers moves the other groups too. The undo
+# removes the round's buffers and swaps its cells back; a round that removed buffers is kept.
+proc eis::bal_undo {undo} {
+  global_route -start_incremental
+  foreach edit [lreverse $undo] {
+    switch [lindex $edit 0] {
+      unbuffer { eis::bal_remove [lindex $edit 1] }
+      unswap {
+        set inst [$::eis::bal_block findInst [lindex $edit 1]]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $edit 2]]
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_undo.rpt
+}
+
+set best_skew 1e9
+set undo {}
 for {set round 0} {1} {incr round} {
   set edits [eis::bal_plan $round]
+  set first [lindex $edits 0]
+  if {[lindex $first 0] ne "skew"} { error "clock balance: plan of round $round has no skew line" }
+  set edits [lrange $edits 1 end]
+  set skew [lindex $first 1]
+  if {$skew > $best_skew && [llength $undo]} {
+    eis::bal_undo $undo
+    set channel [open $::eis::bal_summary a]
+    puts $channel [format "round %d: %.1f ps is worse than %.1f ps before round %d's edits; those edits taken back, the balance stops" \
+      $round $skew $best_skew [expr {$round - 1}]]
+    close $channel
+    break
+  }
+  set best_skew [expr {min($best_skew, $skew)}]
   if {$round == $::env(EIS_GRT_BALANCE_ROUNDS) || [llength $edits] == 0} break
   global_route -start_incremental
   set swaps 0
   set points 0
   set removed 0
+  set undo {}
   foreach edit $edits {
     switch [lindex $edit 0] {
       swap {
         set inst [$::eis::bal_block findInst [lindex $edit 1]]
         if {$inst eq "NULL"} { error "clock balance: no instance [lindex $edit 1]" }
+        lappend undo [list unswap [lindex $edit 1] [[$inst getMaster] getName]]
         $inst swapMaster [[ord::get_db] findMaster [lindex $edit 2]]
         incr swaps
       }
       delay {
+        set first_index [expr {$::eis::bal_added + 1}]
         eis::bal_insert {*}[lrange $edit 1 3]
+        for {set index $first_index} {$index <= $::eis::bal_added} {incr index} {
+          lappend undo [list unbuffer clkbal_buf_$index]
+        }
         incr points
       }
       remove {
@@ -94,6 +135,7 @@ for {set round 0} {1} {incr round} {
       default { error "clock balance: unknown edit $edit" }
     }
   }
+  if {$removed} { set undo {} }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_$round.rpt
   puts "clock balance round $round: $points delay points, $removed removed, $swaps swaps, $::eis::bal_added buffers added in all"

@@ -21,6 +21,10 @@ read_db $::env(EIS_BAL_DB)
 set ::clock_tree_built 1
 read_sdc $::env(EIS_BAL_SDC)
 source $root/flow/scripts/set_rc.tcl
+# Clock layers' RC fitted to revision A's extraction (make clock-rc): with the platform's values the
+# leaf groups' arrivals at global route differed from the extraction by 6.5 ps (one standard
+# deviation) and 28.5 ps end to end (r17); with the fit, 4.4 and 25.7 ps on the same database.
+source $root/flow/scripts/grt_clock_rc.tcl
 if {![grt::have_routes]} { error "$::env(EIS_BAL_DB) holds no global route" }
 estimate_parasitics -global_routing
 
@@ -163,7 +167,10 @@ dict for {name up} $parent {
 foreach name $roots { eis::need $name }
 
 # EDITS
+# The first line gives the register skew that the round measured, so that the flow session can
+# judge the last round's edits.
 set plan [open $::env(EIS_BAL_PLAN) w]
+puts $plan [list skew [format %.2f $skew]]
 set delays 0
 set buffers 0
 set swaps 0

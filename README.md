@@ -15,6 +15,15 @@ edge, and the logic between them.
 
 ## Status
 
+The RTL changed after r17 (finding 2 of the review, high-fanout selects): the profile unit's
+beat sum and cache entry are now registered in each stream's cache, the entry as twelve one-hot
+selects, in place of one shared 4-bit select whose buffer tree took 250 ps of revision B's worst
+path (run r17, u_profile/a_entry[1] into stream 0's cache). The bench, coverage, the four-state
+reset simulation and the mutant check pass on it (29 of 30 killed, the same two survivors). Both
+revisions are being rebuilt from the new synthesized netlist (run r18); until that run is
+recorded, every figure below comes from the netlist before the change, and the committed views
+and runs/signoff.csv rows are from r17.
+
 Nothing is signed off. Revision A was rebuilt in r17 from its tree step with the clock balance at
 global route (`EIS_GRT_BALANCE`, flow/scripts/grt_balance.tcl): BUFx2 stages in front of early
 subtrees and SLVT on late ones, planned on the global route's parasitics at typical, before the
