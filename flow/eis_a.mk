@@ -77,6 +77,13 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 # Port registers later than the mean clock arrival by more than this (ps) get a branch of their own
 # after the tree is built (cts_port_registers.tcl). The specification allows 42 ps.
 export EIS_PORT_REGISTER_TOLERANCE = 25
+
+# No clock wire crosses the profile row (flow/scripts/cts_channels.tcl), as in revision B. In r16
+# revision A's tree had 3 crossings and went without; on r18's placement of the new netlist it had
+# 18 (eis::feed_channels on the global route's database), and the global route ran stream 1's
+# cache clock's level-1 net 286 um for 83 um of pins (134 ps in one stage at typical, register
+# skew 270 ps at global route) and two late branches 141 and 146 um for 47 and 51 um.
+export EIS_CTS_CHANNEL_FEED = 1
 export PRE_CTS_TCL      = $(EIS_SCRIPTS)/cts_sram_clocks.tcl
 export POST_CTS_TCL     = $(EIS_SCRIPTS)/cts.tcl
 # r07 lost 22 ps of hold and 40 ps of setup from global route to sign-off, so both repairs keep

@@ -69,12 +69,13 @@ proc eis::bal_plan {round} {
 }
 
 # BEST ROUND
-# A round whose edits made the skew worse is taken back, and the balance stops there: on
-# revision A (r17) rounds 4 and 5 each added about 25 buffers and took the skew from 64.3 to
-# 69.8 ps, since legalizing and routing the new buffers moves the other groups too. The undo
-# removes the round's buffers and swaps its cells back; a round that removed buffers is kept.
+# The rounds' skew does not fall steadily: legalizing and routing the new buffers moves the other
+# groups too (revision A in r17: 64.3 ps after round 3, 69.8 ps after round 5; in r18 a round
+# that made the skew worse was followed by better ones). So every round runs, each round's edits
+# are kept for an undo, and at the end the rounds after the best measured state are taken back,
+# last first: their buffers removed and their cells swapped back. A round that removed buffers
+# cannot be taken back, so the undo stops there.
 proc eis::bal_undo {undo} {
-  global_route -start_incremental
   foreach edit [lreverse $undo] {
     switch [lindex $edit 0] {
       unbuffer { eis::bal_remove [lindex $edit 1] }
@@ -84,27 +85,16 @@ proc eis::bal_undo {undo} {
       }
     }
   }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_undo.rpt
 }
 
-set best_skew 1e9
-set undo {}
+set skews {}
+set undos {}
 for {set round 0} {1} {incr round} {
   set edits [eis::bal_plan $round]
   set first [lindex $edits 0]
   if {[lindex $first 0] ne "skew"} { error "clock balance: plan of round $round has no skew line" }
   set edits [lrange $edits 1 end]
-  set skew [lindex $first 1]
-  if {$skew > $best_skew && [llength $undo]} {
-    eis::bal_undo $undo
-    set channel [open $::eis::bal_summary a]
-    puts $channel [format "round %d: %.1f ps is worse than %.1f ps before round %d's edits; those edits taken back, the balance stops" \
-      $round $skew $best_skew [expr {$round - 1}]]
-    close $channel
-    break
-  }
-  set best_skew [expr {min($best_skew, $skew)}]
+  lappend skews [lindex $first 1]
   if {$round == $::env(EIS_GRT_BALANCE_ROUNDS) || [llength $edits] == 0} break
   global_route -start_incremental
   set swaps 0
@@ -135,10 +125,27 @@ for {set round 0} {1} {incr round} {
       default { error "clock balance: unknown edit $edit" }
     }
   }
-  if {$removed} { set undo {} }
+  lappend undos [expr {$removed ? "kept" : $undo}]
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_$round.rpt
   puts "clock balance round $round: $points delay points, $removed removed, $swaps swaps, $::eis::bal_added buffers added in all"
+}
+# skews(r) is the skew after rounds 0 to r-1; undos(r) the undo of round r's edits.
+set best 0
+for {set r 1} {$r < [llength $skews]} {incr r} {
+  if {[lindex $skews $r] < [lindex $skews $best]} { set best $r }
+}
+set back [llength $undos]
+while {$back > $best && [lindex $undos [expr {$back - 1}]] ne "kept"} { incr back -1 }
+if {$back < [llength $undos]} {
+  global_route -start_incremental
+  for {set r [expr {[llength $undos] - 1}]} {$r >= $back} {incr r -1} { eis::bal_undo [lindex $undos $r] }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_undo.rpt
+  set channel [open $::eis::bal_summary a]
+  puts $channel [format "rounds %d to %d taken back: %.1f ps was measured before round %d, %.1f ps at the end" \
+    $back [expr {[llength $undos] - 1}] [lindex $skews $back] $back [lindex $skews end]]
+  close $channel
 }
 file delete -force $::env(RESULTS_DIR)/5_1_grt_balance.odb
 puts [read [set channel [open $::eis::bal_summary]]][close $channel]
