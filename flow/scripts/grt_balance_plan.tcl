@@ -214,10 +214,12 @@ foreach name $roots { eis::place_delays $name 0.0 }
 # A delay buffer of an earlier round whose groups all lie more than half a step above the target
 # comes out again.
 set removals 0
+set removed {}
 dict for {name up} $parent {
   if {![string match clkbal_buf_* $name]} continue
   if {[dict get $most_of $name] < -0.6 * $step} {
     puts $plan [list remove $name]
+    dict set removed $name 1
     incr removals
   }
 }
@@ -228,6 +230,8 @@ dict for {name up} $parent {
 set swap_groups [expr {max(1, int($count * $late_share * 2))}]
 dict for {name up} $parent {
   if {[dict get $need_of $name] >= -$tolerance || [dict get $groups_of $name] > $swap_groups} continue
+  # A delay buffer that this plan removes is not swapped too (r18: the swap then found no instance).
+  if {[dict exists $removed $name]} continue
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_L $master]} continue
