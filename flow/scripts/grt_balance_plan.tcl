@@ -212,11 +212,14 @@ set resized 0
 foreach name $roots { eis::place_delays $name 0.0 }
 
 # A delay buffer of an earlier round whose groups all lie more than half a step above the target
-# comes out again.
+# comes out again (EIS_BAL_REMOVE = 1). Off by default: a round with removals cannot be taken back
+# by the flow session's undo, and in r18 revision A's round 4 (3 removals, 26 swaps) took the
+# skew from 77.1 to 80.8 ps and kept the balance from returning to 77.1 ps.
+set remove_stages [expr {[info exists ::env(EIS_BAL_REMOVE)] ? $::env(EIS_BAL_REMOVE) : 0}]
 set removals 0
 set removed {}
 dict for {name up} $parent {
-  if {![string match clkbal_buf_* $name]} continue
+  if {!$remove_stages || ![string match clkbal_buf_* $name]} continue
   if {[dict get $most_of $name] < -0.6 * $step} {
     puts $plan [list remove $name]
     dict set removed $name 1
