@@ -169,3 +169,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - A and B: DRC pass, LVS pass, 0 router violations
      - A: 85,215 cells, 51.96% routed, skew 78.2 ps (r14 112.7); B: skew 116.9 ps
+   * - r18 select registers in each stream's cache (RTL); both revisions rebuilt from synthesis; channel feed for revision A; balance keeps its best round; clock layer RC fit tried
+     - c629e8d (RTL, fit), a9bc44a (feed), bbe5554, b14fb02 (balance)
+     - A: synthesis to closing stage, views, sign-off slack and electrical; B: synthesis to final stage, sign-off slack, electrical and frozen of the final stage
+     - A: -9.1 (sign-off, 1 endpoint into a macro); B: -29.3 (final stage, before its closing stage)
+     - A: -9.1; B: -59.6
+     - A: +1.8; B: -20.2 fast (final stage)
+     - 0
+     - A and B: 0 router violations; DRC and LVS not run
+     - A: 85,079 cells, 51.84%, skew 87.8 ps (r17 78.2); B: 85,960 cells, 58.13%, skew 106.3 ps

@@ -236,3 +236,140 @@ their 5% derates, the final stage's extraction) gives for the new select registe
     g_stream[*].a_sum[*]        worst +66.1 ps  into u_profile/g_stream[1].acc_right[16]
 
 and the same -29.3 ps from ``corr_swap_q``.
+
+Revision A: detailed route and final stage
+------------------------------------------
+
+Detailed route: 48 min 48 s, 37.5 GB at its peak, no violation; final stage 370 s. Clock report
+of the final stage's extraction::
+
+    typical clk_core register pins   9839  insertion min  294.8  mean  339.2  max  383.4 ps  skew   88.5 ps
+    typical clk_core macro mean minus register mean -0.2 ps
+    FAIL typical clk_core register skew 88.5 ps (budget 60 ps at typical, routed)
+    PASS typical worst clock-pin slew 31.4 ps at u_correlator/in_sad[1]$_DFF_P_/CLK (limit 60 ps at typical)
+
+against 69.5 ps in the fitted estimate after the global route's repair (r17: 67.7 ps at global
+route, 78.3 ps at the final stage). Per leaf group, this extraction against the global route's
+database read with either layer RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer RC of the estimate
+     - Mean difference
+     - Standard deviation
+     - Range
+   * - fitted (the flow's balance)
+     - -30.0 ps
+     - 5.7 ps
+     - 31.3 ps
+   * - platform
+     - -39.9 ps
+     - 5.0 ps
+     - 27.5 ps
+
+and revision B's extraction against the fitted estimate: -26.5 ps, 6.4 ps and 45.1 ps. The fit
+improved the spread only on the database it was fitted on (r17's revision A); on both of r18's
+trees the platform's values follow the extraction as well or better. The earliest extracted
+groups are stream 0's left row clock under cells that the balance swapped to SLVT (315.5 ps), the
+latest stream 0's cache clock (358.3 ps). The fit stays in the flow until the next rebuild from
+global route, so that revision B's routed database stays current for its closing stage; that
+rebuild should plan on the platform's values again, or on a fit over several databases.
+
+The final stage's own report (slow corner)::
+
+    tns max -216.04
+    wns max -20.67
+
+(worst ``u_profile/g_stream[0].acc_right[13]`` to ``scan_out[9]``, then ``u_profile/a_valid``
+into the macro ``u_ram_s0_m0``, -18.6 ps). The STA session at SS on this database gives for the
+select registers::
+
+    g_stream[1].a_entry_hot[*]  worst  -4.2 ps  into u_profile/g_stream[1].cache[10][12]
+    g_stream[*].a_sum[*]        worst +48.6 ps  into u_profile/g_stream[1].cache[10][12]
+
+The entry's path is now the cache's own read, add and write, without a buffer tree in front.
+
+Revision A: closing stage, views and own checks
+-----------------------------------------------
+
+.. image:: img/r18_closing_a.png
+   :width: 600
+
+Revision A after the closing stage of this run (GDS, signal metals M2 to M7).
+
+The closing stage took 3,137 s; its first detailed route stopped on DRT-1231
+(``u_correlator/gen_lane[2].lane/prev_out[7]`` SE, net12104) and the second, with that net's
+wires taken off too, ended with no violation (``eco_summary.rpt``)::
+
+    routed     slow setup wns    -30.4 ps  tns     -225.7 ps  hold wns    -5.1 ps  tns    -18.5 ps
+    routed     typ  setup wns     63.7 ps  tns        0.0 ps  hold wns    -0.4 ps  tns     -0.4 ps
+    routed     fast setup wns    117.3 ps  tns        0.0 ps  hold wns    -2.9 ps  tns     -8.9 ps
+    routed     slew violations 21  capacitance violations 0
+    legalized  slow setup wns      2.7 ps  tns        0.0 ps  hold wns     5.5 ps  tns      0.0 ps
+    legalized  typ  setup wns     83.5 ps  tns        0.0 ps  hold wns     7.2 ps  tns      0.0 ps
+    legalized  fast setup wns    128.8 ps  tns        0.0 ps  hold wns     5.0 ps  tns      0.0 ps
+    legalized  slew violations 1  capacitance violations 0
+    changed instances 167, rerouted nets 378, detailed route attempts 2
+
+Clock report of its database::
+
+    typical clk_core register pins   9839  insertion min  295.9  mean  339.8  max  383.7 ps  skew   87.8 ps
+    typical clk_core macro mean minus register mean -0.5 ps
+    FAIL typical clk_core register skew 87.8 ps (budget 60 ps at typical, routed)
+    PASS typical worst clock-pin slew 31.4 ps at u_correlator/in_sad[1]$_DFF_P_/CLK (limit 60 ps at typical)
+
+``make clock-report-fault`` failed on the delayed leaf, as it must. Sign-off of the committed
+configuration with ``--only slack,electrical`` (4 jobs)::
+
+    PASS  electrical   13 of 13 items passed, 305 s
+    FAIL  slack        41 of 42 items passed, 306 s
+            fail setup/func/SS: -0.009109 ns (at least 0), u_profile/a_valid$_SDFF_PN0_/QN to u_profile/u_ram_s0_m0/u_ram/wd_in[195]; 1 of 23391 endpoints miss, by 0.009109 ns in all
+    figures: period_ns=0.842 setup_slack_ns=-0.009109 hold_slack_ns=0.001845
+
+Setup misses on one endpoint into a profile macro's write data, whose timing view is typical
+only; the closing stage's estimate read +2.7 ps there. Hold passes at all corners (worst
++1.8 ps) and no pin is over the slew limit. r17's closing stage on the old netlist had +16.6 ps
+of setup and 78.2 ps of skew: on the new netlist revision A is worse on both, and the
+whole sign-off run was not made in this run.
+
+The views (``make views views-fault``) passed the views check and caught its three faults; the
+LEF abstract and the three timing models are committed in ``views/eis_a``. The pin table was
+written again from this database (``make pin-table``; the die is 304.236 um wide, 0.648 um less
+than r17's, since the outline follows the netlist's area) and committed as ``flow/pins_a.csv``.
+Our floorplan check passed on it (utilization 51.84%, 52.18% with taps and endcaps; SLVT 2.7% of
+85,079 cells; pins on their sides; 16 chains), and the scan shift simulation of its netlist is
+in the closing note of this run if it ended.
+
+Revision B's final stage against the new table: our floorplan check passed every pin
+(``reference_pins``: west, south and east as in the table, north in order on the lowered edge)
+and the outline, and failed utilization at 58.13% (56% within 2 points; 58.51% with taps and
+endcaps; r17's closing stage 57.84%). The scan shift simulation passed through its 16 chains
+with both resets and the frame pair. Sign-off of its final stage (a copy of the configuration
+with the final stage's database, ``--only slack,electrical,frozen``, 3 jobs)::
+
+    FAIL  frozen       1 of 2 items passed, 160 s
+            fail logic: 10451 changes: isp_tready (its cell or an input differs), rst_core_q (its cell or an input differs), scan_out[0] (its cell or an input differs), ...
+    FAIL  electrical   7 of 13 items passed, 314 s
+            fail slew/func/SS: 6 pins over; worst u_profile/_28806_/A1 0.3463 ns (at most 0.32), u_profile/_28872_/A1 0.346 ns (at most 0.32)
+    FAIL  slack        34 of 42 items passed, 315 s
+            fail setup/func/SS: -0.029269 ns (at least 0), u_profile/corr_swap_q$_DFF_P_/QN to u_correlator/cur_entry[6]$_DFF_P_/D; 5 of 23391 endpoints miss, by 0.05958 ns in all
+            fail output_setup/func/SS: -0.052416 ns (at least 0), u_profile/g_stream[0].cache[8][0]$_SDFFCE_PN0P_/QN to scan_out[9]; 2 of 146 endpoints miss, by 0.07064 ns in all
+            fail hold/func/FF: -0.020196 ns (at least 0), u_strip_fetch/fill_data[37]$_DFF_P_/QN to u_warp/u_luma_s0_l1_g0/u_ram/wd_in[37]; 374 of 23384 endpoints miss, by 1.981 ns in all
+
+Only 5 endpoints miss setup between registers now, against 66 at r16's final stage; the
+frozen check's changes are the scan order again (the 'tool:' row).
+
+Decisions and what is next
+--------------------------
+
+- The select registers stay: the paths that missed are gone on both revisions.
+- The channel feed stays on for revision A.
+- The fitted clock layer RC did not improve the estimate on r18's trees; the next rebuild from
+  global route plans on the platform's values again (or on a fit over several databases). It
+  stays in the flow until then, so that revision B's routed database stays current.
+- Revision B next: its closing stage (which repairs its hold and slew), views and whole sign-off
+  run; then both revisions' whole sign-off runs with ``--record``. Revision A's one setup miss
+  into the profile macro, the output path to ``scan_out[9]`` on revision B, and revision B's
+  utilization 0.13 points over our check's band are open.
+- The skew: a balance on the extraction in the closing stage, and less insertion delay.

@@ -7,79 +7,66 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-![Revision A after the closing stage](runs/img/r17_closing_a.png)
+![Revision A after the closing stage](runs/img/r18_closing_a.png)
 
-Revision A after detailed routing and the closing stage (run r17), signal metals M2 to M7: the
+Revision A after detailed routing and the closing stage (run r18, new netlist), signal metals M2 to M7: the
 four profile macros along the north edge, the bank groups of the two streams along the south
 edge, and the logic between them.
 
 ## Status
 
-The RTL changed after r17 (finding 2 of the review, high-fanout selects): the profile unit's
-beat sum and cache entry are now registered in each stream's cache, the entry as twelve one-hot
-selects, in place of one shared 4-bit select whose buffer tree took 250 ps of revision B's worst
-path (run r17, u_profile/a_entry[1] into stream 0's cache). The bench, coverage, the four-state
-reset simulation and the mutant check pass on it (29 of 30 killed, the same two survivors). Both
-revisions are being rebuilt from the new synthesized netlist (run r18); until that run is
-recorded, every figure below comes from the netlist before the change, and the committed views
-and runs/signoff.csv rows are from r17.
+Nothing is signed off, and both revisions are in the middle of a rebuild (run r18, commits
+c629e8d to b14fb02). The RTL changed after r17 for finding 2 of the review (high-fanout
+selects): the profile unit's beat sum and cache entry are now registered in each stream's cache,
+the entry as twelve one-hot selects, in place of one shared 4-bit select whose buffer tree took
+250 ps of revision B's worst path in r17. The bench, coverage, the four-state reset simulation
+and the mutant check (29 of 30, the same two survivors) pass on it. Both revisions were rebuilt
+from the new synthesized netlist through detailed route and the final stage; revision A also
+through the closing stage (see below). On both, the select registers' worst path at SS after
+detailed route is within a few ps of zero (revision B -0.4 ps, revision A -4.2 ps, before the
+closing stage), where r17's closing stage of revision B missed by 30.3 ps on it.
 
-Nothing is signed off. Revision A was rebuilt in r17 from its tree step with the clock balance at
-global route (`EIS_GRT_BALANCE`, flow/scripts/grt_balance.tcl): BUFx2 stages in front of early
-subtrees and SLVT on late ones, planned on the global route's parasitics at typical, before the
-global route's repair. Its register skew after routing and the closing stage fell from 112.7 ps
-(r14) to 78.2 ps, and setup, hold at all three corners, slew, DRC, LVS, IR, the rtl check and
-every other check that signoff makes of the design pass on its closing-stage database (whole
-sign-off run of r17, commit cca8919), as do our floorplan check (pin table, utilization 51.62%,
-SLVT 1.6%) and the scan shift simulation through all 16 chains. The run ends SIGNOFF OPEN, not PASS: the skew is still over
-the specification's 60 ps in our own clock report, and the sign-off fault that should show the
-skew budget catching a delayed leaf cannot be judged while the clean tree misses it. Both stand in
-signoff/pending. The extraction reads the leaf groups' insertion 44 ps lower than the global
-route, with 6.5 ps of standard deviation from group to group, and that spread is what is left
-(67.7 ps at global route, 78.3 ps extracted).
+The register skew got worse, not better: 88.5 ps (A) and 106.3 ps (B) at typical after detailed
+route, against the 60 ps budget. Revision A's tree step now feeds the profile row's channels as
+revision B's does (its new placement had put tree cells inside the row's band, and one clock net
+ran 286 um around the row), and the balance at global route now runs all its rounds and keeps
+the best. The balance planned on layer RC fitted to r17's extraction; on r18's trees that fit
+followed the extraction no better than the platform's values (A: 5.7 against 5.0 ps of spread
+per leaf group), so the next rebuild from global route returns to them. With an insertion near
+330 ps, the 5% derates on each side and the spread inside the leaf groups make about 50 ps of the
+skew by themselves.
 
-Revision B went through the closing stage on r16's database with the flow before the balance
-(commit 97785f5). Hold now passes at all corners, setup misses by 30.3 ps at SS (31 endpoints,
-from -55.0 ps) and one output by 5.9 ps, 13 pins at FF are over the slew limit by up to 6.2 ps,
-and its skew is 116.9 ps (r17). The setup misses lie on the profile unit's select fan-out
-(a_entry, a_sum), finding 2 of the review, which no run has addressed yet; the slew misses are
-data pins in the profile unit. Everything else in
-its whole sign-off run passes, DRC and LVS included, apart from the frozen logic item (the 'tool:'
-row) and the skew fault, which fails like revision A's; runs/signoff.csv now holds a row for
-each revision. Revision B was not rebuilt with the balance; in a scratch session on its global route the
-balance took the skew from 151.9 to 65.6 ps before repair.
+Revision B has not been through its closing stage, views or sign-off run on the new netlist;
+its committed views (views/eis_b) and its runs/signoff.csv rows are from r17's old netlist, and
+a whole sign-off run of revision B would fail on them until its rebuild is finished.
 
-The figures of revision A come from run r17: synthesis, floorplan and placement of commit 79826c3
-(r09), the tree step, global route with the balance (commit 98190b7), detailed route, final
-stage, closing stage and views, and the whole sign-off run at commit cca8919. Revision B's come
-from r16 (r12's placement, the tree step at commit 2fc7e7f, global route, detailed route and
-final stage at commit 48601e4) and r17 (closing stage with the flow of commit 97785f5, views and
-the whole sign-off run at commit cca8919), unless a row names another run.
+The table gives, for each revision, the newest figure and the run and netlist it comes from:
+"r18" is the new netlist (commit c629e8d on), "r17" the old one.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +16.6 ps (worst u_warp/s4_code[9] into parked_samples[68]) | -30.3 ps after the closing stage (31 endpoints, u_profile/a_entry[1] into stream 0's cache); -5.9 ps on one output (a_sum[0] to scan_out[9]) | A: r17 sign-off; B: r17 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +5.6 ps slow, +7.0 ps typical, +3.9 ps fast | +4.2 ps slow, +5.7 ps typical, +3.4 ps fast after the closing stage (r16's final stage: -11.3 ps at FF) | A: r17 sign-off; B: r17 sign-off |
-| Slew at every pin | at most 320 ps | no pin over, both modes, SS and FF | 13 pins over at FF after the closing stage, up to 326.2 ps (u_profile/_25657_/A), both modes | A: r17 sign-off; B: r17 sign-off |
-| Register skew of clk_core, typical, routed | at most 60 ps | 78.2 ps after the closing stage (insertion 256.0 to 334.2 ps, mean 289.7 ps), with the balance at global route; 67.7 ps at global route; r14 without it 112.7 ps | 116.9 ps after the closing stage (236.4 to 353.3 ps, mean 299.2 ps), not rebuilt with the balance; r15's tree 299.8 ps | A: r17 clock report; B: r17 clock report |
-| Clock-pin slew at typical | at most 60 ps | 23.0 ps | 28.5 ps | r17 clock reports |
-| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 22.0 ps at SS | clocks check passes | r17 sign-off (clocks) |
-| Macro clocks against the registers, typical | reported | macro mean 4.6 ps after the register mean | macro mean 1.6 ps after the register mean | r17 clock reports |
-| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r17 sign-off (bench) |
-| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries) | same netlist | r17 sign-off (goals) |
-| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,562 um2 (304.9 x 205.2 um) | 55,977 um2 (304.9 x 183.6 um) | r17 sign-off; r12 |
-| Utilization | A 50%, B 56% | 51.62% routed, 51.96% with taps and endcaps (11,488 um2 of cells) | 55.92% placed (r12), 57.84% routed after the closing stage, 58.23% with taps and endcaps | A: r17 floorplan check and sign-off; B: r12, r17 floorplan check |
-| Size | about 50,000 instances (locked limit 100,000 cells) | 78,093 synthesized cells, 85,215 placed cells routed (718 of them the balance's delay buffers) | same netlist | r17 |
-| SLVT share | at most 28% of instances | 1.6% | 2.2% | r17 floorplan checks |
-| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, equal to the committed pin table | west, south and east equal to the table, north in order | r17 floorplan checks (closing-stage databases) |
-| Signal routing M1 to M7, M8 and M9 power only | | no signal wire above M7 | no signal wire above M7 | r17 sign-off (routing) |
-| DRC, LVS, router violations | none | DRC pass (258 rules), LVS pass, 0 router violations | DRC pass, LVS pass, 0 router violations (closing stage) | r17 sign-off |
-| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW | 1.64% VDD, 1.57% VSS at 162.7 mW (closing stage) | r17 sign-off |
-| RTL against the routed netlist (rtl check) | every register proved | every register, output and macro input | passes (closing stage) | r17 sign-off |
-| Revision B against revision A | equal logic, pins kept |  | equiv passes; frozen pin order passes, logic fails on the scan order (tool row, the same 10,407 changes in r15, r16 and r17); every west, south and east pin as in the pin table, north in order | r17 sign-off; r16 floorplan check |
-| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r17 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r17 sign-off |
-| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a, equal to the rebuilt ones | committed in views/eis_b, equal to the rebuilt ones | r17 sign-off (rebuilt) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | -9.1 ps after the closing stage, one endpoint (u_profile/a_valid into the macro u_ram_s0_m0); r17 on the old netlist +16.6 ps | -29.3 ps at the final stage, before its closing stage (u_profile/corr_swap_q into u_correlator/cur_entry[6]), -52.4 ps on the output scan_out[9]; r17's closing stage on the old netlist -30.3 ps (a_entry) | A: r18 sign-off (slack); B: r18 sign-off (slack) of the final stage |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | passes at SS, TT and FF, worst +1.8 ps | -20.2 ps at FF at the final stage (374 endpoints, into the luma and chroma macros), which the closing stage repairs | A: r18 sign-off (slack); B: r18 sign-off (slack) of the final stage |
+| Slew at every pin | at most 320 ps | no pin over, both modes, all corners | 6 pins over at SS at the final stage, up to 346.3 ps (u_profile/_28806_/A1) | A: r18 sign-off (electrical); B: r18 sign-off (electrical) of the final stage |
+| Register skew of clk_core, typical, routed | at most 60 ps | 87.8 ps after the closing stage (insertion 295.9 to 383.7 ps, mean 339.8 ps); r17 on the old netlist 78.2 ps | 106.3 ps at the final stage (280.3 to 386.6 ps, mean 327.2 ps); r17 116.9 ps | A: r18 clock report; B: r18 clock report of the final stage |
+| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r18 clock reports |
+| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 22.0 ps at SS (r17, old netlist; the clocks check has not run on r18's) | clocks check passed in r17 | r17 sign-off (clocks) |
+| Macro clocks against the registers, typical | reported | macro mean 0.5 ps before the register mean | macro mean 16.1 ps after the register mean (final stage) | r18 clock reports |
+| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r18 make bench |
+| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries, the same 2,971 and 7,051 cycles in r18's bench) | same netlist | r17 sign-off (goals); r18 make bench |
+| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | the width of revision A's (304.2 um), as in its pin table | r18 floorplan checks |
+| Utilization | A 50%, B 56% | 51.84% after the closing stage, 52.18% with taps and endcaps | 55.98% placed, 58.13% at the final stage (our check fails it: 2 points over), 58.51% with taps and endcaps | r18 floorplan checks |
+| Size | about 50,000 instances (locked limit 100,000 cells) | 85,079 cells after the closing stage | 85,960 cells at the final stage | r18 floorplan checks |
+| SLVT share | at most 28% of instances | 2.7% | 2.1% | r18 floorplan checks |
+| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; the pin table flow/pins_a.csv is written again from this database (the die is 0.65 um narrower) | west, south and east equal to the new table, north in order | r18 floorplan checks |
+| Signal routing M1 to M7, M8 and M9 power only | | signals on M2 to M7 | signals on M2 to M7 | r18 floorplan checks (routing layers); r17 sign-off (routing) |
+| DRC, LVS, router violations | none | 0 router violations (r18); DRC and LVS passed on r17's old netlist, not run on r18's | 0 router violations (r18); DRC and LVS passed in r17, not run on r18's | r18 routes; r17 sign-off |
+| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW (r17, old netlist; not run on r18's) | 1.64% VDD, 1.57% VSS at 162.7 mW (r17, old netlist) | r17 sign-off |
+| RTL against the routed netlist (rtl check) | every register proved | passed on r17's old netlist; not run on r18's | passed in r17; not run on r18's | r17 sign-off |
+| Revision B against revision A | equal logic, pins kept |  | frozen pin order passes, logic fails on the scan order (tool row, 10,451 changes on the new netlist); every west, south and east pin as in the new pin table, north in order; equiv passed in r17, not run on r18's | r18 sign-off (frozen) and floorplan check of the final stage; r17 sign-off |
+| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r18 make coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r18 make mutants |
+| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a from r18's closing stage; the views check passed and caught its three faults | committed in views/eis_b from r17 (old netlist), to be rebuilt | A: r18 make views views-fault; B: r17 |
 
 The figures of each run are in [runs/](runs/index.rst).
 
@@ -90,8 +77,9 @@ Closed at this commit:
 - Specification, interface, review table and integration notes for both revisions in doc/, and
   the bit-exact reference model in model/.
 - Full-size RTL in rtl/ (LANES = 32) and the self-checking testbench in tb/: all twelve runs pass,
-  with 100% line and branch coverage. The RTL is frozen at commit c20cbf5, and the rtl check
-  proves every register of the routed netlist.
+  with 100% line and branch coverage. The RTL was frozen at commit c20cbf5 and changed once
+  since, at commit c629e8d, for the select registers (the reason is r17's path report); the rtl
+  check proved every register of r17's routed netlist and has not run on the new one yet.
 - Constraints for func and shift, and the flow's own constraints with the test controls free;
   the flow of revision A through placement, clock tree, global route, detailed route, GDS, the
   closing stage and the hand-off views, with our own synthesis script, floorplan, power grid,
@@ -100,13 +88,18 @@ Closed at this commit:
   extraction at SS, TT and FF, and a reroute of only the touched nets. On r11's database it took
   setup from -30.8 to +18.1 ps and fast hold from -11.7 ps to +4.9 ps, and left no pin over the
   slew limit (r14); on r17's database of revision A, from -28.3 to +15.9 ps and from -12.1 to
-  +5.1 ps. Every sign-off check of revision A passes on its database (r17). A detailed route that
+  +5.1 ps. Every sign-off check of revision A passed on its database (r17). A detailed route that
   stops on DRT-1231 is run again in a session of its own with the named pin's net rerouted too;
-  revision B's closing stage needed it once (r17).
-- Revision B routed with no router violation (r15, and again in r16 with its new tree). The tree
-  step keeps every clock wire of revision B out of the profile row (`flow/scripts/cts_channels.tcl`),
-  which took its routed skew from 299.8 to 132.0 ps and its clock-pin slew from 266.6 to 32.3 ps,
-  and made sign-off's clocks check pass (r16).
+  revision B's closing stage needed it in r17 and revision A's in r18.
+- Revision B routed with no router violation (r15, r16 with its new tree, r18 on the new
+  netlist). The tree step keeps every clock wire out of the profile row
+  (`flow/scripts/cts_channels.tcl`), which took revision B's routed skew from 299.8 to 132.0 ps
+  and its clock-pin slew from 266.6 to 32.3 ps (r16); revision A uses it too since r18, whose
+  new placement left 18 crossings without it.
+- High-fanout selects (finding 2 of the review): the profile unit's select registers are
+  registered in each stream's cache, the entry one-hot (r18). The worst path from them at SS after
+  detailed route is -0.4 ps on revision B and -4.2 ps on revision A, before the closing stage,
+  with no buffer tree in front; r17's closing stage of revision B missed by 30.3 ps there.
 - The clock report judges a tree at global route (`EIS_CLOCK_GLOBAL_ROUTE`). Its whole skew came
   within about 5 ps of the extraction on both revisions' r11 and r12 trees (r16), but per leaf
   group the two differ by 6.5 ps of standard deviation (r17).
@@ -131,33 +124,27 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
-- Register skew of clk_core on revision A: 78.2 ps at the typical corner after the closing stage
-  against the 60 ps budget (r17), which counts the 5% OCV of the whole insertion delay (about
-  29 ps at 290 ps). Four attempts: buffers added and bypassed on the extraction (85.1 ps, broke
-  setup, r14), LVT-to-SLVT swaps of late-side clock cells through the closing stage (84.6 ps,
-  -7.6 ps of setup, r16, off), and the balance at global route (78.2 ps with setup and hold
-  passing, r17, in the flow), after the tree step's own balance on placement parasitics (112.8 ps,
-  r11). What limits the last: the global route's parasitics read each leaf group's insertion
-  44 ps higher than the extraction, unevenly (6.5 ps of standard deviation, 28.5 ps from end to
-  end), so that 67.7 ps at global route became 78.3 ps extracted. Calibrating the estimate's
-  layer resistance and capacitance against the extraction, or a balance on the extraction, is
-  next. Until the skew is met, the skew fault of the sign-off run cannot be judged (both
-  revisions).
-- Revision B: its closing stage (r17, on r16's database with the flow before the balance) left
-  setup at -30.3 ps (31 endpoints) and one output at -5.9 ps on the profile unit's select
-  fan-out, 13 pins at FF up to 326.2 ps of slew, and 116.9 ps of skew; its late side is stream
-  0's right row clock, whose ICG and registers stand in stream 1's pin channel. Hold, DRC, LVS,
-  IR, equiv, rtl, gatesim and the rest pass in its whole sign-off run. It has not been rebuilt
-  with the balance at global route (in a scratch session: 151.9 to 65.6 ps before repair). The
-  frozen check counts revision B's own scan order as a logic change (a 'tool:' row, tried again
-  with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in). Our floorplan
-  check against the pin table and the scan shift simulation pass on its closing-stage database
-  (r17). The east-pair floorplan was stopped at placement (r13).
-- High-fanout selects (finding 2 of the review): every setup miss of revision B, and revision
-  A's misses in r16, run through the profile unit's select registers (a_entry, a_sum) and their
-  buffer trees, up to 250 ps of a 735 ps data path (r17). 525 signal nets have more than 32 loads
-  in revision A's routed netlist. Duplicating the select registers in the RTL, or a fanout limit,
-  needs a rebuild of both revisions and was not run.
+- Register skew of clk_core, against the 60 ps budget at typical, routed, which counts the 5%
+  OCV of the whole insertion delay on each side: revision A @A_SKEW@ and revision B 106.3 ps
+  after detailed route (r18, new netlist); r17 on the old netlist: 78.2 ps (A, closing stage)
+  and 116.9 ps (B). Five attempts on revision A: buffers added and bypassed on the extraction
+  (85.1 ps, broke setup, r14), SLVT swaps of late-side clock cells in the closing stage (84.6 ps,
+  -7.6 ps of setup, r16, off), the balance at global route (78.2 ps, r17, in the flow), and the
+  same balance on layer RC fitted to the extraction (r18: no better correlation on the new trees,
+  5.7 against 5.0 ps of spread per leaf group, 88.5 ps routed). What limits it: the global
+  route's estimate differs from the extraction per leaf group by 5 to 6.5 ps of standard
+  deviation and 27 to 45 ps from end to end, whichever layer RC it uses, and about 50 ps of the
+  skew is the derates and the spread inside the groups at an insertion near 330 ps. A balance on
+  the extraction in the closing stage, and a tree with less insertion, are what is left. Until
+  the skew is met, the skew fault of the sign-off run cannot be judged (both revisions).
+- Revision B on the new netlist (r18): routed with no violation, final stage at -50.4 ps on the
+  scan output g_stream[0].cache[8][0] to scan_out[9], -29.3 ps between registers
+  (u_profile/corr_swap_q into u_correlator/cur_entry[6]) and -23.6 ps of hold into a luma macro,
+  skew 106.3 ps; the scan shift simulation passes on its netlist. Its closing stage, views, whole
+  sign-off run and runs/signoff.csv row are still to come; the committed views and row are r17's
+  (old netlist). The frozen check counts revision B's own scan order as a logic change (a 'tool:'
+  row, tried again with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in).
+  The east-pair floorplan was stopped at placement (r13).
 - Detailed routing takes 31 to 38 GB whatever the number of nets it routes (the closing stage's
   reroutes too), so only one fits on this 47 GB machine at a time. `MALLOC_ARENA_MAX=2` made its
   pin access over four times slower and was stopped before its memory could be read (r15).
