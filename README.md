@@ -107,11 +107,13 @@ Closed at this commit:
   subtrees and SLVT on late ones, planned on the global route's parasitics at typical in a
   session of its own, before the global route's repair. Revision A's register skew went from
   113.6 to 67.7 ps at global route and from 112.7 to 78.2 ps after routing and the closing stage,
-  with setup and hold passing at sign-off.
+  with setup and hold passing at sign-off (r17, old netlist). Since r18 it runs all its rounds and
+  takes back those after the best measured one; on the new netlist it reached 69.5 ps (A) and
+  86.1 ps (B) in its estimate and 88.5 and 106.3 ps routed.
 - Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF,
-  committed in views/eis_a (r17) and views/eis_b (r17, from revision B's closing stage on r16's
-  database), compared with the rebuilt ones by sign-off, and a hand-off folder with the GDS,
-  netlist, SPEF and mode SDCs.
+  committed in views/eis_a (r18, new netlist) and views/eis_b (r17, from revision B's closing
+  stage on r16's database, old netlist, to be rebuilt), compared with the rebuilt ones by
+  sign-off, and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
 - Scan: 16 chains stitched by location, each in one clock domain, every scan pin buffered, and
   the scan shift simulation through every chain, ending with both resets and a frame pair,
   passing on the placed and the routed netlist.
@@ -144,7 +146,13 @@ Open (each in signoff/pending or the run records):
   sign-off run and runs/signoff.csv row are still to come; the committed views and row are r17's
   (old netlist). The frozen check counts revision B's own scan order as a logic change (a 'tool:'
   row, tried again with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in).
-  The east-pair floorplan was stopped at placement (r13).
+  The east-pair floorplan was stopped at placement (r13). Its utilization at the final stage is
+  58.13%, 0.13 points over our floorplan check's band (56% within 2 points).
+- Revision A on the new netlist (r18): setup misses by 9.1 ps at SS on one endpoint after the
+  closing stage (u_profile/a_valid into the profile macro u_ram_s0_m0, whose timing view is
+  typical only); r17 on the old netlist passed with +16.6 ps. The whole sign-off run, DRC, LVS,
+  IR, the rtl check and the runs/signoff.csv row have not been made on the new netlist; the row
+  in runs/signoff.csv is r17's.
 - Detailed routing takes 31 to 38 GB whatever the number of nets it routes (the closing stage's
   reroutes too), so only one fits on this 47 GB machine at a time. `MALLOC_ARENA_MAX=2` made its
   pin access over four times slower and was stopped before its memory could be read (r15).
