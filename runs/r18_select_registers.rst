@@ -338,8 +338,11 @@ LEF abstract and the three timing models are committed in ``views/eis_a``. The p
 written again from this database (``make pin-table``; the die is 304.236 um wide, 0.648 um less
 than r17's, since the outline follows the netlist's area) and committed as ``flow/pins_a.csv``.
 Our floorplan check passed on it (utilization 51.84%, 52.18% with taps and endcaps; SLVT 2.7% of
-85,079 cells; pins on their sides; 16 chains), and the scan shift simulation of its netlist is
-in the closing note of this run if it ended.
+85,079 cells; pins on their sides; 16 chains), and so did the scan shift simulation through all
+16 chains of its netlist::
+
+    SCAN-SHIFT PASS frame pair: 44077 core cycles, 1 pairs and 8192 beats checked
+    SCAN-SHIFT PASS: 16 chains, both resets after the shift and the frame pair
 
 Revision B's final stage against the new table: our floorplan check passed every pin
 (``reference_pins``: west, south and east as in the table, north in order on the lowered edge)
