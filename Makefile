@@ -224,10 +224,14 @@ congestion: grt
 
 # DETAILED ROUTE AND FINAL VIEWS
 # The final stage writes 6_final.odb, .def, .v, .sdc and .spef, then streams the GDS.
+# A detailed route takes 35 to 38 GB, so the route stage and the closing stage's routes take a lock
+# file shared by both revisions of a checkout and run one at a time.
+ROUTE_LOCK = $(abspath $(BUILD)/..)/.detailed_route.lock
+
 route: grt
 	$(STAGE) route grt $(RESULTS)/5_route.odb "DETAILED_ROUTING" $(CONFIG) "$(DONT_USE)" \
 	  flow/scripts/route_post.tcl -- \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  flock $(ROUTE_LOCK) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	$(STAGE) final route $(RESULTS)/6_final.gds "FINISHING" $(CONFIG) "$(DONT_USE)" -- sh -c '\
@@ -236,12 +240,13 @@ final: route
 
 # CLOSING STAGE
 # On the routed database with the final stage's parasitics: clock balance, reroute of the touched
-# nets and extraction, then repair at the three corners and reroute again, then the final report,
-# extraction and GDS, all in the flow variant eco. Its database is the one that sign-off, the
-# views and the own checks read.
+# nets and extraction, then repair at the three corners and reroute again (round 1), the final
+# report with its extraction, and on that a second repair and reroute where the extraction still
+# misses (round 2, flow/scripts/eco.tcl), then the final report again and the GDS, all in the flow
+# variant eco. Its database is the one that sign-off, the views and the own checks read.
 ECO_RESULTS = $(BUILD)/results/asap7/kaituna_eis/eco
 ECO_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/eco
-ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" EIS_ROUTE_LOCK=$(ROUTE_LOCK)
 
 eco: final
 	$(STAGE) eco final $(ECO_RESULTS)/6_final.gds "ECO" $(CONFIG) "$(DONT_USE)" \
@@ -253,7 +258,13 @@ eco: final
 	    EIS_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_0_clock.spef RUN_LOG_NAME_STEM=6_0_eco \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
-	  $(ECO_ORFS) do-6_report && $(ECO_ORFS) do-gds'
+	  $(ECO_ORFS) do-6_report && \
+	  $(ECO_ORFS) EIS_ECO_DB=6_final.odb EIS_ECO_SDC=6_1_fill.sdc \
+	    EIS_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef EIS_ECO_STEM=eco2 EIS_ECO_ONLY_FAILING=1 \
+	    RUN_LOG_NAME_STEM=6_0_eco2 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl && \
+	  grep -q "^result: " $(ECO_REPORTS)/eco2_summary.rpt && \
+	  { ! grep -q "^result: repaired" $(ECO_REPORTS)/eco2_summary.rpt || $(ECO_ORFS) do-6_report; } && \
+	  $(ECO_ORFS) do-gds'
 
 # Routed layout picture from the closing stage's GDS, signal metals only.
 layout-image: eco

@@ -51,7 +51,9 @@ proc eis::destroy_wire {block name} {
 # r15 started again from 17,508 violations, as many as the first route of the whole block), so the
 # repaired database is written before the route, and each attempt is an openroad session of its
 # own (flow/scripts/eco_drt.tcl) that reads it, takes the wires off the nets of every pin named so
-# far, routes, places the fillers and writes the result. At most four attempts. Returns the counts
+# far, routes, places the fillers and writes the result. At most four attempts. Each attempt holds
+# the lock file EIS_ROUTE_LOCK, as the route stage does, so that the two revisions' detailed routes
+# (35 to 38 GB each) run one at a time on a 48 GB machine. Returns the counts
 # of changed cells and rerouted nets and the number of attempts.
 proc eis::reroute {block cells_before nets_before reports stem} {
   lassign [eis::snapshot $block] cells_after nets_after
@@ -78,7 +80,7 @@ proc eis::reroute {block cells_before nets_before reports stem} {
   for {set attempt 1} {1} {incr attempt} {
     set log_file $::env(LOG_DIR)/6_0_${stem}_route_$attempt.log
     set status [catch {
-      exec env EIS_DRT_DB=6_0_${stem}_grt.odb EIS_DRT_SDC=6_0_${stem}_grt.sdc EIS_DRT_NETS=[join $nets "\n"] \
+      exec flock $::env(EIS_ROUTE_LOCK) env EIS_DRT_DB=6_0_${stem}_grt.odb EIS_DRT_SDC=6_0_${stem}_grt.sdc EIS_DRT_NETS=[join $nets "\n"] \
         EIS_DRT_DRC=$reports/${stem}_route_drc.rpt \
         openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit $::env(EIS_SCRIPTS)/eco_drt.tcl \
         >& $log_file
