@@ -122,14 +122,18 @@ FLOORPLAN_CHECK = EIS_CHECK_DB=$(RESULTS)/3_place.odb EIS_CHECK_CHAINS=$(RESULTS
 check-floorplan: place
 	EIS_CHECK_SETTINGS=$(CONFIG) $(FLOORPLAN_CHECK)
 
-# The check must fail on a copy of the placed design with one ISP pin moved to the north edge, and on
-# settings that allow signal routing on M9. Revision B's check must also fail its pin table item on
-# a copy with one ISP pin half a pitch up its edge, and on one with two scan inputs swapped.
+# The check must fail on a copy of the placed design with one ISP pin moved to the north edge, on
+# settings that allow signal routing on M9, and on settings whose utilization target lies three
+# points below the outline's. Revision B's check must also fail its pin table item on a copy with
+# one ISP pin half a pitch up its edge, and on one with two scan inputs swapped.
 check-floorplan-fault: place
 	@mkdir -p $(BUILD)/faults
 	sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(BUILD)/faults/max_layer_m9.mk
 	! EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_MOVE_PIN="isp_tdata[0] north" $(FLOORPLAN_CHECK)
 	! EIS_CHECK_SETTINGS=$(BUILD)/faults/max_layer_m9.mk $(FLOORPLAN_CHECK)
+	awk '/^export EIS_UTILIZATION / { $$NF = $$NF - 3 } 1' $(CONFIG) > $(BUILD)/faults/utilization_low.mk
+	! EIS_CHECK_SETTINGS=$(BUILD)/faults/utilization_low.mk $(FLOORPLAN_CHECK) > $(BUILD)/faults/utilization_low.log 2>&1
+	grep "^FAIL utilization " $(BUILD)/faults/utilization_low.log
 ifneq ($(REVISION_FILES),)
 	! EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_SHIFT_PIN="isp_tdata[0] 0.192" $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/faults/shifted_pin.log 2>&1
@@ -137,9 +141,9 @@ ifneq ($(REVISION_FILES),)
 	! EIS_CHECK_SETTINGS=$(CONFIG) EIS_CHECK_SWAP_PINS="scan_in[3] scan_in[4]" $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/faults/swapped_pins.log 2>&1
 	grep "^FAIL reference_pins .*north pin scan_in\[4\] .* is not east of scan_in\[3\]" $(BUILD)/faults/swapped_pins.log
-	@echo "check-floorplan failed on all four faulty inputs, as it must"
+	@echo "check-floorplan failed on all five faulty inputs, as it must"
 else
-	@echo "check-floorplan failed on both faulty inputs, as it must"
+	@echo "check-floorplan failed on all three faulty inputs, as it must"
 endif
 
 # Placement picture: macros, halos' soft blockages, pins and the standard cells coloured by unit.

@@ -85,33 +85,50 @@ if {[info exists ::env(EIS_CHECK_SWAP_PINS)]} {
 }
 
 # UTILIZATION
-# The specification's figure: standard cells and macros over the core. Taps, endcaps and fill
-# are left out; the figure with them is printed too.
-set cell_area 0.0
-set macro_area 0.0
-set physical_area 0.0
-set cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[check::um [$master getWidth]] * [check::um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
-    continue
-  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
-    set physical_area [expr {$physical_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+# The specification's figure (architecture, "Area"): the synthesized, scan-inserted netlist's
+# standard cells and the macros over the core. That netlist is the floorplan stage's database
+# (EIS_CHECK_NETLIST_DB, by default base/2_floorplan.odb beside the checked database's folder),
+# read here into a second database; taps and endcaps are left out. The checked database's own
+# figure, with the buffers of placement, the tree and the repairs, is printed as a note, as are
+# taps and endcaps.
+proc check::cell_areas {block} {
+  set cell_area 0.0
+  set macro_area 0.0
+  set physical_area 0.0
+  set cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+      continue
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+      set physical_area [expr {$physical_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+    }
   }
+  list $cell_area $macro_area $physical_area $cells $slvt_cells
 }
+set netlist_db [expr {[info exists ::env(EIS_CHECK_NETLIST_DB)] ? $::env(EIS_CHECK_NETLIST_DB) :
+  [file join [file dirname $::env(EIS_CHECK_DB)] .. base 2_floorplan.odb]}]
+if {![file exists $netlist_db]} { error "the netlist database $netlist_db is missing" }
+set netlist [odb::dbDatabase_create]
+odb::read_db $netlist $netlist_db
+lassign [check::cell_areas [[$netlist getChip] getBlock]] netlist_cell_area netlist_macro_area
+lassign [check::cell_areas $block] cell_area macro_area physical_area cells slvt_cells
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($netlist_cell_area + $netlist_macro_area) / $core_area}]
 check::result [expr {abs($utilization - $utilization_target) <= 2.0}] utilization \
-  [format "%.2f%% (target %s%% within 2 points; %.2f%% with taps and endcaps)" $utilization $utilization_target \
-    [expr {100.0 * ($cell_area + $macro_area + $physical_area) / $core_area}]]
+  [format "%.2f%% (target %s%% within 2 points): netlist cells %.1f um2 and macros %.1f um2 over the core" \
+    $utilization $utilization_target $netlist_cell_area $netlist_macro_area]
+puts [format "NOTE this database: %.2f%% (cells %.1f um2, %d cells), %.2f%% with taps and endcaps" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $cells \
+  [expr {100.0 * ($cell_area + $macro_area + $physical_area) / $core_area}]]
 set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
 check::result [expr {abs($aspect - [check::setting EIS_ASPECT_RATIO]) < 0.01}] aspect_ratio [format "%.3f" $aspect]
 
