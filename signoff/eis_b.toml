@@ -26,13 +26,14 @@ built = "build/eis_b/handoff/kaituna_eis_*.lib"
 
 # FAULTS
 # The pin table is compared with the placed database, as make check-floorplan does, so that
-# it is judged before revision B is routed.
+# it is judged before revision B is routed. The check also reads the floorplan stage's database,
+# which holds the netlist that its utilization counts.
 [[fault]]
 name = "pin_table_moved"
 patch = "tests/faults/pin_table_moved.patch"
 command = "EIS_CHECK_DB=build/eis_b/results/asap7/kaituna_eis/base/3_place.odb EIS_CHECK_SETTINGS=flow/eis_b.mk EIS_CHECK_CHAINS=build/eis_b/results/asap7/kaituna_eis/base/scan_chains.txt EIS_CHECK_REFERENCE_PINS=flow/pins_a.csv openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "pins out of place: isp_tdata[0] at"
-needs = ["build/eis_b/results/asap7/kaituna_eis/base/3_place.odb"]
+needs = ["build/eis_b/results/asap7/kaituna_eis/base/3_place.odb", "build/eis_b/results/asap7/kaituna_eis/base/2_floorplan.odb"]
 
 [[fault]]
 name = "clock_leaf_delayed"
