@@ -178,3 +178,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - A and B: 0 router violations; DRC and LVS not run
      - A: 85,079 cells, 51.84%, skew 87.8 ps (r17 78.2); B: 85,960 cells, 58.13%, skew 106.3 ps
+   * - r19 closing stage without pin swaps and in two rounds; revision B's closing stage, views and whole sign-off run; utilization by the netlist
+     - 781c676 (closing stage), 431cebd (floorplan check), fec8d14 (B's run)
+     - A: closing stage again from r18's final stage, sign-off slack and electrical of its first round; B: closing stage (scripts of b14fb02), views, own checks, whole sign-off run
+     - A: +6.4 (round 1, sign-off); B: +13.6 (sign-off)
+     - A: 0; B: 0
+     - A: +2.3 fast; B: +0.5 fast
+     - 0
+     - A: 0 router violations; B: DRC pass, LVS pass, 0 router violations
+     - A: utilization 49.98% (netlist); B: 86,629 cells, 56.01% (netlist), 58.26% (database), skew 105.5 ps

@@ -15,58 +15,57 @@ edge, and the logic between them.
 
 ## Status
 
-Nothing is signed off, and both revisions are in the middle of a rebuild (run r18, commits
-c629e8d to b14fb02). The RTL changed after r17 for finding 2 of the review (high-fanout
-selects): the profile unit's beat sum and cache entry are now registered in each stream's cache,
-the entry as twelve one-hot selects, in place of one shared 4-bit select whose buffer tree took
-250 ps of revision B's worst path in r17. The bench, coverage, the four-state reset simulation
-and the mutant check (29 of 30, the same two survivors) pass on it. Both revisions were rebuilt
-from the new synthesized netlist through detailed route and the final stage; revision A also
-through the closing stage (see below). On both, the select registers' worst path at SS after
-detailed route is within a few ps of zero (revision B -0.4 ps, revision A -4.2 ps, before the
-closing stage), where r17's closing stage of revision B missed by 30.3 ps on it.
+Nothing is signed off. Both revisions are on the new netlist (select registers in each stream's
+cache, commit c629e8d, for finding 2 of the review), and both now pass setup, hold and slew at
+sign-off. What keeps both from SIGNOFF PASS is the register skew of clk_core against the
+specification's 60 ps budget (and with it the skew fault of each sign-off run), and for revision
+B the frozen check's 'tool:' row on its scan order.
 
-The register skew got worse, not better: 88.5 ps (A) and 106.3 ps (B) at typical after detailed
-route, against the 60 ps budget. Revision A's tree step now feeds the profile row's channels as
-revision B's does (its new placement had put tree cells inside the row's band, and one clock net
-ran 286 um around the row), and the balance at global route now runs all its rounds and keeps
-the best. The balance planned on layer RC fitted to r17's extraction; on r18's trees that fit
-followed the extraction no better than the platform's values (A: 5.7 against 5.0 ps of spread
-per leaf group), so the next rebuild from global route returns to them. With an insertion near
-330 ps, the 5% derates on each side and the spread inside the leaf groups make about 50 ps of the
-skew by themselves.
+Run r19 (commits 781c676 to this one):
 
-Revision B has not been through its closing stage, views or sign-off run on the new netlist;
-its committed views (views/eis_b) and its runs/signoff.csv rows are from r17's old netlist, and
-a whole sign-off run of revision B would fail on them until its rebuild is finished.
+- Revision B went through its closing stage, views and the whole sign-off run for the first time
+  on the new netlist. Setup passes at every corner (worst +13.6 ps at SS, where the final stage
+  missed by 52.4 ps on a scan output and by 29.3 ps between registers), hold passes (+0.5 ps at
+  FF) and no pin is over the slew limit; LVS, DRC, IR, rtl, equiv and every other check passed.
+  Its skew is 105.5 ps. Its closing stage ran with the scripts of commit b14fb02 (pin swaps
+  allowed, one round), not with this commit's.
+- The closing stage no longer swaps pins or clones gates in its repair: a swap changes a routed
+  net's pins, the net loses its extraction and is timed as a wire of no length, and r18's one
+  setup miss of revision A (-9.1 ps into a profile macro) came from such a swap on a 54-sink
+  net. With that change revision A's first round passed at sign-off (setup +6.4 ps, hold
+  +2.3 ps, no slew miss). The stage now has a second round on the first round's extraction
+  where that still misses.
+- The floorplan check counts utilization as the specification defines it (the synthesized,
+  scan-inserted netlist's cells and macros over the core), so revision B reads 56.01%; its
+  closing-stage database holds 58.26% with the tree's and the repairs' cells.
 
-The table gives, for each revision, the newest figure and the run and netlist it comes from:
-"r18" is the new netlist (commit c629e8d on), "r17" the old one.
+The table gives, for each revision, the newest figure and the run it comes from; every figure is
+on the new netlist (commit c629e8d on) unless it names r17.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | -9.1 ps after the closing stage, one endpoint (u_profile/a_valid into the macro u_ram_s0_m0); r17 on the old netlist +16.6 ps | -29.3 ps at the final stage, before its closing stage (u_profile/corr_swap_q into u_correlator/cur_entry[6]), -52.4 ps on the output scan_out[9]; r17's closing stage on the old netlist -30.3 ps (a_entry) | A: r18 sign-off (slack); B: r18 sign-off (slack) of the final stage |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | passes at SS, TT and FF, worst +1.8 ps | -20.2 ps at FF at the final stage (374 endpoints, into the luma and chroma macros), which the closing stage repairs | A: r18 sign-off (slack); B: r18 sign-off (slack) of the final stage |
-| Slew at every pin | at most 320 ps | no pin over, both modes, all corners | 6 pins over at SS at the final stage, up to 346.3 ps (u_profile/_28806_/A1) | A: r18 sign-off (electrical); B: r18 sign-off (electrical) of the final stage |
-| Register skew of clk_core, typical, routed | at most 60 ps | 87.8 ps after the closing stage (insertion 295.9 to 383.7 ps, mean 339.8 ps); r17 on the old netlist 78.2 ps | 106.3 ps at the final stage (280.3 to 386.6 ps, mean 327.2 ps); r17 116.9 ps | A: r18 clock report; B: r18 clock report of the final stage |
-| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r18 clock reports |
-| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 22.0 ps at SS (r17, old netlist; the clocks check has not run on r18's) | clocks check passed in r17 | r17 sign-off (clocks) |
-| Macro clocks against the registers, typical | reported | macro mean 0.5 ps before the register mean | macro mean 16.1 ps after the register mean (final stage) | r18 clock reports |
-| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist | r18 make bench |
-| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries, the same 2,971 and 7,051 cycles in r18's bench) | same netlist | r17 sign-off (goals); r18 make bench |
-| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | the width of revision A's (304.2 um), as in its pin table | r18 floorplan checks |
-| Utilization | A 50%, B 56% | 51.84% after the closing stage, 52.18% with taps and endcaps | 55.98% placed, 58.13% at the final stage (our check fails it: 2 points over), 58.51% with taps and endcaps | r18 floorplan checks |
-| Size | about 50,000 instances (locked limit 100,000 cells) | 85,079 cells after the closing stage | 85,960 cells at the final stage | r18 floorplan checks |
-| SLVT share | at most 28% of instances | 2.7% | 2.1% | r18 floorplan checks |
-| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; the pin table flow/pins_a.csv is written again from this database (the die is 0.65 um narrower) | west, south and east equal to the new table, north in order | r18 floorplan checks |
-| Signal routing M1 to M7, M8 and M9 power only | | signals on M2 to M7 | signals on M2 to M7 | r18 floorplan checks (routing layers); r17 sign-off (routing) |
-| DRC, LVS, router violations | none | 0 router violations (r18); DRC and LVS passed on r17's old netlist, not run on r18's | 0 router violations (r18); DRC and LVS passed in r17, not run on r18's | r18 routes; r17 sign-off |
-| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW (r17, old netlist; not run on r18's) | 1.64% VDD, 1.57% VSS at 162.7 mW (r17, old netlist) | r17 sign-off |
-| RTL against the routed netlist (rtl check) | every register proved | passed on r17's old netlist; not run on r18's | passed in r17; not run on r18's | r17 sign-off |
-| Revision B against revision A | equal logic, pins kept |  | frozen pin order passes, logic fails on the scan order (tool row, 10,451 changes on the new netlist); every west, south and east pin as in the new pin table, north in order; equiv passed in r17, not run on r18's | r18 sign-off (frozen) and floorplan check of the final stage; r17 sign-off |
-| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r18 make coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r18 make mutants |
-| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a from r18's closing stage; the views check passed and caught its three faults | committed in views/eis_b from r17 (old netlist), to be rebuilt | A: r18 make views views-fault; B: r17 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +6.4 ps after the closing stage's first round (u_profile/g_stream[1].a_entry_hot[11] into cache[10][12]); scan outputs +28.5 ps; r18 -9.1 ps | +13.6 ps after the closing stage (u_profile/corr_swap_q into u_correlator/cur_entry[6]); scan outputs +16.8 ps | A: r19 sign-off (slack) of round 1; B: r19 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | passes, worst +2.3 ps at FF (into the profile macro u_ram_s1_m1) | passes, worst +0.5 ps at FF (u_strip_fetch/fill_data[40] into a luma macro) | A: r19 sign-off (slack) of round 1; B: r19 sign-off |
+| Slew at every pin | at most 320 ps | no pin over, worst 289.4 ps at SS | no pin over, worst 291.8 ps at FF | A: r19 sign-off (electrical) of round 1; B: r19 sign-off |
+| Register skew of clk_core, typical, routed | at most 60 ps | 87.8 ps after r18's closing stage (insertion 295.9 to 383.7 ps, mean 339.8 ps); r17 on the old netlist 78.2 ps | 105.5 ps after the closing stage (280.4 to 385.9 ps, mean 327.6 ps) | A: r18 clock report; B: r19 clock report |
+| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | A: r18 clock report; B: r19 sign-off (clocks) |
+| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 22.0 ps at SS (r17, old netlist; the clocks check has not run on the new one) | 31.7 ps at SS | A: r17 sign-off; B: r19 sign-off (clocks) |
+| Macro clocks against the registers, typical | reported | macro mean 0.5 ps before the register mean | macro mean 15.7 ps after the register mean | A: r18 clock report; B: r19 clock report |
+| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist; the sign-off bench passed | r18 make bench; B: r19 sign-off (bench) |
+| Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries: 2,971 and 7,051 cycles) | 31,611 cycles | r18 make bench; B: r19 sign-off (goals) |
+| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | 55,858 um2 (304.2 x 183.6 um) | A: r18 floorplan check; B: r19 sign-off (goals) |
+| Utilization (netlist cells and macros over the core) | A 50%, B 56% | 49.98% (the closing-stage database of r18: 51.84%) | 56.01% (the closing-stage database: 58.26%, 58.64% with taps and endcaps) | r19 floorplan checks |
+| Size | about 50,000 instances (locked limit 100,000 cells) | 85,079 cells after r18's closing stage | 86,629 cells after the closing stage; 70,797 by sign-off's count (buffers and ties aside) | A: r18 floorplan check; B: r19 floorplan check and sign-off (size) |
+| SLVT share | at most 28% of instances | 2.7% (r18) | 2.1% | A: r18 floorplan check; B: r19 floorplan check |
+| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, as in flow/pins_a.csv | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | A: r18 floorplan check; B: r19 floorplan check |
+| Signal routing M1 to M7, M8 and M9 power only |  | signals on M2 to M7 | signals on M2 to M7; sign-off's routing check passed | A: r18 floorplan check; B: r19 floorplan check and sign-off |
+| DRC, LVS, router violations | none | 0 router violations; DRC and LVS passed on r17's old netlist, not run on the new one | 0 router violations; DRC and LVS passed | A: r19 closing stage, r17 sign-off; B: r19 sign-off |
+| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW (r17, old netlist; not run on the new one) | 1.74% VDD, 1.56% VSS at 161.4 mW | A: r17 sign-off; B: r19 sign-off |
+| RTL against the routed netlist (rtl check) | every register proved | passed on r17's old netlist; not run on the new one | passed (28 of 34,748 compare points on 20,000 random cycles) | A: r17 sign-off; B: r19 sign-off |
+| Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passed; frozen pin order passes, logic fails on the scan order (tool row, 10,451 changes); every west, south and east pin as in the pin table, north in order | r19 sign-off (equiv, frozen) and floorplan check |
+| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL; the sign-off coverage check passed | r18 make coverage; B: r19 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL; the sign-off mutant check passed (the same two survivors) | r18 make mutants; B: r19 sign-off |
+| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a from r18's closing stage; the views check passed and caught its three faults | committed in views/eis_b from r19's closing stage; the views check passed and caught its three faults; sign-off's rebuilt check passed | A: r18 make views views-fault; B: r19 |
 
 The figures of each run are in [runs/](runs/index.rst).
 
@@ -90,9 +89,15 @@ Closed at this commit:
   slew limit (r14); on r17's database of revision A, from -28.3 to +15.9 ps and from -12.1 to
   +5.1 ps. Every sign-off check of revision A passed on its database (r17). A detailed route that
   stops on DRT-1231 is run again in a session of its own with the named pin's net rerouted too;
-  revision B's closing stage needed it in r17 and revision A's in r18.
+  revision B's closing stage needed it in r17 and r19 and revision A's in r18 and r19. Since r19
+  its repair swaps no pins and clones no gates (a swap had left a 54-sink net timed with no wire,
+  and r18's -9.1 ps of revision A came from it; the first round of r19 then passed at sign-off
+  with +6.4 ps), a second round repairs on the first round's extraction where that still misses,
+  and the detailed routes of both revisions take one lock file, so that only one runs at a time.
 - Revision B routed with no router violation (r15, r16 with its new tree, r18 on the new
-  netlist). The tree step keeps every clock wire out of the profile row
+  netlist), and on the new netlist through its closing stage, views and the whole sign-off run
+  (r19): setup, hold, slew, LVS, DRC, IR, rtl, equiv and every other check passed; only the skew
+  fault and the frozen check's 'tool:' row are open. The tree step keeps every clock wire out of the profile row
   (`flow/scripts/cts_channels.tcl`), which took revision B's routed skew from 299.8 to 132.0 ps
   and its clock-pin slew from 266.6 to 32.3 ps (r16); revision A uses it too since r18, whose
   new placement left 18 crossings without it.
@@ -111,9 +116,8 @@ Closed at this commit:
   takes back those after the best measured one; on the new netlist it reached 69.5 ps (A) and
   86.1 ps (B) in its estimate and 88.5 and 106.3 ps routed.
 - Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF,
-  committed in views/eis_a (r18, new netlist) and views/eis_b (r17, from revision B's closing
-  stage on r16's database, old netlist, to be rebuilt), compared with the rebuilt ones by
-  sign-off, and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
+  committed in views/eis_a (r18) and views/eis_b (r19), both on the new netlist, compared with
+  the rebuilt ones by sign-off, and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
 - Scan: 16 chains stitched by location, each in one clock domain, every scan pin buffered, and
   the scan shift simulation through every chain, ending with both resets and a frame pair,
   passing on the placed and the routed netlist.
@@ -121,15 +125,19 @@ Closed at this commit:
   check compares it with revision A's committed pin table (`flow/pins_a.csv`). Its sign-off
   configuration holds equiv against revision A's synthesized netlist and [frozen] logic and pin
   order against revision A's final database.
+- The floorplan check's utilization is the specification's figure (architecture, "Area"): the
+  synthesized, scan-inserted netlist's cells and macros over the core, read from the floorplan
+  stage's database, with the checked database's own figure as a note (r19); a settings copy
+  with the target three points lower must fail it.
 - The project's own checks, each seen to fail on a faulty input, and seven of them entered as
   sign-off faults; six are judged and caught on revision A (r14, r17).
 
 Open (each in signoff/pending or the run records):
 
 - Register skew of clk_core, against the 60 ps budget at typical, routed, which counts the 5%
-  OCV of the whole insertion delay on each side: revision A @A_SKEW@ and revision B 106.3 ps
-  after detailed route (r18, new netlist); r17 on the old netlist: 78.2 ps (A, closing stage)
-  and 116.9 ps (B). Five attempts on revision A: buffers added and bypassed on the extraction
+  OCV of the whole insertion delay on each side: revision A 87.8 ps after the closing stage
+  (r18, new netlist) and revision B 105.5 ps after its closing stage (r19); r17 on the old
+  netlist: 78.2 ps (A, closing stage) and 116.9 ps (B). Five attempts on revision A: buffers added and bypassed on the extraction
   (85.1 ps, broke setup, r14), SLVT swaps of late-side clock cells in the closing stage (84.6 ps,
   -7.6 ps of setup, r16, off), the balance at global route (78.2 ps, r17, in the flow), and the
   same balance on layer RC fitted to the extraction (r18: no better correlation on the new trees,
@@ -139,22 +147,23 @@ Open (each in signoff/pending or the run records):
   skew is the derates and the spread inside the groups at an insertion near 330 ps. A balance on
   the extraction in the closing stage, and a tree with less insertion, are what is left. Until
   the skew is met, the skew fault of the sign-off run cannot be judged (both revisions).
-- Revision B on the new netlist (r18): routed with no violation, final stage at -50.4 ps on the
-  scan output g_stream[0].cache[8][0] to scan_out[9], -29.3 ps between registers
-  (u_profile/corr_swap_q into u_correlator/cur_entry[6]) and -23.6 ps of hold into a luma macro,
-  skew 106.3 ps; the scan shift simulation passes on its netlist. Its closing stage, views, whole
-  sign-off run and runs/signoff.csv row are still to come; the committed views and row are r17's
-  (old netlist). The frozen check counts revision B's own scan order as a logic change (a 'tool:'
-  row, tried again with signoff 1.6d in r15, r16 and r17; the scan shift simulation stands in).
-  The east-pair floorplan was stopped at placement (r13). Its utilization at the final stage is
-  58.13%, 0.13 points over our floorplan check's band (56% within 2 points).
-- Revision A on the new netlist (r18): setup misses by 9.1 ps at SS on one endpoint after the
-  closing stage (u_profile/a_valid into the profile macro u_ram_s0_m0, whose timing view is
-  typical only); r17 on the old netlist passed with +16.6 ps. The whole sign-off run, DRC, LVS,
-  IR, the rtl check and the runs/signoff.csv row have not been made on the new netlist; the row
-  in runs/signoff.csv is r17's.
+- Revision B: the frozen check counts its own scan order as a logic change (a 'tool:' row,
+  tried again with signoff 1.6d in r15 to r19; 10,451 changes on the new netlist; the scan
+  shift simulation stands in). Its closing stage of r19 ran with the scripts of commit b14fb02
+  (pin swaps allowed, one round); the committed closing stage would rerun it. The east-pair
+  floorplan was stopped at placement (r13).
+- Revision A on the new netlist: the closing stage's first round passed setup (+6.4 ps), hold
+  (+2.3 ps) and slew at sign-off (r19, sign-off's slack and electrical checks on that database);
+  its second round (see the next item) was still running at this commit, so the committed
+  views of revision A and its pin table are r18's. The whole sign-off run, DRC, LVS, IR and the rtl check have not run on the new
+  netlist, and runs/signoff.csv's revision A row is r17's.
+- The closing stage's second round judges slew against the constraints that its first round
+  wrote, which carry the first round's margin (288 ps): on revision A it ran for 3 pins
+  (the output port `noc_araddr[12]` at 324.0 ps in its own timing, and two pins at 289 ps)
+  where sign-off counted none over 320 ps on the same database (r19).
 - Detailed routing takes 31 to 38 GB whatever the number of nets it routes (the closing stage's
-  reroutes too), so only one fits on this 47 GB machine at a time. `MALLOC_ARENA_MAX=2` made its
+  reroutes too), so only one fits on this 47 GB machine at a time; the route and closing stages
+  now wait for each other on a lock file (r19). `MALLOC_ARENA_MAX=2` made its
   pin access over four times slower and was stopped before its memory could be read (r15).
 - Two surviving mutants (correlator `drain_stream`, sequencer `fit_keep[1]`), which change no
   output for any input. The rules they break inside the design cannot be checked by a bench that
@@ -234,7 +243,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(78.2 ps on revision A and 116.9 ps on revision B in r17), because its clean copy fails the clock report too. Every revision B fault except
+(87.8 ps on revision A in r18 and 105.5 ps on revision B in r19), because its clean copy fails the clock report too. Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
