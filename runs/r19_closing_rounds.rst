@@ -221,3 +221,54 @@ So the second round ran where sign-off saw nothing to repair. This is a weakness
 round's test, left in the flow as it ran and listed in the README; it should judge each pin
 against 320 ps, as sign-off does. Its repair took the slow corner's setup to +15.8 ps
 by its own estimate before its reroute.
+
+The second round repaired 75 cells, rerouted 157 nets in one detailed route (32 min 31 s, 36.2 GB
+at its peak) and the final report's extraction read +14.51 ps at the slow corner. The whole
+stage took 10,338 s, of which about 40 minutes were spent waiting on the lock while revision B's
+sign-off run held it (the sign-off runs of this record took the same lock, so that none ran
+beside a detailed route).
+
+.. image:: img/r19_closing_a.png
+
+Revision A after its closing stage (r19), signal metals M2 to M7.
+
+Sign-off on the closing stage's database, with the checks that fitted into the session
+(``signoff run signoff/eis_a.toml --only slack,electrical,clocks,routing,lvs,drc,ir,placement,size``,
+6 jobs)::
+
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  lvs          7 of 7 items passed, 199 s
+    PASS  electrical   13 of 13 items passed, 278 s
+    PASS  slack        42 of 42 items passed, 279 s
+    FAIL  clocks       15 of 16 items passed, 834 s
+            fail port_skew/func/SS/clk_core: 0.045184 ns (at most 0.0421), u_profile/g_stream[0].left_row[11][12]$_SDFFCE_PP0P_/CLK at 0.4069, mean 0.4521; 1 of 292 port registers over
+    PASS  ir           2 of 2 items passed, 1050 s
+    PASS  routing      6 of 6 items passed, 1070 s
+    PASS  drc          3 of 3 items passed, 1445 s
+    figures: synth_cells=76832 die_area_um2=62429 core_area_um2=60247 cell_area_um2=11558 wire_length_um=6.8325e+05 period_ns=0.842 setup_slack_ns=0.014512 hold_slack_ns=0.004825
+    SIGNOFF FAIL eis_a (not signed off): 8 passed; failed: clocks; not run: lock, design, bench, ...
+
+IR drop 1.41% VDD and 1.09% VSS.
+
+Setup +14.5 ps at SS (``u_profile/a_valid`` into ``u_ram_s0_m0``'s ``wd_in[55]``; the path of
+r18's miss), +160.2 ps at TT and +214.3 ps at FF; hold +5.3, +6.4 and +4.8 ps at SS, TT and FF;
+no pin over the slew limit. The port-register check, which r18 did not run on the new netlist,
+finds the first flop of scan chain 14 clocked 45.2 ps before the port registers' mean at SS
+(limit 42.1 ps); it is listed in ``signoff/pending`` as not yet repaired. The rtl, equiv,
+gatesim, bench, crossings, faults and record checks were not run on revision A's new database in
+this session, and runs/signoff.csv's revision A row is still r17's.
+
+The own checks on the closing stage's database: the floorplan check passed (utilization 49.98%;
+this database 51.85% with 85,139 cells, 52.19% with taps and endcaps; SLVT 2.8%; pins; 16
+chains); ``make pin-table-compare`` found ``flow/pins_a.csv`` equal to the table written from it;
+the views check passed and failed on its three faults (views/eis_a rebuilt from it);
+the scan shift simulation passed through all 16 chains with both resets and the frame pair;
+the clock report::
+
+    typical clk_core register pins   9839  insertion min  294.1  mean  339.5  max  383.6 ps  skew   89.5 ps
+    typical clk_core macro    pins     20  insertion min  306.4  mean  339.1  max  374.6 ps  skew   68.3 ps
+    FAIL typical clk_core register skew 89.5 ps (budget 60 ps at typical, routed)
+    PASS typical worst clock-pin slew 31.4 ps at u_correlator/in_sad[1]$_DFF_P_/CLK (limit 60 ps at typical)
+
+against 87.8 ps after r18's closing stage; ``clock-report-fault`` failed on the delayed leaf.

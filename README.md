@@ -7,9 +7,9 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-![Revision A after the closing stage](runs/img/r18_closing_a.png)
+![Revision A after the closing stage](runs/img/r19_closing_a.png)
 
-Revision A after detailed routing and the closing stage (run r18, new netlist), signal metals M2 to M7: the
+Revision A after detailed routing and the closing stage (run r19, new netlist), signal metals M2 to M7: the
 four profile macros along the north edge, the bank groups of the two streams along the south
 edge, and the logic between them.
 
@@ -18,8 +18,10 @@ edge, and the logic between them.
 Nothing is signed off. Both revisions are on the new netlist (select registers in each stream's
 cache, commit c629e8d, for finding 2 of the review), and both now pass setup, hold and slew at
 sign-off. What keeps both from SIGNOFF PASS is the register skew of clk_core against the
-specification's 60 ps budget (and with it the skew fault of each sign-off run), and for revision
-B the frozen check's 'tool:' row on its scan order.
+specification's 60 ps budget (and with it the skew fault of each sign-off run); for revision
+B also the frozen check's 'tool:' row on its scan order, and for revision A one port register
+3.1 ps over its clock limit and the checks of the whole sign-off run that have not run on its new
+database (rtl, equiv, gatesim, faults and the rest).
 
 Run r19 (commits 781c676 to this one):
 
@@ -32,9 +34,12 @@ Run r19 (commits 781c676 to this one):
 - The closing stage no longer swaps pins or clones gates in its repair: a swap changes a routed
   net's pins, the net loses its extraction and is timed as a wire of no length, and r18's one
   setup miss of revision A (-9.1 ps into a profile macro) came from such a swap on a 54-sink
-  net. With that change revision A's first round passed at sign-off (setup +6.4 ps, hold
-  +2.3 ps, no slew miss). The stage now has a second round on the first round's extraction
-  where that still misses.
+  net. With that change revision A's closing stage passed setup (+14.5 ps at SS), hold (+4.8 ps
+  at FF) and slew at sign-off, and LVS, DRC, IR, routing, placement and size passed too
+  (sign-off's checks that fitted into the session); one port register misses its clock limit
+  by 3.1 ps (see below). The stage now has a second round on the first round's
+  extraction where that still misses; on revision A it ran (first round +6.4 ps of setup at
+  sign-off) on a test that judged slew too strictly. Revision A's skew is 89.5 ps.
 - The floorplan check counts utilization as the specification defines it (the synthesized,
   scan-inserted netlist's cells and macros over the core), so revision B reads 56.01%; its
   closing-stage database holds 58.26% with the tree's and the repairs' cells.
@@ -44,28 +49,28 @@ on the new netlist (commit c629e8d on) unless it names r17.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +6.4 ps after the closing stage's first round (u_profile/g_stream[1].a_entry_hot[11] into cache[10][12]); scan outputs +28.5 ps; r18 -9.1 ps | +13.6 ps after the closing stage (u_profile/corr_swap_q into u_correlator/cur_entry[6]); scan outputs +16.8 ps | A: r19 sign-off (slack) of round 1; B: r19 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | passes, worst +2.3 ps at FF (into the profile macro u_ram_s1_m1) | passes, worst +0.5 ps at FF (u_strip_fetch/fill_data[40] into a luma macro) | A: r19 sign-off (slack) of round 1; B: r19 sign-off |
-| Slew at every pin | at most 320 ps | no pin over, worst 289.4 ps at SS | no pin over, worst 291.8 ps at FF | A: r19 sign-off (electrical) of round 1; B: r19 sign-off |
-| Register skew of clk_core, typical, routed | at most 60 ps | 87.8 ps after r18's closing stage (insertion 295.9 to 383.7 ps, mean 339.8 ps); r17 on the old netlist 78.2 ps | 105.5 ps after the closing stage (280.4 to 385.9 ps, mean 327.6 ps) | A: r18 clock report; B: r19 clock report |
-| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | A: r18 clock report; B: r19 sign-off (clocks) |
-| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 22.0 ps at SS (r17, old netlist; the clocks check has not run on the new one) | 31.7 ps at SS | A: r17 sign-off; B: r19 sign-off (clocks) |
-| Macro clocks against the registers, typical | reported | macro mean 0.5 ps before the register mean | macro mean 15.7 ps after the register mean | A: r18 clock report; B: r19 clock report |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +14.5 ps after the closing stage (u_profile/a_valid into the profile macro u_ram_s0_m0, wd_in[55]); after its first round +6.4 ps; r18 -9.1 ps | +13.6 ps after the closing stage (u_profile/corr_swap_q into u_correlator/cur_entry[6]); scan outputs +16.8 ps | A: r19 sign-off (slack); B: r19 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | passes, worst +4.8 ps at FF (SS +5.3 ps, TT +6.4 ps) | passes, worst +0.5 ps at FF (u_strip_fetch/fill_data[40] into a luma macro) | A: r19 sign-off (slack); B: r19 sign-off |
+| Slew at every pin | at most 320 ps | no pin over, both modes, all corners | no pin over, worst 291.8 ps at FF | A: r19 sign-off (electrical); B: r19 sign-off |
+| Register skew of clk_core, typical, routed | at most 60 ps | 89.5 ps after the closing stage (insertion 294.1 to 383.6 ps, mean 339.5 ps); r18 87.8 ps; r17 on the old netlist 78.2 ps | 105.5 ps after the closing stage (280.4 to 385.9 ps, mean 327.6 ps) | r19 clock reports |
+| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r19 clock reports |
+| Port registers from the mean clock arrival | at most 5% of the period (42 ps) | 45.2 ps at SS on one of 292 (the first flop of scan chain 14), over the limit; r17 22.0 ps | 31.7 ps at SS | r19 sign-off (clocks) |
+| Macro clocks against the registers, typical | reported | macro mean 0.4 ps before the register mean | macro mean 15.7 ps after the register mean | r19 clock reports |
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | same netlist; the sign-off bench passed | r18 make bench; B: r19 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries: 2,971 and 7,051 cycles) | 31,611 cycles | r18 make bench; B: r19 sign-off (goals) |
-| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | 55,858 um2 (304.2 x 183.6 um) | A: r18 floorplan check; B: r19 sign-off (goals) |
-| Utilization (netlist cells and macros over the core) | A 50%, B 56% | 49.98% (the closing-stage database of r18: 51.84%) | 56.01% (the closing-stage database: 58.26%, 58.64% with taps and endcaps) | r19 floorplan checks |
-| Size | about 50,000 instances (locked limit 100,000 cells) | 85,079 cells after r18's closing stage | 86,629 cells after the closing stage; 70,797 by sign-off's count (buffers and ties aside) | A: r18 floorplan check; B: r19 floorplan check and sign-off (size) |
-| SLVT share | at most 28% of instances | 2.7% (r18) | 2.1% | A: r18 floorplan check; B: r19 floorplan check |
-| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides, as in flow/pins_a.csv | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | A: r18 floorplan check; B: r19 floorplan check |
-| Signal routing M1 to M7, M8 and M9 power only |  | signals on M2 to M7 | signals on M2 to M7; sign-off's routing check passed | A: r18 floorplan check; B: r19 floorplan check and sign-off |
-| DRC, LVS, router violations | none | 0 router violations; DRC and LVS passed on r17's old netlist, not run on the new one | 0 router violations; DRC and LVS passed | A: r19 closing stage, r17 sign-off; B: r19 sign-off |
-| Static IR drop | at most 3% per rail | 1.26% VDD, 1.08% VSS at 161.2 mW (r17, old netlist; not run on the new one) | 1.74% VDD, 1.56% VSS at 161.4 mW | A: r17 sign-off; B: r19 sign-off |
+| Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | 55,858 um2 (304.2 x 183.6 um) | A: r19 views check (LEF size); B: r19 sign-off (goals) |
+| Utilization (netlist cells and macros over the core) | A 50%, B 56% | 49.98% (the closing-stage database: 51.85%, 52.19% with taps and endcaps) | 56.01% (the closing-stage database: 58.26%, 58.64% with taps and endcaps) | r19 floorplan checks |
+| Size | about 50,000 instances (locked limit 100,000 cells) | 85,139 cells after the closing stage | 86,629 cells after the closing stage; 70,797 by sign-off's count (buffers and ties aside) | r19 floorplan checks; B: r19 sign-off (size) |
+| SLVT share | at most 28% of instances | 2.8% | 2.1% | r19 floorplan checks |
+| Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; flow/pins_a.csv equals the table written from this database | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | r19 floorplan checks and A's pin table comparison |
+| Signal routing M1 to M7, M8 and M9 power only |  | signals on M2 to M7 | signals on M2 to M7; sign-off's routing check passed | r19 floorplan checks; B: r19 sign-off |
+| DRC, LVS, router violations | none | 0 router violations; DRC and LVS passed | 0 router violations; DRC and LVS passed | r19 sign-off |
+| Static IR drop | at most 3% per rail | 1.41% VDD, 1.09% VSS | 1.74% VDD, 1.56% VSS at 161.4 mW | r19 sign-off |
 | RTL against the routed netlist (rtl check) | every register proved | passed on r17's old netlist; not run on the new one | passed (28 of 34,748 compare points on 20,000 random cycles) | A: r17 sign-off; B: r19 sign-off |
 | Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passed; frozen pin order passes, logic fails on the scan order (tool row, 10,451 changes); every west, south and east pin as in the pin table, north in order | r19 sign-off (equiv, frozen) and floorplan check |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL; the sign-off coverage check passed | r18 make coverage; B: r19 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL; the sign-off mutant check passed (the same two survivors) | r18 make mutants; B: r19 sign-off |
-| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a from r18's closing stage; the views check passed and caught its three faults | committed in views/eis_b from r19's closing stage; the views check passed and caught its three faults; sign-off's rebuilt check passed | A: r18 make views views-fault; B: r19 |
+| Hand-off views | LEF abstract, Liberty at SS, TT and FF | committed in views/eis_a from r19's closing stage; the views check passed and caught its three faults | committed in views/eis_b from r19's closing stage; the views check passed and caught its three faults; sign-off's rebuilt check passed | r19 make views views-fault |
 
 The figures of each run are in [runs/](runs/index.rst).
 
@@ -135,8 +140,8 @@ Closed at this commit:
 Open (each in signoff/pending or the run records):
 
 - Register skew of clk_core, against the 60 ps budget at typical, routed, which counts the 5%
-  OCV of the whole insertion delay on each side: revision A 87.8 ps after the closing stage
-  (r18, new netlist) and revision B 105.5 ps after its closing stage (r19); r17 on the old
+  OCV of the whole insertion delay on each side: revision A 89.5 ps and revision B 105.5 ps
+  after their closing stages (r19, new netlist); r17 on the old
   netlist: 78.2 ps (A, closing stage) and 116.9 ps (B). Five attempts on revision A: buffers added and bypassed on the extraction
   (85.1 ps, broke setup, r14), SLVT swaps of late-side clock cells in the closing stage (84.6 ps,
   -7.6 ps of setup, r16, off), the balance at global route (78.2 ps, r17, in the flow), and the
@@ -152,11 +157,13 @@ Open (each in signoff/pending or the run records):
   shift simulation stands in). Its closing stage of r19 ran with the scripts of commit b14fb02
   (pin swaps allowed, one round); the committed closing stage would rerun it. The east-pair
   floorplan was stopped at placement (r13).
-- Revision A on the new netlist: the closing stage's first round passed setup (+6.4 ps), hold
-  (+2.3 ps) and slew at sign-off (r19, sign-off's slack and electrical checks on that database);
-  its second round (see the next item) was still running at this commit, so the committed
-  views of revision A and its pin table are r18's. The whole sign-off run, DRC, LVS, IR and the rtl check have not run on the new
-  netlist, and runs/signoff.csv's revision A row is r17's.
+- Revision A on the new netlist (r19): one port register is clocked 45.2 ps before the mean
+  arrival of the port registers at SS, against the specification's 5% of the period (42.1 ps):
+  `u_profile/g_stream[0].left_row[11][12]`, the first flop of scan chain 14, which scan_in[14]
+  feeds (sign-off's clocks check, 1 of 292). Not yet repaired. Sign-off's slack, electrical, LVS,
+  placement, size, routing, DRC and IR checks passed on the closing stage's database. The whole sign-off
+  run has not been made on the new netlist, so the rtl, equiv, gatesim and fault checks of
+  revision A and its runs/signoff.csv row are r17's.
 - The closing stage's second round judges slew against the constraints that its first round
   wrote, which carry the first round's margin (288 ps): on revision A it ran for 3 pins
   (the output port `noc_araddr[12]` at 324.0 ps in its own timing, and two pins at 289 ps)
@@ -243,7 +250,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(87.8 ps on revision A in r18 and 105.5 ps on revision B in r19), because its clean copy fails the clock report too. Every revision B fault except
+(89.5 ps on revision A and 105.5 ps on revision B in r19), because its clean copy fails the clock report too. Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
