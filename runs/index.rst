@@ -179,11 +179,11 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - A and B: 0 router violations; DRC and LVS not run
      - A: 85,079 cells, 51.84%, skew 87.8 ps (r17 78.2); B: 85,960 cells, 58.13%, skew 106.3 ps
    * - r19 closing stage without pin swaps and in two rounds; revision B's closing stage, views and whole sign-off run; utilization by the netlist
-     - 781c676 (closing stage), 431cebd (floorplan check), fec8d14 (B's run)
-     - A: closing stage again from r18's final stage, sign-off slack and electrical of its first round; B: closing stage (scripts of b14fb02), views, own checks, whole sign-off run
-     - A: +6.4 (round 1, sign-off); B: +13.6 (sign-off)
+     - 781c676 (closing stage), 431cebd (floorplan check), fec8d14 (B's run), b0b25e9 (A's run)
+     - A: closing stage again from r18's final stage (two rounds), views, own checks, sign-off slack, electrical, clocks, routing, LVS, DRC, IR, placement and size; B: closing stage (scripts of b14fb02), views, own checks, whole sign-off run
+     - A: +14.5 (sign-off; +6.4 after round 1); B: +13.6 (sign-off)
      - A: 0; B: 0
-     - A: +2.3 fast; B: +0.5 fast
+     - A: +4.8 fast; B: +0.5 fast
      - 0
-     - A: 0 router violations; B: DRC pass, LVS pass, 0 router violations
-     - A: utilization 49.98% (netlist); B: 86,629 cells, 56.01% (netlist), 58.26% (database), skew 105.5 ps
+     - A and B: DRC pass, LVS pass, 0 router violations
+     - A: 85,139 cells, 49.98% (netlist), 51.85% (database), skew 89.5 ps, one port register 45.2 ps from the mean (limit 42.1); B: 86,629 cells, 56.01% (netlist), 58.26% (database), skew 105.5 ps

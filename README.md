@@ -121,7 +121,7 @@ Closed at this commit:
   takes back those after the best measured one; on the new netlist it reached 69.5 ps (A) and
   86.1 ps (B) in its estimate and 88.5 and 106.3 ps routed.
 - Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF,
-  committed in views/eis_a (r18) and views/eis_b (r19), both on the new netlist, compared with
+  committed in views/eis_a and views/eis_b (both r19, new netlist), compared with
   the rebuilt ones by sign-off, and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
 - Scan: 16 chains stitched by location, each in one clock domain, every scan pin buffered, and
   the scan shift simulation through every chain, ending with both resets and a frame pair,
