@@ -29,6 +29,69 @@ proc eis::timing_line {channel label} {
   flush $channel
 }
 
+# PORT REGISTERS
+# The specification holds every port register's clock arrival to 5% of the period (42.1 ps) from
+# the port registers' mean at each corner. After revision A's closing stage in r19, sign-off found
+# u_profile/g_stream[0].left_row[11][12] (the first register of a scan chain, fed by its scan_in
+# port) 45.2 ps before that mean at SS, and 20.4 ps before it at TT: its branch behind the clock
+# gate is wire-heavy and slows less from TT to SS than the mean does. The tree step mends only late
+# port registers, on placement parasitics. Here a register more than EIS_ECO_PORT_TOLERANCE before
+# the mean at the slow corner, timed on the extraction, gets a clock buffer of its own in front of
+# its clock pin (about 20 ps at SS), one more per round while still early, at most three.
+source $::env(EIS_SCRIPTS)/cts_port_registers.tcl
+set ::eis::port_skip {clk_core clk_ring rst_core_n rst_ring_n scan_en test_mode}
+proc eis::port_register_offsets {} {
+  # The arrival property gives the latest arrival over the loaded corners, the slow corner's.
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [eis::clock_port_registers $block clk_core $::eis::port_skip] {
+    set arrival [eis::clock_arrival [$inst findITerm CLK]]
+    if {$arrival ne ""} { lappend pins [list $inst $arrival] }
+  }
+  if {$pins eq {}} { error "no port register of clk_core has a clock arrival" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins { lindex $entry 1 }]] / [llength $pins]}]
+  lmap entry $pins { list [lindex $entry 0] [expr {[lindex $entry 1] - $mean}] }
+}
+proc eis::early_port_registers {} {
+  set early {}
+  foreach entry [eis::port_register_offsets] {
+    if {[lindex $entry 1] < -$::env(EIS_ECO_PORT_TOLERANCE)} { lappend early $entry }
+  }
+  return $early
+}
+proc eis::delay_port_registers {block summary} {
+  set offsets [lsort -real -index 1 [eis::port_register_offsets]]
+  puts $summary [format "port registers of clk_core at slow: %d, from %+.1f to %+.1f ps of their mean, tolerance %.1f ps" \
+    [llength $offsets] [lindex $offsets 0 1] [lindex $offsets end 1] $::env(EIS_ECO_PORT_TOLERANCE)]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  for {set round 1} {$round <= 3} {incr round} {
+    set early [eis::early_port_registers]
+    if {$early eq {}} break
+    foreach entry $early {
+      lassign $entry inst offset
+      set clock_pin [$inst findITerm CLK]
+      set feed [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block $master clkbuf_port_eco_[$inst getId]_$round]
+      set net [odb::dbNet_create $block clknet_port_eco_[$inst getId]_$round]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts $summary [format "port register %s at %+.1f ps: %s in front of its clock pin" \
+        [$inst getName] $offset [$buffer getName]]
+    }
+  }
+  set offsets [lsort -real -index 1 [eis::port_register_offsets]]
+  puts $summary [format "port registers of clk_core at slow after the buffers: from %+.1f to %+.1f ps of their mean" \
+    [lindex $offsets 0 1] [lindex $offsets end 1]]
+  foreach entry [eis::early_port_registers] {
+    puts $summary [format "port register %s still at %+.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+}
+
 # CONSTRAINTS AND PARASITICS
 # The extraction of the database that this step starts from is read for each corner. extract_parasitics is not run here, because
 # it drops the router's patches from the database that this step writes.
@@ -54,7 +117,12 @@ if {[info exists ::env(EIS_ECO_ONLY_FAILING)] && $::env(EIS_ECO_ONLY_FAILING)} {
     if {[sta::worst_slack_scene $scene max] < 0} { lappend misses "setup $corner" }
     if {[sta::worst_slack_scene $scene min] < 0} { lappend misses "hold $corner" }
   }
+  # Round 1 wrote its repair's tighter limit (320 ps less the margin) into the constraints that
+  # this round reads. Judged against that, three pins between 288 and 320 ps started a second round
+  # on revision A in r19, which sign-off had not counted over the limit.
+  set_max_transition 320 [current_design]
   if {[sta::max_slew_violation_count] > 0} { lappend misses "slew" }
+  if {[eis::early_port_registers] ne {}} { lappend misses "port registers" }
   if {$misses eq {}} {
     puts $summary "result: nothing to repair"
     close $summary
@@ -68,6 +136,7 @@ if {[info exists ::env(EIS_ECO_ONLY_FAILING)] && $::env(EIS_ECO_ONLY_FAILING)} {
 lassign [eis::snapshot $block] cells_before nets_before
 remove_fillers
 global_route -start_incremental
+eis::delay_port_registers $block $summary
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(EIS_ECO_SLEW_MARGIN) -verbose
 
