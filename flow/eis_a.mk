@@ -124,9 +124,6 @@ export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export EIS_ECO_HOLD_MARGIN = 5
 export EIS_ECO_SETUP_MARGIN = 15
 export EIS_ECO_SLEW_MARGIN = 10
-# A port register earlier than this before the port registers' mean at the slow corner gets a clock
-# buffer in front (flow/scripts/eco.tcl); the specification allows 42.1 ps (5% of the period).
-export EIS_ECO_PORT_TOLERANCE = 30
 # The clock balance by added and bypassed buffers (EIS_ECO_CLOCK_BALANCE = 1) brought the registers
 # of the slow corner from 345-436 ps to 386-414 ps in r14, but took the skew that the repairs before
 # routing had used, and the repair after it left -14.4 ps of setup. The balance by threshold voltage

@@ -35,9 +35,12 @@ proc eis::timing_line {channel label} {
 # u_profile/g_stream[0].left_row[11][12] (the first register of a scan chain, fed by its scan_in
 # port) 45.2 ps before that mean at SS, and 20.4 ps before it at TT: its branch behind the clock
 # gate is wire-heavy and slows less from TT to SS than the mean does. The tree step mends only late
-# port registers, on placement parasitics. Here a register more than EIS_ECO_PORT_TOLERANCE before
-# the mean at the slow corner, timed on the extraction, gets a clock buffer of its own in front of
-# its clock pin (about 20 ps at SS), one more per round while still early, at most three.
+# port registers, on placement parasitics. Here a register more than 30 ps (12 ps inside the limit)
+# before the mean at the slow corner, timed on the extraction, gets a clock buffer of its own in
+# front of its clock pin (about 17 ps at SS), one more per round while still early, at most three.
+# The tolerance is set here, not in the settings: revision B's stages read all of revision A's
+# settings file, and a change there would rebuild revision B from synthesis.
+set ::eis::port_tolerance 30.0
 source $::env(EIS_SCRIPTS)/cts_port_registers.tcl
 set ::eis::port_skip {clk_core clk_ring rst_core_n rst_ring_n scan_en test_mode}
 proc eis::port_register_offsets {} {
@@ -55,14 +58,14 @@ proc eis::port_register_offsets {} {
 proc eis::early_port_registers {} {
   set early {}
   foreach entry [eis::port_register_offsets] {
-    if {[lindex $entry 1] < -$::env(EIS_ECO_PORT_TOLERANCE)} { lappend early $entry }
+    if {[lindex $entry 1] < -$::eis::port_tolerance} { lappend early $entry }
   }
   return $early
 }
 proc eis::delay_port_registers {block summary} {
   set offsets [lsort -real -index 1 [eis::port_register_offsets]]
   puts $summary [format "port registers of clk_core at slow: %d, from %+.1f to %+.1f ps of their mean, tolerance %.1f ps" \
-    [llength $offsets] [lindex $offsets 0 1] [lindex $offsets end 1] $::env(EIS_ECO_PORT_TOLERANCE)]
+    [llength $offsets] [lindex $offsets 0 1] [lindex $offsets end 1] $::eis::port_tolerance]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   for {set round 1} {$round <= 3} {incr round} {
     set early [eis::early_port_registers]
