@@ -1,4 +1,6 @@
 #!/usr/bin/env bash
+# deliberate test bug: one view is damaged in the build (a LEF pin or a Liberty pin removed, or the
+# fast model replaced by the slow one), which the views check must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -1,3 +1,5 @@
+# deliberate test bug: six clock buffers in front of one leaf driver of clk_core skew its registers
+# past the register skew budget, which the clock report must fail.
 set build $::env(EIS_FAULT_BUILD)
 set database $build/results/asap7/kaituna_eis/eco/6_final.odb
 set leaf_name clkbuf_leaf_0_clk_core_regs
