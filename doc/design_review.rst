@@ -4,15 +4,16 @@ Kaituna-EIS design review
 
 Every fault below was shown with a concrete failing case. Rows DR-1 to DR-18 come from the review
 of the first plan before design work, rows R2-1 to R2-6 from a second review of the working
-design, and rows SP-1 to SP-7 were found while the specification was written. The fixes are in the
-Kaituna-EIS specification and the Kaituna-EIS interface.
+design, and rows SP-1 to SP-7 were found while the specification was written. Row LY-1 was found
+in the layout runs (r12 to r17). The fixes are in the Kaituna-EIS specification and the
+Kaituna-EIS interface, and the fix of LY-1 is in the RTL of the profile unit (commit c629e8d).
 
 The last column names the testbench run (by its ``+test`` name in the bench), the flow run or the
-script that shows each fix, with its result. Bench results come from one run of
-``signoff run signoff/eis_a.toml --only lock,design,bench`` on commit a2a99c8, in which all twelve
-bench runs passed. The four-state reset simulation was run on the RTL of the same commit. Flow
-results are as their run records (r05 to r14) state them. Where a run exercises only part of a
-case, the cell says which part is left out.
+simulation that shows each fix, with its result. Bench results come from ``make bench`` on the
+RTL of commit c629e8d in run r18, and all twelve bench runs passed again in the bench check of
+revision B's whole sign-off run in r19. The four-state reset simulation passed on the same RTL in
+r18. Flow results are as their run records (r05 to r19) state them. Where a run exercises only
+part of a case, the cell says which part is left out.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +84,8 @@ case, the cell says which part is left out.
        beat travels from the west edge.
      - r06 and r07, pass as recorded. Revision A's global route has no gcell over capacity (r07). In
        revision B (r06) the 2,056 nets end in the two pin channels, and M6 over the profile row is
-       at 58% with the straps.
+       at 58% with the straps. Both revisions' closing-stage databases have no router violation,
+       and sign-off's routing check passed on both (r19).
    * - DR-8
      - A strip is about 36 bursts. With four outstanding the fill takes 9 x (L + 20) cycles and
        misses the 4,096-cycle tile above L = 435, so the warp stalls at every stream switch.
@@ -96,17 +98,18 @@ case, the cell says which part is left out.
        380 ps of wire and fan-out against 380 ps available.
      - minor
      - Two-entry skid buffer at the encoder port.
-     - r14, pass for timing only. Setup passes at every corner in both modes (worst +18.1 ps, on a
-       profile path) with the 380 ps encoder port budget. The enc_tready paths were never reported
-       on their own.
+     - r19, pass for timing only. With the 380 ps input delay on enc_tready, setup passes at every
+       corner in both modes on revision A (worst +14.5 ps, into a profile macro) and on revision B
+       (worst +13.6 ps, into the correlator). The enc_tready paths were never reported on their
+       own.
    * - DR-10
      - A registered minimum tree of 63 nodes carrying the minimum and two neighbours is about
        15,000 instances.
      - minor
      - Serial drain into one comparator, 640 cycles per stream at 32 lanes, inside the latency.
-     - latency, pass (LATENCY reads 2,971 cycles at 136 profile entries and 7,051 at 544). The 4K
-       figure derived from them, 31,611 cycles against at most 40,000, was judged by the goals check
-       of r14, not by the bench run.
+     - latency, pass (LATENCY reads 2,971 cycles at 136 profile entries and 7,051 at 544, in r18
+       and r19). The 4K figure derived from them, 31,611 cycles against at most 40,000, passed the
+       goals check of revision B's whole sign-off run in r19. The bench run does not judge it.
    * - DR-11
      - The first plan put revision B's loss of free area at a fifth, faced the profile macros'
        pins down, which their west-edge pins cannot do, and left out the hold of the 2,240 macro
@@ -114,11 +117,12 @@ case, the cell says which part is left out.
      - minor
      - The area outside the macros shrinks by 16.2% at the synthesized area (the whitespace by
        21.4%, see SP-6), profile
-       pins face shared vertical channels, and the first clock tree decides between hold cells
-       and early macro clocks.
+       pins of each pair face one common vertical channel, and the first clock tree decides
+       between hold cells and early macro clocks.
      - r05 and r07, settled as recorded. r05 put 1,206 hold buffers at macro inputs, and r07 with
-       delay cells 73, so the macro clocks stay on the register tree. Hold passes at every corner in
-       r14. The area and pin-facing parts are floorplan figures and have no run.
+       delay cells 73, so the macro clocks stay on the register tree. Hold passes at every corner
+       after the closing stage in r19 (worst +4.8 ps on revision A and +0.5 ps on revision B, both
+       at FF). The area and pin-facing parts are floorplan figures, which no run checks.
    * - DR-12
      - With y down, reading the column and row roll estimates the same way averages any roll to
        zero.
@@ -136,8 +140,7 @@ case, the cell says which part is left out.
        unknown after power-up.
      - minor
      - Every gate is open while its unit's reset is asserted.
-     - Four-state reset simulation (scripts/reset_x.sh), pass on the RTL of commit a2a99c8 and in
-       r14.
+     - Four-state reset simulation (``make reset-x``), pass on the RTL of commit c629e8d in r18.
    * - DR-15
      - The ring has no ready, and the node cannot take packets for a few cycles after
        rst_ring_n rises.
@@ -162,9 +165,9 @@ case, the cell says which part is left out.
      - test_mode masks the resets, so the flops hold scan data after shift.
      - minor
      - Both resets are applied after shift mode.
-     - Scan shift simulation (scripts/scan_shift.sh) on r14's routed netlist, pass (16 chains, both
-       resets after the shift, then a frame pair). It needs a placed database, so it was not run
-       with the bench.
+     - Scan shift simulation (``make scan-shift``) on the closing-stage netlists of both revisions
+       in r19, pass (16 chains, both resets after the shift, then a frame pair). It needs a placed
+       database, so it was not run with the bench.
    * - R2-1
      - With the filter c = (1 - k)(c_prev - m) and the origin at nominal + c, the correction
        runs against the motion, so a shake of m pixels moves the output by about 2m.
@@ -182,7 +185,8 @@ case, the cell says which part is left out.
        motion).
    * - R2-3
      - A commit that completes between stream 0's and stream 1's frame starts gives the two
-       frames of one pair different geometries, which the shared search and warp cannot serve.
+       frames of one pair different geometries, which the pair's common search and warp cannot
+       serve.
      - serious
      - The configuration is taken once per pair, at its first tuser.
      - ring, pass (stream 1 starts 1,500 cycles after stream 0, and a commit lands in between).
@@ -264,24 +268,43 @@ case, the cell says which part is left out.
        16.5% assume 6% more whitespace than revision B has.
      - minor
      - Channels and congestion targets are judged against the whitespace.
-     - Not judged. Revision B's global route has run (r12, no overflow), and r13 read r12's rows
-       alone, macros and halos left out (13.9% of row gcells at 95% or more, 27.1% under the profile
-       row). Neither the specification nor a check gives a bound for these figures, so there is no
-       result.
+     - Not run. Neither the specification nor a check gives a bound for the whitespace or the
+       channels, so no run judges this row. The nearest figures are r13's, from r12's global route
+       with macros and halos left out (13.9% of row gcells at 95% or more, 27.1% under the profile
+       row). Revision B has since been routed with no router violation in r15, r16, r18 and r19.
    * - SP-7
      - 132 to 172 mW over revision B's 50,320 um2 is 2.6 to 3.4 W/mm2. A grid pitched for
        3 W/mm2, which is revision A's upper figure, carries 14% less current than revision B may
        draw.
      - minor
      - The straps are pitched for revision B's density and used in both revisions.
-     - Not run. No recorded run has routed revision B, although make signoff now takes it to
-       its own sign-off. Revision A's drop of 1.26% (r14) is on a grid derived from its own power
-       density.
+     - r19, pass. Revision B's whole sign-off run measured a static IR drop of 1.74% on VDD and
+       1.56% on VSS at 161.4 mW, against at most 3% per rail. Revision A's drop is 1.41% on VDD and
+       1.09% on VSS (r19). Revision B was also routed in r15, r16 and r18.
+   * - LY-1
+     - One 4-bit entry register (``a_entry``) drove the read select of both streams' 12-entry
+       caches and their write decode, and with ``a_sum`` the adders of both streams. After
+       revision B's closing stage in r17, setup missed by 30.3 ps on 31 endpoints from
+       ``a_entry[1]`` into stream 0's cache, and 250 ps of the 735 ps data path was the select's
+       buffer tree (a BUFx6f, a BUFx16f, a BUFx12f and a BUFx8 clone with 11 loads). r12 had
+       missed by 48.6 ps at global route on the same select.
+     - serious
+     - Each stream's cache registers its own copy of the beat sum and of the entry, loaded only by
+       that stream's beats, with the entry as twelve one-hot selects. Each write enable comes
+       straight from one select register.
+     - r18 and r19, pass. After detailed route and before the closing stage, the worst path from
+       the new select registers at SS is -0.4 ps on revision B and -4.2 ps on revision A, with no
+       buffer tree in front (r18, STA of each final stage). After the closing stage setup
+       passes at sign-off on both revisions (r19), worst +14.5 ps on revision A (``a_valid`` into
+       a profile macro) and +13.6 ps on revision B (``corr_swap_q`` into the correlator). The
+       bench, coverage, four-state reset simulation and mutant check passed on the new RTL (r18).
 
 Revision B floorplan proposal
 =============================
 
-This is a proposal awaiting review, and none of it is implemented. Its figures were read from
+This proposal was reviewed (section Review of the proposal below) and tried in run r13, which
+stopped at placement by the review's rule. Revision B therefore kept r12's floorplan (the run
+record of r13, section Decision). The proposal's figures were read from
 revision B's databases and reports in ``build/eis_b``: the placement of r10, which r12 reused, and
 the clock tree and global route of r12. We read them with OpenROAD queries on 4 threads that changed
 nothing and are not kept in the repository.
@@ -411,10 +434,10 @@ the middle of the rows between the pairs.
 
    * - Group
      - Placement (um)
-     - Rule in ``floorplan_b.tcl``
+     - Rule in revision B's floorplan script
    * - Stream 0 profile pair, ``u_ram_s0_m0`` (MY) and ``u_ram_s0_m1`` (R0)
      - x = 2.160 and 49.032, y = 97.2
-     - as ``floorplan.tcl`` places it
+     - as the common floorplan script places it
    * - Stream 1 profile pair, ``u_ram_s1_m0`` (MY) and ``u_ram_s1_m1`` (R0)
      - x = 213.516 and 260.388, y = 97.2
      - moved east with its two hold blockages until at least a bank channel's rows (7.992 um)
@@ -476,7 +499,8 @@ Risks
 
 - One set of stage A registers drives both streams. If the placer leaves it near one pair, the far
   stream's ``a_entry`` and ``a_sum`` paths get longer than r12's worst. A floorplan cannot split
-  these registers, and the RTL is proposed for freeze.
+  these registers. The RTL was frozen at commit c20cbf5, and its one change since (commit c629e8d,
+  row LY-1) gives each stream's cache its own copy of the entry and the beat sum.
 - A macro output arrives after 240 ps with its derate, which leaves about 550 ps for the wire and
   the read select (Kaituna-EIS specification, Timing). Each pair's read data will run about 106 um
   to a select in the middle, over one macro (33 um with no site).
@@ -514,8 +538,9 @@ How it will be judged
 The run is ``make grt check-floorplan image congestion CONFIG=flow/eis_b.mk BUILD=build/eis_b`` on 4
 threads with r12's netlist. The congestion report's regions assume one row of four macros, so they
 will be replaced by rows-only regions (the band under each pair, the rows between the pairs, the
-south middle, every row) and run on r12's database as well. The pictures are compared with
-``runs/img/r10_b_place.png`` and ``runs/img/r12_b_congestion.png``.
+south middle, every row) and run on r12's database as well. The pictures are compared with the
+placement picture in the run record of r10 (section Results) and the congestion picture at the
+start of the run record of r12.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +596,7 @@ Review of the proposal
 ----------------------
 
 The proposal was checked against revision B's r10 placement and r12 clock tree and global route in
-``build/eis_b`` (their reports, logs and ``5_1_grt.odb``), the floorplan scripts and the
+``build/eis_b`` (their reports, logs and global route database), the floorplan scripts and the
 specification's Floorplan and Clocks parts, with read-only OpenROAD queries on 4 threads. These
 figures were reproduced: the macro and pin positions, stream 1's shift of 121.068 um with 8.006 um
 of rows east of the pair, the north span of 53.76 um from 121.0 um, clk_core's move from 256.6 to
@@ -678,9 +703,9 @@ below, and the last column gives what run r13 showed for each.
        revision A. The floorplan check of revision B now compares with revision A's committed pin
        table and needs no reference database.
    * - RB-9
-     - ``floorplan_b.tcl`` stops with FLW-0935 once the profile row ends at 293.6 um. Placing the
-       north pins again also fails with FLW-0926 unless their entries are cleared first, as the
-       west pins' entries are.
+     - Revision B's floorplan script stops with FLW-0935 once the profile row ends at 293.6 um.
+       Placing the north pins again also fails with FLW-0926 unless their entries are cleared
+       first, as the west pins' entries are.
      - minor
      - Replace FLW-0935 with the check between the halos, and clear the north entries before
        the pins are placed again.
