@@ -4,16 +4,19 @@ Kaituna-EIS integration notes
 
 Kaituna-EIS is a hard macro with an ISP tap on its west edge, a NoC read port on its south edge,
 an encoder stream on its east edge, and its clocks, resets, test pins, register ring and interrupt
-on the north edge. It ships in two outlines of one width. Revision A is 304.884 x 205.200 um and
-revision B 304.884 x 183.600 um, and both have the same ports, registers, constraints and scan
+on the north edge. It ships in two outlines of one width. Revision A is 304.236 x 205.200 um and
+revision B 304.236 x 183.600 um, and both have the same ports, registers, constraints and scan
 chain lengths. These notes cover what the chip must provide around the block. Ports and registers
 are specified in the Kaituna-EIS interface.
 
-Revision A is routed to GDS, closed by the closing stage and has its hand-off views (run r17,
-with the clock balance at global route; earlier figures below name r11 or r14, whose tree was
-not balanced, and hold for r17 only where it did not change them). Revision B went through its
-closing stage in r17 on r16's database and has its views, but misses setup and slew on the
-profile unit's select fan-out, so most figures below are given for revision A alone.
+Both revisions are built from the same synthesized netlist. Both were taken through the closing
+stage on their routed databases in run r19, and both have hand-off views from that run. At sign-off
+in r19 both pass setup, hold and slew in both modes at every corner. Revision A has +14.5 ps of
+setup at SS and +4.8 ps of hold at FF, and revision B +13.6 ps and +0.5 ps. No pin is over the
+320 ps slew limit (worst 284.5 ps on revision A and 291.8 ps on revision B). Neither revision is
+signed off yet, because the register skew of clk_core at typical is over the specification's 60 ps
+on both (see Revision B), and one port register of revision A is over its clock limit (see Clock
+arrival).
 
 Clocks
 ======
@@ -62,7 +65,7 @@ Resets
 Both resets are active low, asserted asynchronously and released through a synchronizer in their
 own domain. rst_core_n is also the ARESETn of the ISP tap, the NoC read port and the encoder
 stream, so those neighbours reset with the core. In particular the NoC must not return data after
-a core reset for reads issued before it. The ring neighbours take rst_ring_n too. Either
+a core reset for reads requested before it. The ring neighbours take rst_ring_n too. Either
 reset may be asserted at any time, alone or with the other.
 
 At power-up we expect this order:
@@ -123,114 +126,167 @@ BUFx4_ASAP7_75t_L driver, and every output with a 5 fF load.
 Clock arrival
 -------------
 
-Every port is timed against the mean clock arrival over the block's registers of its clock, and
-every register on a port path is clocked within 42 ps (5% of the period) of that mean (28 ps in
-r11). The top must clock the neighbours' port registers at that same time. Its tree must
-therefore reach the block's clock pin earlier than those registers by the insertion delay below,
-as for any macro pin with an insertion delay. A difference comes out of one side's budget, setup
-on one side of the interface and hold on the other. We read these means from r11's final database
-and SPEF with the functional constraints, over 9,809 clk_core and 758 clk_ring registers:
+Every port is timed against the mean clock arrival over the block's registers of its clock.
+Every register on a port path must be clocked within 5% of the period of that mean (42.1 ps
+for clk_core, 500 ps for clk_ring). The top must clock the neighbours' port registers at that same
+time. Its tree must therefore reach the block's clock pin earlier than those registers by the
+insertion delay below, as for any macro pin with an insertion delay. A difference comes out of one
+side's budget, setup on one side of the interface and hold on the other. Sign-off's clocks check
+measured these means in r19 on each revision's closing-stage database and extraction, with the
+functional constraints (shift mode gives the same figures):
 
-.. list-table:: Mean register clock arrival after the block's clock pin, revision A (r11)
+.. list-table:: Mean register clock arrival after the block's clock pin (r19)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 19 19 19 19
 
    * - Corner
-     - clk_core (ps)
-     - clk_ring (ps)
+     - A clk_core (ps)
+     - A clk_ring (ps)
+     - B clk_core (ps)
+     - B clk_ring (ps)
    * - SS 0.63 V 100 C
-     - 348.4
-     - 185.5
+     - 452.1
+     - 190.3
+     - 435.8
+     - 187.5
    * - TT 0.70 V 25 C
-     - 264.4
-     - 137.3
+     - 339.5
+     - 140.6
+     - 327.6
+     - 138.7
    * - FF 0.77 V 0 C
-     - 217.5
-     - 110.1
+     - 274.9
+     - 112.8
+     - 265.9
+     - 111.1
 
-The Liberty models also carry the block's insertion range on both clock pins as
-min_clock_tree_path and max_clock_tree_path. The top should balance to the mean above, not to the
-ends of that range. Revision B's insertion delays are not measured yet.
+The reference is the mean of the corner that the top analyses, the SS mean for setup and the FF
+mean for hold. A top that balances its tree at one corner should balance to the TT mean, the
+corner at which the block's own skew is budgeted. The Liberty models also carry the block's
+insertion range on both clock pins as min_clock_tree_path and max_clock_tree_path. The top should
+balance to the mean, not to the ends of that range.
+
+On revision B every clk_core port register was within the limit in r19, the farthest 31.7 ps from
+the mean at SS (25.8 ps at TT and 22.2 ps at FF). On revision A one of the 292 clk_core port
+registers is clocked 45.2 ps before the mean at SS, over the 42.1 ps limit. It is
+``u_profile/g_stream[0].left_row[11][12]``, the first flop of scan chain 14, which scan_in[14]
+feeds. At TT and FF revision A's farthest port register is 20.4 and 15.0 ps from the mean. A repair
+of early port registers in the closing stage is being run on revision A, and its result has not
+been signed off yet.
 
 Timing models
 =============
 
 There is one Liberty file per corner, kaituna_eis_SS.lib, kaituna_eis_TT.lib and
 kaituna_eis_FF.lib, each holding the cell kaituna_eis in a library of the same name, with VDD and
-VSS as pg_pin groups. Each is written in an OpenROAD session of its own, because with several
-corners loaded the fast model took the slow corner's clock-to-output. They are written from the
-routed SPEF and a copy of the functional constraints without set_driving_cell (written beside
-them as kaituna_eis_views_SS.sdc and so on), because the model counts an input's driving cell
-into every arc, the clock's too, which moved checks and clock-to-output by 6 to 9 ps at TT. The
-models are functional mode only. There is none for shift.
+VSS as pg_pin groups. A top uses the SS model for setup, the FF model for hold and the TT model for
+reference figures at typical. Each is written in an OpenROAD session of its own, because with
+several corners loaded the fast model took the slow corner's clock-to-output. They are written from
+the routed SPEF and a copy of the functional constraints without set_driving_cell (written beside
+them as kaituna_eis_views_SS.sdc and so on), because the model counts an input's driving cell into
+every arc, the clock's too, which moved checks and clock-to-output by 6 to 9 ps at TT. The models
+are functional mode only. There is none for shift.
 
-The models hold no derate and no port delay or load. The top applies its own 5% OCV, early and
-late, to the block's arcs as to any cell. The block's own sign-off derates the SRAM macros by 10%,
-because they have typical views only, but that derate does not reach the models. No port path
-touches a macro in functional mode, so every arc is built from standard cells and wires. We
-checked this on r11's final database, which has no path from an input to a macro pin and none
-from a macro output to an output. The block's insertion delay is inside every arc, so a top that
-times the models with propagated clocks sees the block's own clock arrival.
+The models hold no derate and no port delay or load, so the top applies its own. It applies its
+5% OCV, early and late, to the block's arcs as to any cell, and its own port delays and loads. The
+block's own sign-off derates the SRAM macros by 10%, because they have typical views only, but that
+derate does not reach the models. No port path touches a macro in functional mode, so every arc is
+built from standard cells and wires. We checked this on r11's final database, which has no path
+from an input to a macro pin and none from a macro output to an output, and have not checked it
+again on the r19 databases. The block's insertion delay is inside every arc, so a top that times
+the models with propagated clocks sees the block's own clock arrival.
 
-In r11 the views check read back the LEF abstract and all three models, with every port and its
-direction, setup, hold and clock-to-output arcs on both clocks, and clock-to-output ordered FF
-below TT below SS on all 146 outputs (FF 160.5 to 426.9 ps, TT 203.9 to 517.7 ps, SS 279.5 to
-678.2 ps). The committed models (views/eis_a) were written in r17 from the closing stage's database,
-whose setup and hold pass at every corner (+16.6 ps setup at SS, +3.9 ps hold at FF); the
-clock-to-output ranges above are r11's and were not read again in r17. Note that
-the macro timing rests on typical views, so its figures are estimates.
+The committed models of both revisions (views/eis_a and views/eis_b) were written in r19 from the
+closing stage's database, whose setup and hold pass at every corner. In r19 the views check read
+back the LEF abstract and all three models of each revision, with every port and its direction,
+setup, hold and clock-to-output arcs on both clocks, and clock-to-output ordered FF below TT below
+SS on all 146 outputs. The rising clock-to-output at the smallest load of each table is:
+
+.. list-table:: Clock-to-output range over the 146 outputs, r19 models
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Revision A (ps)
+     - Revision B (ps)
+   * - SS 0.63 V 100 C
+     - 269.6 to 770.1
+     - 278.1 to 769.8
+   * - TT 0.70 V 25 C
+     - 197.4 to 593.4
+     - 203.2 to 597.2
+   * - FF 0.77 V 0 C
+     - 156.1 to 493.1
+     - 160.8 to 501.3
+
+The ring outputs and irq are the fastest and the scan outputs the slowest. Note that the macro
+timing rests on typical views, so its figures are estimates.
 
 Pins
 ====
 
 Every signal pin sits on the die edge, 0.192 um deep and 0.024 um wide. Pins are 0.384 um apart
-along the edge, with 1.92 um gaps between some groups. Revision A's pin table, flow/pins_a.csv,
-lists every pin's box and layer, generated from revision A's final database (r11). The ranges
-below are the outer edges of the first and last pin.
+along the edge, with 1.92 um between some groups. Revision A's pin table, flow/pins_a.csv, lists
+every pin's box and layer, generated from revision A's final database (written again in r18 for the
+narrower die). The ranges below are the outer edges of the first and last pin.
 
-.. list-table:: Signal pins of revision A (r11)
+.. list-table:: Signal pins (r19)
    :header-rows: 1
-   :widths: 10 8 8 26 48
+   :widths: 8 7 6 20 20 39
 
    * - Edge
      - Layer
      - Pins
-     - Range along the edge (um)
+     - Revision A (um)
+     - Revision B (um)
      - Ports
    * - west
      - M4
      - 37
-     - y = 85.200 to 100.584
+     - x = 0, y = 85.200 to 100.584
+     - as revision A
      - isp_tvalid, isp_tready, isp_tdata[31:0], isp_tdest, isp_tuser, isp_tlast
    * - south
      - M5
      - 183
-     - x = 114.432 to 190.488
+     - y = 0, x = 114.096 to 190.152
+     - as revision A
      - noc_arvalid, noc_arready, noc_araddr[39:0], noc_arlen[7:0], noc_rvalid, noc_rready,
        noc_rdata[127:0], noc_rresp[1:0], noc_rlast
    * - east
      - M4
      - 69
-     - y = 70.176 to 97.848
+     - x = 304.236, y = 70.176 to 97.848
+     - as revision A
      - enc_tvalid, enc_tready, enc_tdata[63:0], enc_tdest, enc_tuser, enc_tlast
    * - north
      - M5
      - 105
-     - x = 238.944 to 292.728
+     - y = 205.200, x = 238.320 to 292.104
+     - y = 183.600, x = 238.320 to 292.104
      - clk_core, clk_ring, rst_core_n, rst_ring_n, test_mode, scan_en, scan_in[15:0],
        scan_out[15:0], ring_in_valid, ring_in_data[31:0], ring_out_valid, ring_out_data[31:0],
        irq
 
-Revision A's north edge is at y = 205.200 um. Revision B's die is 304.884 x 183.600 um, with its
-core from 2.160 to 181.440 um in y, and its north edge at y = 183.600 um. Its west, south and east
-pins have exactly the boxes and layers of revision A's table, and its north pins have revision
-A's order, layer and x coordinates on the lowered edge. We compared revision B's routed
-database (r15, final stage) with flow/pins_a.csv for all 394 pins, and the sign-off run of the
-same database found the pin order equal to revision A's final database and revision B's netlist
-equivalent to revision A's synthesized netlist. Revision B has no LEF abstract yet.
+Revision B's core runs from 2.160 to 181.440 um in y. Its west, south and east pins have the boxes
+and layers of revision A's table, and its north pins have revision A's order, layer and x
+coordinates on the lowered edge. Three checks on the r19 closing-stage databases confirm this:
+
+* The floorplan check found every west, south and east pin of revision B as in flow/pins_a.csv and
+  the north pins in order on the lowered edge. ``make pin-table-compare`` found the table equal to
+  the one written from revision A's database.
+* Sign-off's equiv check proved revision B's final netlist equal to revision A's synthesized
+  netlist, with the same port bits, the same outputs, the same next state, clock and reset on all
+  10,597 registers and the same 2,260 macro inputs. It compares with scan_en = 0 and leaves the
+  scan outputs out.
+* Sign-off's frozen check against revision A's closing-stage database found no change in the pin
+  order. Its logic item stays open as a 'tool:' row of the sign-off's pending list. It counts
+  10,451 changes, and all of them are scan-input connections, because revision B's chains are
+  stitched by location in its own outline. The scan shift simulation stands in for the chain
+  order.
 
 The LEF abstract blocks M1 to M9 over the whole outline outside the pins, so the top can't route
-over the block below the Pad layer. Signals inside the block use M2 to M7.
+over the block below the Pad layer. Signals inside the block use M2 to M7 on both revisions (r19).
 
 Power grid
 ==========
@@ -238,7 +294,7 @@ Power grid
 The block's supply pins are its M9 straps. M8 carries the block's own straps and is blocked to
 the top.
 
-.. list-table:: Supply straps of revision A (r11)
+.. list-table:: Supply straps (r19)
    :header-rows: 1
    :widths: 10 14 14 62
 
@@ -250,24 +306,39 @@ the top.
      - vertical
      - VDD and VSS pins
      - 35 of each net, 1.6 um wide at an 8.64 um pitch, VSS from x = 3.52 um and VDD from
-       x = 6.72 um, running from y = 2.151 um to the core's top edge
+       x = 6.72 um, running from y = 2.151 um to y = 181.449 um in revision B, and to
+       y = 203.049 um (VDD) and 203.840 um (VSS) in revision A
    * - M8
      - horizontal
      - inside only
      - 1.6 um wide at an 8.64 um pitch, VSS from y = 3.52 um and VDD from y = 6.72 um, joined
        by vias to the M9 straps of their net
 
-Revision B has the same M9 straps at the same x coordinates, ending at its core's top edge
-(y = 181.449 um, r12, before detailed routing).
-
 The block's static drop is measured with each net held at its supply on every M9 strap, so the
 top must feed every strap, from the Pad layer through V9 or with M9 straps laid over them. The
 SoC's own drop to those straps adds to the block's. The block's share of the SoC's IR budget is
 its own limit, 3% of the 0.7 V supply (21 mV) on each rail, so the SoC's grid must hold its drop
-to the straps within the SoC's budget less 21 mV. In r11 the block dropped 1.26% on VDD (8.8 mV)
-and 1.08% on VSS (7.6 mV) at 160.6 mW. Revision B's routed final stage dropped 1.81% (12.7 mV) on
-its worst rail at 160.9 mW (r15). Its grid has the same pitches, and it holds the same netlist in
-a core about 11% smaller.
+to the straps within the SoC's budget less 21 mV.
+
+.. list-table:: Static IR drop at sign-off (r19)
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Revision
+     - VDD
+     - VSS
+     - Power
+   * - A
+     - 1.41% (9.86 mV)
+     - 1.09% (7.62 mV)
+     - not measured in r19
+   * - B
+     - 1.74% (12.2 mV)
+     - 1.56% (11 mV)
+     - 161.4 mW (workload at TT)
+
+Revision B has the same grid and holds the same netlist in a core about 11% smaller (53,769
+against 60,247 um2, r19).
 
 Scan
 ====
@@ -276,45 +347,56 @@ There are 16 chains from scan_in[i] to scan_out[i], stitched by location after p
 chain stays in one clock domain. Every scan flop shifts through its QN output, so scan_out
 is scan_in inverted on the chains of odd length.
 
-.. list-table:: Scan chains, revision A (r11, placed in r09) and revision B (r12, placed in r10)
+.. list-table:: Scan chains (r19)
    :header-rows: 1
-   :widths: 36 14 20 30
+   :widths: 34 14 13 13 26
 
    * - Chains
      - Clock
-     - Flops each
+     - A flops each
+     - B flops each
      - scan_out against scan_in
    * - 0, 2, 5, 7, 10, 12
      - clk_core
-     - 653
+     - 655
+     - 655
      - inverted
    * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - clk_core
-     - 654
+     - 656
+     - 656
      - not inverted
    * - 15
      - clk_ring
      - 752
+     - 752
      - not inverted
+   * - all 16
+     -
+     - 10,586
+     - 10,586
+     -
 
-Both revisions have these lengths, 10,556 flops in all, but revision B stitches them in its own
-outline, so its chain order differs from revision A's. The order of every chain, from scan_in at
-position 0, is in scan_chains.txt beside each revision's netlist.
+Revision B stitches its chains in its own outline, so the flops of each chain and their order
+differ from revision A's. The order of every chain, from scan_in at position 0, is in
+scan_chains.txt beside each revision's netlist (build/eis_a/results/asap7/kaituna_eis/base and
+the same folder under build/eis_b).
 
 For shift, drive test_mode = 1 and scan_en = 1 and run both clocks at 100 MHz. test_mode opens
 every clock gate and holds the synchronized resets inactive, so the reset pins may take any value,
 and scan_en selects the scan input of every flop. Hold isp_tvalid, noc_arready, noc_rvalid,
 enc_tready and ring_in_valid at 0. In functional mode both test pins must be 0. Only shift is
 constrained. A capture cycle (test_mode = 1 with scan_en = 0) has no mode of its own and is not
-timed. In r11 shift mode had +671 ps of setup at SS and the same hold misses at FF as functional
-mode; after the closing stage (r14, and r17 with the balanced tree) hold passes in both modes at every corner.
+timed. In r19 shift mode had +665.6 ps of setup at SS on revision A and +633.7 ps on revision B,
+and hold passes in both modes at every corner on both revisions.
 
 After shift, set test_mode and scan_en to 0 and apply both resets at their minimum lengths before
 any functional traffic, because the flops still hold scan data. The commit request is not reset,
 since a ring reset must keep a transfer in flight, so after shift CTRL can report a commit in
 flight until the core's resend handshake settles it. Poll CTRL until bit 8 reads 0 before the
-first commit. The scan shift simulation on r11's routed netlist, which shifts every chain and then
-applies both resets, found CTRL clear at its first read after an idle frame pair at 256 x 16.
+first commit. The scan shift simulation shifts every chain, applies both resets, reads every
+register at its reset value after an idle frame pair at 256 x 16 and then checks a frame pair
+against the model. It passed on both revisions' closing-stage databases in r19.
 
 Register ring
 =============
@@ -334,15 +416,16 @@ Revision B
 ==========
 
 Revision B gives a strip of 21.6 um along the north edge to the ISP, which brings the block from
-50% to 56% utilization at the same width (55.92% placed, r10). It is built from revision A's
-synthesized netlist, with only buffers, sizing and scan order changed, so it has revision A's
-interface, registers, constraints and chain lengths. Its macros may sit at other places. It has
-been routed again in r16 with a tree that keeps every clock wire out of the profile row, and
-closed in r17: 116.9 ps of register skew at typical after the closing stage (r15: 299.8 ps), and
-the port registers within the 42 ps of the mean at every corner by sign-off's clocks check. Its
-views (views/eis_b) come from that database, which misses setup by 30.3 ps at SS on 31 endpoints
-and one output by 5.9 ps, so its models carry those paths as they are; its insertion delays are
-not given here.
+50% to 56% utilization at the same width. By the specification's measure (the synthesized,
+scan-inserted netlist's cells and macros over the core) it is at 56.01% in r19, and its
+closing-stage database holds 58.26% with the tree's and the repairs' cells. It is built from
+revision A's synthesized netlist, with only buffers, sizing and scan order changed, so it has
+revision A's interface, registers, constraints and chain lengths. Its macros may sit at other
+places, and its clock tree keeps every clock wire out of the profile row.
+
+After its closing stage in r19 revision B has +13.6 ps of setup at SS. Its register skew of
+clk_core at typical is 105.5 ps (revision A 89.5 ps), and both are over the 60 ps of the
+specification, section Clock trees.
 
 Hand-off views
 ==============
@@ -356,12 +439,16 @@ For each revision the Makefile builds:
 * SPEF parasitics of the routed block,
 * the SDC of each mode (func and shift).
 
-Revision A's views were written and read back in r17 and are committed in views/eis_a; `make
-views` collects them with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff. The mode
-SDCs source sign-off's helper for the mean clock arrival (/opt/signoff/sdc.tcl), which the top
-must replace with its own latency. Revision B's views were written in r17 and are committed in
-views/eis_b (CONFIG=flow/eis_b.mk builds them in build/eis_b/handoff). The runs record
-lists the sign-off state of each revision.
+Both revisions' views were written from their closing-stage databases and read back by the views
+check in r19, which also failed on each of its three planted faults. They are committed in
+views/eis_a and views/eis_b. Sign-off's rebuilt check found revision B's committed views equal to
+those rebuilt from its database (r19). It has not been run on revision A's r19 database.
+
+``make views`` collects the views with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff,
+and ``make views CONFIG=flow/eis_b.mk BUILD=build/eis_b`` does so for revision B in
+build/eis_b/handoff. The mode SDCs source sign-off's procedures for the mean clock arrival
+(/opt/signoff/sdc.tcl), which the top must replace with its own latency. The run record of r19
+gives the sign-off state of each revision.
 
 Operating rules
 ===============
