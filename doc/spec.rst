@@ -1158,6 +1158,6 @@ These flow runs and scripts cover the floorplan, clocking and test:
    * - scan shift simulation through all 16 chains, ending with both resets and a functional
        frame (scripts/scan_shift.sh, Verilator, netlist from the database)
      - passes on the placed netlist in CI and on the final netlist (r07): every chain returns its input after exactly its
-       length (654 or 655 flops on clk_core, 752 on clk_ring), then one 256 x 16 frame pair
+       length (655 or 656 flops on clk_core on the netlist of commit c629e8d, 752 on clk_ring), then one 256 x 16 frame pair
        matches the model beat by beat; fails on a netlist with two scan inputs swapped and a chain
        cut, and without the resets after shift
