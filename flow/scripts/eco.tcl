@@ -174,10 +174,24 @@ proc eis::size_up {inst} {
 for {set round 1} {$round <= 3} {incr round} {
   set sized 0
   foreach pin [eis::slew_violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    # An output port is named as a port, not a pin (noc_araddr[12] at 324 ps behind its BUFx2 in
+    # r20), so its net is found through the block terminal.
+    set bterm [$block findBTerm $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } elseif {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      error "slew violator $pin is neither a port nor a pin of the block"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
     if {$driver eq ""} continue
-    incr sized [eis::size_up [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
+    incr sized [eis::size_up $driver]
   }
   puts $summary "slew round $round: $sized drivers sized up"
   if {$sized == 0} break
