@@ -142,7 +142,7 @@ Open (each in signoff/pending or the run records):
 - Register skew of clk_core, against the 60 ps budget at typical, routed, which counts the 5%
   OCV of the whole insertion delay on each side: revision A 89.5 ps and revision B 105.5 ps
   after their closing stages (r19, new netlist); r17 on the old
-  netlist: 78.2 ps (A, closing stage) and 116.9 ps (B). Five attempts on revision A: buffers added and bypassed on the extraction
+  netlist: 78.2 ps (A, closing stage) and 116.9 ps (B). Four attempts on revision A: buffers added and bypassed on the extraction
   (85.1 ps, broke setup, r14), SLVT swaps of late-side clock cells in the closing stage (84.6 ps,
   -7.6 ps of setup, r16, off), the balance at global route (78.2 ps, r17, in the flow), and the
   same balance on layer RC fitted to the extraction (r18: no better correlation on the new trees,
