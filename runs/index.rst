@@ -187,3 +187,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - A and B: DRC pass, LVS pass, 0 router violations
      - A: 85,139 cells, 49.98% (netlist), 51.85% (database), skew 89.5 ps, one port register 45.2 ps from the mean (limit 42.1); B: 86,629 cells, 56.01% (netlist), 58.26% (database), skew 105.5 ps
+   * - r20 early port registers buffered in the closing stage; round 2 judges slew against 320 ps; both revisions' closing stages on the committed flow and whole sign-off runs
+     - 1b95ad3, efe7ccd (closing stage), ae1016b (A's run), 0a1c117 (B's run)
+     - A and B: closing stage from r18's final stage (two rounds), views, own checks, whole sign-off run
+     - A: +15.1 (sign-off); B: +16.3 (sign-off)
+     - A: 0; B: 0
+     - A: +4.5 fast; B: +2.9 slow
+     - 0
+     - A and B: DRC pass, LVS pass, 0 router violations
+     - A: 85,103 cells, 49.98% (netlist), skew 88.9 ps, port registers 29.1 ps (limit 42.1); B: 86,637 cells, 56.01% (netlist), 58.26% (database), skew 105.6 ps, port registers 31.8 ps
