@@ -15,8 +15,10 @@ in r19 both pass setup, hold and slew in both modes at every corner. Revision A 
 setup at SS and +4.8 ps of hold at FF, and revision B +13.6 ps and +0.5 ps. No pin is over the
 320 ps slew limit (worst 284.5 ps on revision A and 291.8 ps on revision B). Neither revision is
 signed off yet, because the register skew of clk_core at typical is over the specification's 60 ps
-on both (see Revision B), and one port register of revision A is over its clock limit (see Clock
-arrival).
+on both (see Revision B). In r20 both revisions went through the closing stage again with a step
+for early port registers, and both pass setup (+15.1 ps on revision A, +16.3 ps on revision B),
+hold (+4.5 and +2.9 ps) and every port register's clock limit at sign-off. The models committed
+in views/eis_a and views/eis_b are from r20, and the figures below are r19's unless marked.
 
 Clocks
 ======
@@ -167,12 +169,12 @@ insertion range on both clock pins as min_clock_tree_path and max_clock_tree_pat
 balance to the mean, not to the ends of that range.
 
 On revision B every clk_core port register was within the limit in r19, the farthest 31.7 ps from
-the mean at SS (25.8 ps at TT and 22.2 ps at FF). On revision A one of the 292 clk_core port
-registers is clocked 45.2 ps before the mean at SS, over the 42.1 ps limit. It is
-``u_profile/g_stream[0].left_row[11][12]``, the first flop of scan chain 14, which scan_in[14]
-feeds. At TT and FF revision A's farthest port register is 20.4 and 15.0 ps from the mean. A repair
-of early port registers in the closing stage is being run on revision A, and its result has not
-been signed off yet.
+the mean at SS (25.8 ps at TT and 22.2 ps at FF). On revision A, r19 found one of the 292
+clk_core port registers 45.2 ps before the mean at SS, over the 42.1 ps limit
+(``u_profile/g_stream[0].left_row[11][12]``, the first flop of scan chain 14). The closing stage
+now gives such a register a clock buffer of its own, and in r20 revision A's farthest port
+register was 29.1 ps from the mean at SS (17.2 ps at TT and 15.2 ps at FF) and revision B's
+31.8 ps at SS.
 
 Timing models
 =============
@@ -196,8 +198,9 @@ from an input to a macro pin and none from a macro output to an output, and have
 again on the r19 databases. The block's insertion delay is inside every arc, so a top that times
 the models with propagated clocks sees the block's own clock arrival.
 
-The committed models of both revisions (views/eis_a and views/eis_b) were written in r19 from the
-closing stage's database, whose setup and hold pass at every corner. In r19 the views check read
+The committed models of both revisions (views/eis_a and views/eis_b) were written in r20 from the
+closing stage's database, whose setup and hold pass at every corner, and read back by the views
+check and compared by sign-off's rebuilt check. The ranges below are r19's. In r19 the views check read
 back the LEF abstract and all three models of each revision, with every port and its direction,
 setup, hold and clock-to-output arcs on both clocks, and clock-to-output ordered FF below TT below
 SS on all 146 outputs. The rising clock-to-output at the smallest load of each table is:
