@@ -54,7 +54,13 @@ Sign-off's electrical check reads no port's slew (its worst pins are inside the 
 did not count this one in r19. The repair's slew sizing never reached the port, because it
 looked the violator up as a pin. Commit 8da4aee finds a port's driver through its block
 terminal. That commit came after these runs, so their closing stages ran without it, and the
-closing stage of both revisions is out of date against it.
+closing stage of both revisions is out of date against it. A scratch session ran the new sizing
+alone on revision A's r20 database (its extraction, the limit less the margin, no reroute): it
+sized the port's driver ``output394`` from BUFx2 to BUFx3, and no pin was left over 288 ps::
+
+    noc_araddr[12]                        288.00  324.04  -36.04 (VIOLATED)
+    slew round 1: 1 drivers sized up
+    slew round 2: 0 drivers sized up
 
 Revision B's stamps
 -------------------
