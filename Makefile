@@ -9,7 +9,7 @@ STAMPS     = $(BUILD)/stamps
 # and for revision B 4 up to global route, which make signoff runs beside revision A, and 8 from
 # detailed route on, which it runs alone (a detailed route takes about 40 GB of the machine's 47).
 REVISION_B = flow/eis_b.mk
-LATE_STAGES = route final eco views views-fault layout-image
+LATE_STAGES = route final eco trim views views-fault layout-image
 NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),$(if $(filter $(LATE_STAGES),$@),8,4),8)
 
 # The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
@@ -88,7 +88,7 @@ clock-rc:
 # Revision A's pins, written from its routed database, are what revision B's floorplan check
 # compares with. The committed table must equal one written afresh.
 PIN_TABLE       = flow/pins_a.csv
-PIN_TABLE_DB    = build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb
+PIN_TABLE_DB    = build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb
 PIN_TABLE_BUILT = build/eis_a/pins_a.csv
 
 .PHONY: pin-table pin-table-compare pin-table-fault
@@ -201,7 +201,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
 GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl grt_clock_rc.tcl) $(REVISION_FILES)
 
-.PHONY: grt congestion route final layout-image eco
+.PHONY: grt congestion route final layout-image eco trim
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 # The report reads the database without changing it, so it runs each time and is no stage input.
@@ -270,24 +270,43 @@ eco: final
 	  { ! grep -q "^result: repaired" $(ECO_REPORTS)/eco2_summary.rpt || $(ECO_ORFS) do-6_report; } && \
 	  $(ECO_ORFS) do-gds'
 
-# Routed layout picture from the closing stage's GDS, signal metals only.
-layout-image: eco
-	$(STAGE) layout-image eco $(ECO_REPORTS)/6_final.png "" $(CONFIG) "" flow/scripts/layout_image.py -- \
-	  klayout -zz -rd gds_file=$(ECO_RESULTS)/6_final.gds -rd image_file=$(ECO_REPORTS)/6_final.png \
+# CLOCK TRIM
+# On the closing stage's database and extraction: clock cells swapped between LVT and SLVT until the
+# register skew at typical stops falling, the slack that this costs mended by more swaps on the
+# missing paths' own clock branches, and every corner and mode checked (flow/scripts/clock_trim.sh).
+# A swap keeps footprint and pins, so the routing stays, and the final report extracts it again and
+# writes the GDS in the flow variant trim. Where a check fails, no swap is applied. Its database is
+# the one that sign-off, the views and the own checks read.
+TRIM_RESULTS = $(BUILD)/results/asap7/kaituna_eis/trim
+TRIM_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/trim
+TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim DONT_USE_CELLS="$(DONT_USE)"
+
+trim: eco
+	$(STAGE) trim eco $(TRIM_RESULTS)/6_final.gds "" $(CONFIG) "" \
+	  $(addprefix flow/scripts/,clock_trim.sh clock_trim.tcl clock_trim_repair.tcl clock_trim_check.tcl \
+	    clock_trim_apply.tcl cts_port_registers.tcl) flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc -- sh -c '\
+	  flow/scripts/clock_trim.sh $(abspath $(ECO_RESULTS)) $(abspath $(TRIM_RESULTS)) $(abspath $(TRIM_REPORTS)) && \
+	  $(TRIM_ORFS) do-6_report && \
+	  $(TRIM_ORFS) do-gds'
+
+# Routed layout picture from the final GDS, signal metals only.
+layout-image: trim
+	$(STAGE) layout-image trim $(TRIM_REPORTS)/6_final.png "" $(CONFIG) "" flow/scripts/layout_image.py -- \
+	  klayout -zz -rd gds_file=$(TRIM_RESULTS)/6_final.gds -rd image_file=$(TRIM_REPORTS)/6_final.png \
 	    -r flow/scripts/layout_image.py
 
 # Clock report of the routed tree, with the register skew budget, and a copy with one leaf delayed
 # by six buffers, on which it must fail.
-CLOCK_RUN = EIS_CLOCK_DB=$(ECO_RESULTS)/6_final.odb EIS_CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+CLOCK_RUN = EIS_CLOCK_DB=$(TRIM_RESULTS)/6_final.odb EIS_CLOCK_SPEF=$(TRIM_RESULTS)/6_final.spef \
             openroad -no_init -no_splash -exit scripts/clock_report.tcl
 CLOCK_FAULT_LEAF = clkbuf_leaf_0_clk_core_regs
 
 .PHONY: clock-report clock-report-fault
 
-clock-report: eco
-	$(CLOCK_RUN) > $(ECO_REPORTS)/6_final_clocks.rpt; status=$$?; cat $(ECO_REPORTS)/6_final_clocks.rpt; exit $$status
+clock-report: trim
+	$(CLOCK_RUN) > $(TRIM_REPORTS)/6_final_clocks.rpt; status=$$?; cat $(TRIM_REPORTS)/6_final_clocks.rpt; exit $$status
 
-clock-report-fault: eco
+clock-report-fault: trim
 	mkdir -p $(BUILD)/faults
 	! EIS_CLOCK_CORNER=typical EIS_CLOCK_FAULT_LEAF=$(CLOCK_FAULT_LEAF) $(CLOCK_RUN) > $(BUILD)/faults/clock_report.log 2>&1
 	grep -q "^FAIL typical clk_core register skew" $(BUILD)/faults/clock_report.log
@@ -298,30 +317,30 @@ clock-report-fault: eco
 # own, then read back by the views check. The hand-off folder collects them with the GDS, the
 # netlist, the SPEF and the SDC of each mode, and their checksums.
 VIEWS_FILES = kaituna_eis.lef kaituna_eis_SS.lib kaituna_eis_TT.lib kaituna_eis_FF.lib
-VIEWS_RUN   = EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
-              EIS_VIEWS_DIR=$(ECO_RESULTS) \
+VIEWS_RUN   = EIS_VIEWS_DB=$(TRIM_RESULTS)/6_final.odb EIS_VIEWS_SPEF=$(TRIM_RESULTS)/6_final.spef \
+              EIS_VIEWS_DIR=$(TRIM_RESULTS) \
               openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/scripts/views.tcl
 VIEWS_FAULT = $(BUILD)/faults/views
 HANDOFF     = $(BUILD)/handoff
 
 .PHONY: views views-fault
 
-views: eco
-	$(STAGE) views eco $(ECO_RESULTS)/kaituna_eis_FF.lib "" $(CONFIG) "" \
+views: trim
+	$(STAGE) views trim $(TRIM_RESULTS)/kaituna_eis_FF.lib "" $(CONFIG) "" \
 	  flow/scripts/views.tcl flow/constraints/eis_func.sdc -- sh -c '\
-	  rm -f $(addprefix $(ECO_RESULTS)/,$(VIEWS_FILES)) && \
-	  EIS_VIEWS_CORNER=SS EIS_VIEWS_LEF=$(ECO_RESULTS)/kaituna_eis.lef $(VIEWS_RUN) && \
+	  rm -f $(addprefix $(TRIM_RESULTS)/,$(VIEWS_FILES)) && \
+	  EIS_VIEWS_CORNER=SS EIS_VIEWS_LEF=$(TRIM_RESULTS)/kaituna_eis.lef $(VIEWS_RUN) && \
 	  EIS_VIEWS_CORNER=TT $(VIEWS_RUN) && \
 	  EIS_VIEWS_CORNER=FF $(VIEWS_RUN)'
 	@for file in $(VIEWS_FILES); do \
-	  test -s $(ECO_RESULTS)/$$file || { echo "views: $(ECO_RESULTS)/$$file is missing or empty"; exit 1; }; \
+	  test -s $(TRIM_RESULTS)/$$file || { echo "views: $(TRIM_RESULTS)/$$file is missing or empty"; exit 1; }; \
 	done
-	EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(ECO_RESULTS) openroad -no_init -no_splash -exit scripts/check_views.tcl
+	EIS_VIEWS_DB=$(TRIM_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(TRIM_RESULTS) openroad -no_init -no_splash -exit scripts/check_views.tcl
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/kaituna_eis.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/kaituna_eis.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/kaituna_eis.spef
-	cp $(addprefix $(ECO_RESULTS)/,$(VIEWS_FILES)) $(HANDOFF)/
+	cp $(TRIM_RESULTS)/6_final.gds $(HANDOFF)/kaituna_eis.gds
+	cp $(TRIM_RESULTS)/6_final.v $(HANDOFF)/kaituna_eis.v
+	cp $(TRIM_RESULTS)/6_final.spef $(HANDOFF)/kaituna_eis.spef
+	cp $(addprefix $(TRIM_RESULTS)/,$(VIEWS_FILES)) $(HANDOFF)/
 	cp flow/constraints/eis_func.sdc $(HANDOFF)/kaituna_eis_func.sdc
 	cp flow/constraints/eis_shift.sdc $(HANDOFF)/kaituna_eis_shift.sdc
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
@@ -330,11 +349,11 @@ views: eco
 # the views check must fail on all three.
 views-fault: views
 	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
-	sed '/^  PIN noc_rready$$/,/^  END noc_rready$$/d' $(ECO_RESULTS)/kaituna_eis.lef > $(VIEWS_FAULT)/kaituna_eis.lef
-	cp $(ECO_RESULTS)/kaituna_eis_SS.lib $(VIEWS_FAULT)/
-	sed '/^    pin("isp_tvalid") {$$/,/^    }$$/d' $(ECO_RESULTS)/kaituna_eis_TT.lib > $(VIEWS_FAULT)/kaituna_eis_TT.lib
-	sed 's/kaituna_eis_SS/kaituna_eis_FF/' $(ECO_RESULTS)/kaituna_eis_SS.lib > $(VIEWS_FAULT)/kaituna_eis_FF.lib
-	! EIS_VIEWS_DB=$(ECO_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(VIEWS_FAULT) openroad -no_init -no_splash -exit \
+	sed '/^  PIN noc_rready$$/,/^  END noc_rready$$/d' $(TRIM_RESULTS)/kaituna_eis.lef > $(VIEWS_FAULT)/kaituna_eis.lef
+	cp $(TRIM_RESULTS)/kaituna_eis_SS.lib $(VIEWS_FAULT)/
+	sed '/^    pin("isp_tvalid") {$$/,/^    }$$/d' $(TRIM_RESULTS)/kaituna_eis_TT.lib > $(VIEWS_FAULT)/kaituna_eis_TT.lib
+	sed 's/kaituna_eis_SS/kaituna_eis_FF/' $(TRIM_RESULTS)/kaituna_eis_SS.lib > $(VIEWS_FAULT)/kaituna_eis_FF.lib
+	! EIS_VIEWS_DB=$(TRIM_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(VIEWS_FAULT) openroad -no_init -no_splash -exit \
 	  scripts/check_views.tcl > $(VIEWS_FAULT)/check.log 2>&1
 	grep -q "FAIL lef_pins" $(VIEWS_FAULT)/check.log
 	grep -q "FAIL lib_pins_TT" $(VIEWS_FAULT)/check.log
@@ -347,8 +366,8 @@ views-fault: views
 # the end if any of them failed. Revision B is built from revision A's netlist, so revision A's
 # synthesis is finished before revision B starts, and neither run writes it again. Detailed routing
 # takes about 40 GB, so revision B's routing and closing stage wait until revision A's are done.
-FINAL  = build/eis_a/results/asap7/kaituna_eis/eco
-FINAL_B = build/eis_b/results/asap7/kaituna_eis/eco
+FINAL  = build/eis_a/results/asap7/kaituna_eis/trim
+FINAL_B = build/eis_b/results/asap7/kaituna_eis/trim
 CHAINS = build/eis_a/results/asap7/kaituna_eis/base/scan_chains.txt
 CHAINS_B = build/eis_b/results/asap7/kaituna_eis/base/scan_chains.txt
 REVISION_B_MAKE = $(MAKE) --no-print-directory CONFIG=$(REVISION_B) BUILD=build/eis_b
@@ -367,7 +386,7 @@ signoff:
 	  echo "revision A's synthesis failed, so revision B was not started" > build/eis_b/signoff.log; \
 	  revision_b=; \
 	fi; \
-	run $(MAKE) --no-print-directory eco layout-image views views-fault CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
+	run $(MAKE) --no-print-directory eco trim layout-image views views-fault CONFIG=flow/eis_a.mk BUILD=build/eis_a; \
 	run signoff run signoff/eis_a.toml --out build/signoff/eis_a; \
 	run env EIS_CHECK_DB=$(FINAL)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_a.mk \
 	  EIS_CHECK_CHAINS=$(CHAINS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
@@ -378,7 +397,7 @@ signoff:
 	wait $$revision_b; \
 	echo "== revision B: grt check-floorplan image congestion"; cat build/eis_b/signoff.log; \
 	if [ "$$(cat build/eis_b/signoff.status 2>/dev/null)" = 0 ]; then \
-	  run $(REVISION_B_MAKE) eco layout-image views views-fault; \
+	  run $(REVISION_B_MAKE) eco trim layout-image views views-fault; \
 	  run signoff run signoff/eis_b.toml --out build/signoff/eis_b; \
 	  run env EIS_CHECK_DB=$(FINAL_B)/6_final.odb EIS_CHECK_SETTINGS=flow/eis_b.mk \
 	    EIS_CHECK_CHAINS=$(CHAINS_B) EIS_CHECK_REFERENCE_PINS=$(PIN_TABLE) \

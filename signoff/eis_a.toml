@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/eis_a/results/asap7/kaituna_eis/base/1_2_yosys.v"
-odb = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
-gds = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.gds"
+odb = "build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"
+gds = "build/eis_a/results/asap7/kaituna_eis/trim/6_final.gds"
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models, written by flow/scripts/views.tcl, must equal the ones
@@ -22,23 +22,23 @@ built = "build/eis_a/handoff/kaituna_eis_*.lib"
 [[fault]]
 name = "pin_table_moved"
 patch = "tests/faults/pin_table_moved.patch"
-command = "EIS_PIN_DB=build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb EIS_PIN_TABLE=build/eis_a/pins_a.csv openroad -threads 4 -no_init -no_splash -exit scripts/pin_table.tcl && diff flow/pins_a.csv build/eis_a/pins_a.csv"
+command = "EIS_PIN_DB=build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb EIS_PIN_TABLE=build/eis_a/pins_a.csv openroad -threads 4 -no_init -no_splash -exit scripts/pin_table.tcl && diff flow/pins_a.csv build/eis_a/pins_a.csv"
 says = "< isp_tdata[0],west,M4"
-needs = ["build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "clock_leaf_delayed"
 build = "EIS_FAULT_BUILD=build/eis_a openroad -threads 4 -no_init -no_splash -exit tests/faults/delay_clock_leaf.tcl"
-command = "EIS_CLOCK_CORNER=typical EIS_CLOCK_DB=build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb EIS_CLOCK_SPEF=build/eis_a/results/asap7/kaituna_eis/eco/6_final.spef openroad -threads 4 -no_init -no_splash -exit scripts/clock_report.tcl"
+command = "EIS_CLOCK_CORNER=typical EIS_CLOCK_DB=build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb EIS_CLOCK_SPEF=build/eis_a/results/asap7/kaituna_eis/trim/6_final.spef openroad -threads 4 -no_init -no_splash -exit scripts/clock_report.tcl"
 says = "FAIL typical clk_core register skew"
-needs = ["build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb", "build/eis_a/results/asap7/kaituna_eis/eco/6_final.spef"]
+needs = ["build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb", "build/eis_a/results/asap7/kaituna_eis/trim/6_final.spef"]
 
 [[fault]]
 name = "scan_flop_skipped"
 build = "EIS_FAULT_BUILD=build/eis_a openroad -threads 4 -no_init -no_splash -exit tests/faults/skip_scan_flop.tcl"
-command = "scripts/scan_shift.sh build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb build/eis_a/results/asap7/kaituna_eis/base/scan_chains.txt"
+command = "scripts/scan_shift.sh build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb build/eis_a/results/asap7/kaituna_eis/base/scan_chains.txt"
 says = "SCAN-SHIFT FAIL chain 9:"
-needs = ["build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "reset_never_asserted"
@@ -49,20 +49,20 @@ says = "RESET-X FAIL"
 [[fault]]
 name = "views_lef_pin"
 build = "tests/faults/damage_views.sh lef_pin build/eis_a"
-command = "EIS_VIEWS_DB=build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb EIS_VIEWS_DIR=build/eis_a/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_a/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL lef_pins"
-needs = ["build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "views_lib_pin"
 build = "tests/faults/damage_views.sh lib_pin build/eis_a"
-command = "EIS_VIEWS_DB=build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb EIS_VIEWS_DIR=build/eis_a/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_a/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL lib_pins_TT"
-needs = ["build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "views_fast_corner"
 build = "tests/faults/damage_views.sh fast_corner build/eis_a"
-command = "EIS_VIEWS_DB=build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb EIS_VIEWS_DIR=build/eis_a/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_a/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL corner_order"
-needs = ["build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"]

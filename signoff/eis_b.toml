@@ -5,13 +5,13 @@ patience = 4
 # Revision B is built from revision A's synthesized netlist, so equiv compares with that.
 [files]
 synth = "build/eis_a/results/asap7/kaituna_eis/base/1_2_yosys.v"
-odb = "build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb"
-gds = "build/eis_b/results/asap7/kaituna_eis/eco/6_final.gds"
+odb = "build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"
+gds = "build/eis_b/results/asap7/kaituna_eis/trim/6_final.gds"
 
 # Note that the scan chains are stitched by location in each outline, so every flop whose scan
 # input comes from another flop than in revision A counts as a logic change here.
 [frozen]
-start = "build/eis_a/results/asap7/kaituna_eis/eco/6_final.odb"
+start = "build/eis_a/results/asap7/kaituna_eis/trim/6_final.odb"
 keep = ["logic", "pin_order"]
 
 # The committed views of revision B (views/eis_b, written by flow/scripts/views.tcl) against the
@@ -38,16 +38,16 @@ needs = ["build/eis_b/results/asap7/kaituna_eis/base/3_place.odb", "build/eis_b/
 [[fault]]
 name = "clock_leaf_delayed"
 build = "EIS_FAULT_BUILD=build/eis_b openroad -threads 4 -no_init -no_splash -exit tests/faults/delay_clock_leaf.tcl"
-command = "EIS_CLOCK_CORNER=typical EIS_CLOCK_DB=build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb EIS_CLOCK_SPEF=build/eis_b/results/asap7/kaituna_eis/eco/6_final.spef openroad -threads 4 -no_init -no_splash -exit scripts/clock_report.tcl"
+command = "EIS_CLOCK_CORNER=typical EIS_CLOCK_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_CLOCK_SPEF=build/eis_b/results/asap7/kaituna_eis/trim/6_final.spef openroad -threads 4 -no_init -no_splash -exit scripts/clock_report.tcl"
 says = "FAIL typical clk_core register skew"
-needs = ["build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb", "build/eis_b/results/asap7/kaituna_eis/eco/6_final.spef"]
+needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb", "build/eis_b/results/asap7/kaituna_eis/trim/6_final.spef"]
 
 [[fault]]
 name = "scan_flop_skipped"
 build = "EIS_FAULT_BUILD=build/eis_b openroad -threads 4 -no_init -no_splash -exit tests/faults/skip_scan_flop.tcl"
-command = "scripts/scan_shift.sh build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb build/eis_b/results/asap7/kaituna_eis/base/scan_chains.txt"
+command = "scripts/scan_shift.sh build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb build/eis_b/results/asap7/kaituna_eis/base/scan_chains.txt"
 says = "SCAN-SHIFT FAIL chain 9:"
-needs = ["build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "reset_never_asserted"
@@ -58,20 +58,20 @@ says = "RESET-X FAIL"
 [[fault]]
 name = "views_lef_pin"
 build = "tests/faults/damage_views.sh lef_pin build/eis_b"
-command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL lef_pins"
-needs = ["build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "views_lib_pin"
 build = "tests/faults/damage_views.sh lib_pin build/eis_b"
-command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL lib_pins_TT"
-needs = ["build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "views_fast_corner"
 build = "tests/faults/damage_views.sh fast_corner build/eis_b"
-command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL corner_order"
-needs = ["build/eis_b/results/asap7/kaituna_eis/eco/6_final.odb"]
+needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]

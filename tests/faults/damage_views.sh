@@ -8,7 +8,7 @@ if [ $# -ne 2 ]; then
   echo "usage: tests/faults/damage_views.sh lef_pin|lib_pin|fast_corner BUILD" >&2
   exit 2
 fi
-views=$2/results/asap7/kaituna_eis/eco
+views=$2/results/asap7/kaituna_eis/trim
 
 case $1 in
   lef_pin)

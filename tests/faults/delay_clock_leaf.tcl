@@ -1,7 +1,7 @@
 # deliberate test bug: six clock buffers in front of one leaf driver of clk_core skew its registers
 # past the register skew budget, which the clock report must fail.
 set build $::env(EIS_FAULT_BUILD)
-set database $build/results/asap7/kaituna_eis/eco/6_final.odb
+set database $build/results/asap7/kaituna_eis/trim/6_final.odb
 set leaf_name clkbuf_leaf_0_clk_core_regs
 
 read_db $database

@@ -1,7 +1,7 @@
 # deliberate test bug: the middle flop of scan chain 9 is bypassed, so the chain is one flop shorter
 # than its chain file, which the scan shift simulation must fail.
 set build $::env(EIS_FAULT_BUILD)
-set database $build/results/asap7/kaituna_eis/eco/6_final.odb
+set database $build/results/asap7/kaituna_eis/trim/6_final.odb
 set chain_file $build/results/asap7/kaituna_eis/base/scan_chains.txt
 set chain 9
 

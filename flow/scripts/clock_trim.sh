@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# ARGUMENTS
+# ECO_RESULTS TRIM_RESULTS TRIM_REPORTS
+eco=$1 results=$2 reports=$3
+scripts=$(cd "$(dirname "$0")" && pwd)
+mkdir -p "$results" "$reports"
+rm -f "$results"/clock_trim*.swaps "$results"/6_1_fill.* "$reports"/clock_trim*
+export EIS_TRIM_DB=$eco/6_final.odb EIS_TRIM_SPEF=$eco/6_final.spef
+export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
+summary=$reports/clock_trim_summary.rpt
+openroad_run() { openroad -no_init -no_splash -exit "$@"; }
+
+# BALANCE AT TYPICAL
+# The goal lies 10 ps inside the budget. On revision A's r20 database the trim ran out of swaps at
+# 57.6 ps before reaching it.
+EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SUMMARY=$reports/clock_trim_balance.rpt \
+  EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 \
+  openroad_run "$scripts/clock_trim.tcl" > "$reports/clock_trim_balance.log" 2>&1
+
+# REPAIR AT SLOW AND FAST
+EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SWAPS_OUT=$results/clock_trim_repaired.swaps \
+  EIS_TRIM_REPAIR_SUMMARY=$reports/clock_trim_repair.rpt EIS_TRIM_REPAIR_ROUNDS=60 \
+  openroad_run "$scripts/clock_trim_repair.tcl" > "$reports/clock_trim_repair.log" 2>&1
+
+# CHECKS
+# Every corner in both modes, one session each, two at a time to leave memory for a detailed route
+# beside them. A session that fails to finish, or a report without its verdict, withholds the trim.
+count=$(wc -l < "$results/clock_trim_repaired.swaps")
+verdict=PASS
+check() {
+  EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$count EIS_TRIM_CORNER=$1 \
+    EIS_TRIM_MODE=$2 EIS_TRIM_CHECK=$reports/clock_trim_check_$1_$2.rpt \
+    openroad_run "$scripts/clock_trim_check.tcl" > "$reports/clock_trim_check_$1_$2.log" 2>&1
+}
+for corner in SS TT FF; do
+  check $corner func & func=$!
+  check $corner shift & shift=$!
+  wait $func || verdict=FAIL
+  wait $shift || verdict=FAIL
+  for mode in func shift; do
+    grep -qx "PASS $corner $mode" "$reports/clock_trim_check_${corner}_$mode.rpt" || verdict=FAIL
+  done
+done
+
+# APPLY
+applied=$([ $verdict = PASS ] && echo "$count" || echo 0)
+EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$applied EIS_TRIM_OUT=$results/6_1_fill.odb \
+  openroad_run "$scripts/clock_trim_apply.tcl" > "$reports/clock_trim_apply.log" 2>&1
+cp "$eco/6_1_fill.sdc" "$results/6_1_fill.sdc"
+{
+  grep -h "^routed\|^trimmed" "$reports/clock_trim_balance.rpt"
+  grep -h "^repaired" "$reports/clock_trim_repair.rpt"
+  cat "$reports"/clock_trim_check_*.rpt | grep -v "^  "
+  echo "checks $verdict: $applied of $count swaps applied"
+} > "$summary"
+cat "$summary"

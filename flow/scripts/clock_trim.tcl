@@ -1,0 +1,148 @@
+# Swaps between LVT and SLVT keep a clock cell's footprint and pins, so the routing and its
+# extraction stay valid and the skew reached here is the one that the clock report measures. One
+# corner is loaded, so that no latency mixes corners.
+namespace eval eis_trim {
+  variable root [file normalize [file join [file dirname [info script]] ../..]]
+}
+
+if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
+set libs $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach file [lsort [glob $libs/asap7sc7p5t_*_${vt}_TT_nldm_2*]] { read_liberty $file }
+}
+foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libs/$macro.lib }
+read_db $::env(EIS_TRIM_DB)
+set ::clock_tree_built 1
+read_sdc $eis_trim::root/flow/constraints/eis_func.sdc
+source $eis_trim::root/flow/scripts/set_rc.tcl
+read_spef $::env(EIS_TRIM_SPEF)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set summary [open $::env(EIS_TRIM_SUMMARY) w]
+
+proc eis_trim::clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm isInputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc eis_trim::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# The clock path of a register pin, from its driving cell up to the root, as database instances
+proc eis_trim::path {pin} {
+  set cells {}
+  set inst [eis_trim::driver [[sta::sta_to_db_pin $pin] getNet]]
+  while {$inst ne ""} {
+    lappend cells $inst
+    set input [eis_trim::clock_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set inst [eis_trim::driver [$input getNet]]
+  }
+  return $cells
+}
+
+# REGISTERS
+# The clock report's register pins of clk_core: every clock pin but the macros'.
+set registers {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend registers $pin
+}
+if {$registers eq {}} { error "no register clock pins of clk_core" }
+
+proc eis_trim::skew {registers} {
+  set early 1e9
+  set late -1e9
+  foreach pin $registers {
+    set minimum [get_property $pin arrival_min_rise]
+    set maximum [get_property $pin arrival_max_rise]
+    if {$minimum eq "" || $maximum eq ""} { error "[get_full_name $pin] has no clock arrival" }
+    if {$minimum < $early} {
+      set early $minimum
+      set earliest $pin
+    }
+    if {$maximum > $late} {
+      set late $maximum
+      set latest $pin
+    }
+  }
+  list [expr {$late - $early}] $early $late $earliest $latest
+}
+
+# The other flavour of a clock cell, or "" where it has none
+proc eis_trim::flavour {inst to} {
+  set name [[$inst getMaster] getName]
+  set from [dict get {SL L L SL} $to]
+  if {![regexp "^(.*_ASAP7_75t_)$from\$" $name -> stem]} { return "" }
+  set master [[ord::get_db] findMaster ${stem}$to]
+  expr {$master eq "NULL" ? "" : $master}
+}
+
+# TRIM
+# Each round tries every LVT cell on the latest register's own clock path as SLVT and every SLVT
+# cell on the earliest register's own path as LVT, and keeps the swap that lowers the skew most.
+# Where several registers share the extreme arrival, a swap that moves this one without worsening
+# the other side also counts.
+set goal $::env(EIS_TRIM_GOAL)
+lassign [eis_trim::skew $registers] skew early late earliest latest
+puts $summary [format "routed     register skew at typical %.1f ps (early %.1f, late %.1f ps), goal %.1f ps" \
+  $skew $early $late $goal]
+set swaps [open $::env(EIS_TRIM_SWAPS) w]
+set count 0
+for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr round} {
+  set late_path [eis_trim::path $latest]
+  set early_path [eis_trim::path $earliest]
+  set candidates {}
+  foreach inst $late_path {
+    if {$inst ni $early_path} { lappend candidates $inst SL }
+  }
+  foreach inst $early_path {
+    if {$inst ni $late_path} { lappend candidates $inst L }
+  }
+  set own_late [get_property $latest arrival_max_rise]
+  set own_early [get_property $earliest arrival_min_rise]
+  set best ""
+  foreach {inst to} $candidates {
+    set master [eis_trim::flavour $inst $to]
+    if {$master eq ""} continue
+    set before [$inst getMaster]
+    $inst swapMaster $master
+    set trial [eis_trim::skew $registers]
+    set moved [expr {$to eq "SL" ? $own_late - [get_property $latest arrival_max_rise]
+                                  : [get_property $earliest arrival_min_rise] - $own_early}]
+    $inst swapMaster $before
+    lassign $trial trial_skew trial_early trial_late
+    set other_kept [expr {$to eq "SL" ? $trial_early >= $early - 0.05 : $trial_late <= $late + 0.05}]
+    if {!($trial_skew < $skew - 0.05 || ($trial_skew <= $skew + 0.01 && $other_kept && $moved > 0.5))} continue
+    if {$best eq "" || $trial_skew < [lindex $best 1 0] - 0.05 ||
+        ($trial_skew <= [lindex $best 1 0] + 0.05 && $moved > [lindex $best 3])} {
+      set best [list $inst $trial $master $moved]
+    }
+  }
+  if {$best eq ""} {
+    puts $summary [format "no swap on the clock paths of %s (late) or %s (early) lowers the skew" \
+      [get_full_name $latest] [get_full_name $earliest]]
+    break
+  }
+  lassign $best inst trial master
+  set from [[$inst getMaster] getName]
+  $inst swapMaster $master
+  incr count
+  puts $swaps [list [$inst getName] $from [$master getName] [format %.2f [lindex $trial 0]]]
+  puts $summary [format "swap %3d   %-52s %s -> %s  skew %.1f ps" $count [$inst getName] $from \
+    [$master getName] [lindex $trial 0]]
+  lassign $trial skew early late earliest latest
+}
+close $swaps
+lassign [eis_trim::skew $registers] skew early late earliest latest
+puts $summary [format "trimmed    register skew at typical %.1f ps (early %.1f, late %.1f ps), %d cells swapped" \
+  $skew $early $late $count]
+puts $summary "earliest   [get_full_name $earliest]"
+puts $summary "latest     [get_full_name $latest]"
+close $summary
