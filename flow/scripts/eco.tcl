@@ -130,7 +130,7 @@ if {[info exists ::env(EIS_ECO_ONLY_FAILING)] && $::env(EIS_ECO_ONLY_FAILING)} {
     puts $summary "result: nothing to repair"
     close $summary
     puts [read [set channel [open $reports/${stem}_summary.rpt]]][close $channel]
-    return
+    exit 0
   }
   puts $summary "misses: [join $misses {, }]"
 }
