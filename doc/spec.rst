@@ -1005,11 +1005,15 @@ The macros are balanced to the registers' mean arrival, and their hold is met wi
 at their inputs (see Hold at the macros). The clock report (scripts/clock_report.tcl) measures
 the skew on the routed database and fails over the budget.
 
-The tree step balances on placement parasitics, which miss the routed clock wires by 12 ps per
-leaf buffer on revision A and by up to 150 ps on revision B's detoured profile clocks. The
-closing stage therefore balances once more on the extraction, before its repair, by swapping
-late-side clock cells from LVT to SLVT. A swap keeps the footprint and every wire, so the
-extraction stays valid, but it can only pull the late side in.
+The tree is balanced after global route, on the global route's parasitics, which still miss the
+extracted leaf groups by 5 to 6.5 ps of standard deviation and 27 to 45 ps from end to end. The
+last balance is therefore made on the extraction, after the closing stage, by the clock trim. It
+swaps clock cells between LVT and SLVT, which keeps every footprint and wire, so the extraction
+stays valid and the trim's own skew figure is the clock report's. It pulls the latest registers
+in and pushes the earliest out where their own clock paths allow, then mends the setup and hold
+that this costs by further swaps on the missing paths' own clock branches (a macro's branch
+first, since it moves no register), and applies the swaps only if every corner and mode keeps
+5 ps of setup, 2 ps of hold and the port registers within 42.1 ps of their mean.
 
 Verification plan
 =================

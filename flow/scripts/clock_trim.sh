@@ -6,7 +6,7 @@ set -euo pipefail
 eco=$1 results=$2 reports=$3
 scripts=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$results" "$reports"
-rm -f "$results"/clock_trim*.swaps "$results"/6_1_fill.* "$reports"/clock_trim*
+rm -f "$results"/clock_trim*.swaps "$results"/clock_trim_early.txt "$results"/6_1_fill.* "$reports"/clock_trim*
 export EIS_TRIM_DB=$eco/6_final.odb EIS_TRIM_SPEF=$eco/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
 summary=$reports/clock_trim_summary.rpt
@@ -14,14 +14,14 @@ openroad_run() { openroad -no_init -no_splash -exit "$@"; }
 
 # BALANCE AT TYPICAL
 # The goal lies 10 ps inside the budget. On revision A's r20 database the trim ran out of swaps at
-# 57.6 ps before reaching it.
+# 57.6 ps before reaching it. The band is one swap (up to 3.8 ps at typical).
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SUMMARY=$reports/clock_trim_balance.rpt \
-  EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 \
+  EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 EIS_TRIM_EARLY=$results/clock_trim_early.txt EIS_TRIM_EARLY_BAND=4 \
   openroad_run "$scripts/clock_trim.tcl" > "$reports/clock_trim_balance.log" 2>&1
 
 # REPAIR AT SLOW AND FAST
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SWAPS_OUT=$results/clock_trim_repaired.swaps \
-  EIS_TRIM_REPAIR_SUMMARY=$reports/clock_trim_repair.rpt EIS_TRIM_REPAIR_ROUNDS=60 \
+  EIS_TRIM_EARLY=$results/clock_trim_early.txt EIS_TRIM_REPAIR_SUMMARY=$reports/clock_trim_repair.rpt EIS_TRIM_REPAIR_ROUNDS=60 \
   openroad_run "$scripts/clock_trim_repair.tcl" > "$reports/clock_trim_repair.log" 2>&1
 
 # CHECKS

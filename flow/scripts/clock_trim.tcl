@@ -143,6 +143,19 @@ close $swaps
 lassign [eis_trim::skew $registers] skew early late earliest latest
 puts $summary [format "trimmed    register skew at typical %.1f ps (early %.1f, late %.1f ps), %d cells swapped" \
   $skew $early $late $count]
+
+# Registers within one swap of the earliest arrival, which the repair after the trim must not
+# pull in.
+set band [open $::env(EIS_TRIM_EARLY) w]
+set count_early 0
+foreach pin $registers {
+  if {[get_property $pin arrival_min_rise] < $early + $::env(EIS_TRIM_EARLY_BAND)} {
+    puts $band [[[sta::sta_to_db_pin $pin] getInst] getName]
+    incr count_early
+  }
+}
+close $band
+puts $summary [format "early      %d registers within %s ps of the earliest" $count_early $::env(EIS_TRIM_EARLY_BAND)]
 puts $summary "earliest   [get_full_name $earliest]"
 puts $summary "latest     [get_full_name $latest]"
 close $summary

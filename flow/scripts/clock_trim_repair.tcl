@@ -72,6 +72,21 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   foreach cell [eis_trim::clock_path [[sta::sta_to_db_pin $pin] getInst]] { dict incr below [$cell getName] }
 }
 
+# Cells above the registers that set the earliest arrival. Pulling them in would raise the skew
+# that the trim reached (r21: a left_gclk leaf taken for a 1.4 ps hold miss raised revision A's
+# from 58.9 to 60.7 ps).
+set holding {}
+set channel [open $::env(EIS_TRIM_EARLY)]
+foreach name [split [read $channel] "\n"] {
+  if {$name eq ""} continue
+  set register [$block findInst $name]
+  if {$register eq "NULL"} { error "no register $name" }
+  foreach cell [eis_trim::clock_path $register] {
+    dict set holding [$cell getName] 1
+  }
+}
+close $channel
+
 proc eis_trim::instance {pin} {
   set db_pin [sta::sta_to_db_pin $pin]
   expr {$db_pin eq "NULL" ? "" : [$db_pin getInst]}
@@ -108,7 +123,7 @@ for {set round 1} {$round <= $::env(EIS_TRIM_REPAIR_ROUNDS)} {incr round} {
   lassign [expr {$kind eq "min" ? [list $capture_path $launch_path] : [list $launch_path $capture_path]}] own other
   set candidates {}
   foreach cell $own {
-    if {$cell in $other} continue
+    if {$cell in $other || [dict exists $holding [$cell getName]]} continue
     if {![regexp {^(.*_ASAP7_75t_)L$} [[$cell getMaster] getName] -> stem]} continue
     set faster [$db findMaster ${stem}SL]
     if {$faster eq "NULL"} continue
