@@ -27,10 +27,12 @@ EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SWAPS_OUT=$results/clock_trim_
 # CHECKS
 # Every corner in both modes, one session each, two at a time to leave memory for a detailed route
 # beside them. A session that fails to finish, or a report without its verdict, withholds the trim.
+# The repair aims at 2 ps of hold, and the check accepts 1 ps: on r20's databases of both revisions
+# the checks gave sign-off's own setup and hold to 0.1 ps.
 count=$(wc -l < "$results/clock_trim_repaired.swaps")
 verdict=PASS
 check() {
-  EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$count EIS_TRIM_CORNER=$1 \
+  EIS_TRIM_HOLD_MARGIN=1 EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$count EIS_TRIM_CORNER=$1 \
     EIS_TRIM_MODE=$2 EIS_TRIM_CHECK=$reports/clock_trim_check_$1_$2.rpt \
     openroad_run "$scripts/clock_trim_check.tcl" > "$reports/clock_trim_check_$1_$2.log" 2>&1
 }
