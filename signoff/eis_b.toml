@@ -58,20 +58,20 @@ says = "RESET-X FAIL"
 [[fault]]
 name = "views_lef_pin"
 build = "tests/faults/damage_views.sh lef_pin build/eis_b"
-command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/trim openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL lef_pins"
 needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "views_lib_pin"
 build = "tests/faults/damage_views.sh lib_pin build/eis_b"
-command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/trim openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL lib_pins_TT"
 needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]
 
 [[fault]]
 name = "views_fast_corner"
 build = "tests/faults/damage_views.sh fast_corner build/eis_b"
-command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/eco openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
+command = "EIS_VIEWS_DB=build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb EIS_VIEWS_DIR=build/eis_b/results/asap7/kaituna_eis/trim openroad -threads 4 -no_init -no_splash -exit scripts/check_views.tcl"
 says = "FAIL corner_order"
 needs = ["build/eis_b/results/asap7/kaituna_eis/trim/6_final.odb"]
