@@ -17,8 +17,11 @@ setup at SS and +4.8 ps of hold at FF, and revision B +13.6 ps and +0.5 ps. No p
 signed off yet, because the register skew of clk_core at typical is over the specification's 60 ps
 on both (see Revision B). In r20 both revisions went through the closing stage again with a step
 for early port registers, and both pass setup (+15.1 ps on revision A, +16.3 ps on revision B),
-hold (+4.5 and +2.9 ps) and every port register's clock limit at sign-off. The models committed
-in views/eis_a and views/eis_b are from r20, and the figures below are r19's unless marked.
+hold (+4.5 and +2.9 ps) and every port register's clock limit at sign-off. In r21 both went
+through the clock trim, which swaps clock cells between LVT and SLVT after the closing stage.
+Revision A's register skew is then 58.9 ps, within the budget, with +5.5 ps of setup and +1.4 ps
+of hold at sign-off, and revision B's 68.2 ps, with +13.9 and +2.7 ps. The models committed in
+views/eis_a and views/eis_b are from r21, and the figures below are r19's unless marked.
 
 Clocks
 ======
@@ -426,9 +429,9 @@ revision A's synthesized netlist, with only buffers, sizing and scan order chang
 revision A's interface, registers, constraints and chain lengths. Its macros may sit at other
 places, and its clock tree keeps every clock wire out of the profile row.
 
-After its closing stage in r19 revision B has +13.6 ps of setup at SS. Its register skew of
-clk_core at typical is 105.5 ps (revision A 89.5 ps), and both are over the 60 ps of the
-specification, section Clock trees.
+After its closing stage in r19 revision B has +13.6 ps of setup at SS. After its clock trim in
+r21 its register skew of clk_core at typical is 68.2 ps (revision A 58.9 ps), over the 60 ps of
+the specification, section Clock trees.
 
 Hand-off views
 ==============

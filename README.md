@@ -7,54 +7,51 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-<img src="runs/img/r20_closing_a.png" alt="Revision A after the closing stage" width="600">
+<img src="runs/img/r21_trim_a.png" alt="Revision A after the clock trim" width="600">
 
-Revision A after detailed routing and the closing stage (run r20), signal metals M2 to M7. The
+Revision A after detailed routing, the closing stage and the clock trim (run r21), signal metals M2 to M7. The
 four profile macros lie along the north edge and the bank groups of the two streams along the
 south edge, with the logic between them.
 
 ## Status
 
-Nothing is signed off. The figures below come from run r20 (commits ae1016b for revision A and
-0a1c117 for revision B, both built with the closing stage of commit efe7ccd), unless a cell names
-another run. Both revisions went through their closing stage, views and a whole sign-off run.
-Every sign-off check passes on both except two items that stay open:
+Nothing is signed off. The figures below come from run r21 (revision A's trim stage at commit
+cb2f439, revision B's at 54dcce2, both on closing stages of commit 3f840e7's flow), unless a cell
+names another run. r21 added the clock trim, a stage after the closing stage that swaps clock
+cells between LVT and SLVT on the extraction (runs/r21_clock_trim.rst).
 
-- The register skew of clk_core is 88.9 ps (A) and 105.6 ps (B) at typical after routing,
-  against the specification's 60 ps, so the skew fault of each sign-off run cannot be judged
-  (its clean copy already fails the clock report).
-- Revision B's frozen logic item counts its own scan order as a logic change (a 'tool:' row).
-
-New in r20: the closing stage buffers the clock pin of a port register that is more than 30 ps
-before the port registers' mean arrival at SS. It moved revision A's one port register from
-45.2 ps early (over the 42.1 ps limit) to within 29.1 ps. Its second round judges slew against
-320 ps. The closing stage has changed once since (commit 8da4aee, the slew sizing reaches
-output ports), so both revisions' closing stages are out of date against the committed flow.
+- Revision A now meets the register skew budget (58.9 ps at typical, from 88.9 ps), and sign-off's
+  slack, clocks and electrical checks pass on the trimmed database. Its whole sign-off run has not
+  been made, so its skew fault is not judged yet, and its own clock report fault did not fail on
+  the trimmed database (a listed miss).
+- Revision B's skew is 68.2 ps (from 105.6 ps), still over the budget. Its whole sign-off run
+  passes every check except its frozen tool row and the faults check, whose three views faults
+  named the wrong folder (fixed in commit 1299ea9, not run again) and whose skew fault is open.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +15.1 ps (u_profile/corr_stream_q into the correlator); scan outputs +33.9 ps | +16.3 ps (u_profile/corr_swap_q into u_correlator/cur_entry[6]); scan outputs +18.9 ps | r20 sign-off, ae1016b (A), 0a1c117 (B) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +4.5 ps at FF (SS +5.2 ps, TT +7.3 ps) | worst +2.9 ps at SS (scan_in[1] into a chain head), FF +5.3 ps | r20 sign-off, ae1016b, 0a1c117 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +5.5 ps (r20 before the trim: +15.1 ps) | +13.9 ps (r20: +16.3 ps) | r21 sign-off (A: slack check only) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +1.4 ps at FF | worst +2.7 ps | r21 sign-off (A: slack check only) |
 | Slew at every pin | at most 320 ps | no pin over, worst 287.2 ps | no pin over, worst 292.0 ps | r20 sign-off, ae1016b, 0a1c117 |
-| Register skew of clk_core, typical, routed | at most 60 ps | 88.9 ps (insertion 295.0 to 383.9 ps, mean 339.5 ps); best 78.2 ps (r17, old netlist) | 105.6 ps (280.1 to 385.7 ps, mean 327.1 ps) | r20 clock reports, ae1016b, 0a1c117 |
-| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r20 clock reports |
-| Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 29.1 ps at SS (r19: 45.2 ps) | 31.8 ps at SS | r20 sign-off (clocks) |
+| Register skew of clk_core, typical, routed | at most 60 ps | 58.9 ps (insertion 300.6 to 359.5 ps, mean 331.1 ps) | 68.2 ps (283.7 to 351.9 ps) | r21 clock reports |
+| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r21 clock reports |
+| Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 13.7 ps (r20: 29.1 ps) | 21.0 ps (r20: 31.8 ps) | r21 sign-off (clocks) |
 | Macro clocks against the registers, typical | reported | macro mean 0.3 ps before the register mean | macro mean 15.9 ps after the register mean | r20 clock reports |
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | 1.0000 (same RTL) | r18 make bench, c629e8d; r20 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries, 2,971 and 7,051 cycles) | 31,611 cycles | r20 sign-off (goals) |
 | Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | 55,858 um2 (304.2 x 183.6 um) | r20 sign-off (goals) |
 | Utilization (netlist cells and macros over the core) | A 50%, B 56% | 49.98% (the closing-stage database 51.85%) | 56.01% (the closing-stage database 58.26%) | r20 floorplan checks |
 | Size | about 50,000 instances (locked limit 100,000 cells) | 85,103 cells after the closing stage, 70,797 by sign-off's count (buffers and ties aside) | 86,637 cells after the closing stage | r20 floorplan checks and sign-off (size) |
-| SLVT share | at most 28% of instances | 2.8% | 2.1% | r20 floorplan checks |
+| SLVT share | at most 28% of instances | 3.0% | 2.2% | r21 floorplan checks |
 | Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; flow/pins_a.csv equals the table written from this database | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | r20 floorplan checks and pin table comparison |
 | Signal routing M1 to M7, M8 and M9 power only |  | signals on M2 to M7 | signals on M2 to M7 | r20 floorplan checks and sign-off (routing) |
 | DRC, LVS, router violations | none | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | r20 sign-off |
-| Static IR drop | at most 3% per rail | 1.41% VDD, 1.09% VSS at 162.8 mW | 1.74% VDD, 1.57% VSS at 161.4 mW | r20 sign-off |
+| Static IR drop | at most 3% per rail | 1.41% VDD, 1.09% VSS at 162.8 mW (r20, before the trim) | 1.82% at 161.6 mW | r20 (A) and r21 (B) sign-off |
 | RTL against the routed netlist (rtl check) | pass | pass (28 of 34,748 compare points rest on 20,000 random cycles) | pass (the same) | r20 sign-off |
 | Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passes (10,597 registers, 153 outputs, 2,260 macro inputs); frozen pin order passes, logic open (tool row, 10,451 scan-input changes) | r20 sign-off of revision B |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r18 make coverage; r20 sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r18 make mutants; r20 sign-off (mutants) |
-| Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r20 (Liberty rewritten, LEF unchanged); views check passed and caught its three faults; sign-off's rebuilt check passed | views/eis_b from r20; the same checks passed | r20 make views views-fault and sign-off (rebuilt) |
+| Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r21 after the trim (Liberty rewritten, LEF unchanged); views check passed and caught its three faults | views/eis_b from r21 after the trim; views check passed; sign-off's rebuilt check passed | r21 make views views-fault, sign-off of B (rebuilt) |
 
 The figures of each run are in the runs record (runs/index.rst and one record a run).
 
@@ -62,7 +59,7 @@ The figures of each run are in the runs record (runs/index.rst and one record a 
 
 | Exit criterion | How it is shown | Result |
 | --- | --- | --- |
-| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | not met: the register skew of clk_core (both revisions) and revision B's frozen tool row; every other sign-off check passes on both (r20) |
+| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | not met: revision B's register skew (68.2 ps) and frozen tool row; revision A meets the skew after the trim but has no whole run of it yet (r21) |
 | One pixel per clock sustained across strips of both streams | bench test `workload` (both streams at 512 x 64, several strips each, NoC latency 2,000 cycles), figure `pixels_per_clock` | 1.0000 (r18 `make bench`, commit c629e8d; the bench check passed in both revisions' sign-off runs in r20) |
 | Correction latency on small frames, scaling by profile length within 40,000 cycles | bench test `latency` (256 x 16 and 1024 x 64, 136 and 544 profile entries), and sign-off's goals check, which extrapolates to 4K | 2,971 and 7,051 cycles, 31,611 cycles at 4K (r18 `make bench`; goals check passed in r20) |
 | Revision B's netlist equivalent to revision A's, and its west, south and east pins at revision A's coordinates | sign-off's equiv (revision B's final netlist against revision A's synthesized netlist) and frozen pin_order, and the floorplan check against the committed pin table `flow/pins_a.csv`; faults pin_table_moved (moved pin) | equiv passed and frozen pin order passed (r20, 0a1c117); the floorplan check found every west, south and east pin as in the table (r20); pin_table_moved caught in both revisions' faults checks (r20). The frozen logic item is open (tool row) |
@@ -93,6 +90,10 @@ Closed at this commit:
   rerouted too, and the detailed routes of both revisions take one lock file.
 - Both revisions pass setup, hold, slew, port-register skew, LVS, DRC, IR and every other
   sign-off check in whole runs (r20), apart from the two open items below.
+- The clock trim (`make trim`, after the closing stage): clock cells swapped between LVT and
+  SLVT on the extraction to balance the register arrivals at typical, the slack that this costs
+  mended by swaps on the missing paths' own clock branches, and every corner and mode checked
+  before any swap is applied (r21). Sign-off, the views and the own checks read its database.
 - Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF,
   committed in views/eis_a and views/eis_b (r20), compared with the rebuilt ones by sign-off,
   and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
@@ -113,31 +114,27 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
-- Register skew of clk_core, against the 60 ps budget at typical, routed, which counts the 5%
-  OCV of the whole insertion delay on each side: revision A 88.9 ps and revision B 105.6 ps
-  after their closing stages (r20); the best figure is 78.2 ps (revision A, r17, old netlist).
-  Four attempts on revision A: buffers added and bypassed on the extraction (85.1 ps, broke
-  setup, r14), SLVT swaps of late-side clock cells in the closing stage (84.6 ps, -7.6 ps of
-  setup, r16, off), the balance at global route (78.2 ps, r17, in the flow), and the same
-  balance on layer RC fitted to the extraction (r18, 88.5 ps routed). What limits it: the global
-  route's estimate differs from the extraction per leaf group by 5 to 6.5 ps of standard
-  deviation and 27 to 45 ps from end to end, and about 50 ps of the skew is the derates and the
-  spread inside the groups at an insertion near 330 ps. A balance on the extraction in the
-  closing stage that keeps the repairs' setup margin, or a tree with less insertion, is what is
-  left. Until the skew is met, the skew fault of each sign-off run cannot be judged.
+- Revision A's trimmed database has had no whole sign-off run, so its skew fault
+  (clock_leaf_delayed) is not judged, and `make clock-report-fault` did not fail on it (the
+  delayed leaf left the skew at 58.9 ps; cause not found). Its margins after the trim are
+  small: +5.5 ps of setup and +1.4 ps of hold at sign-off.
+- Register skew of revision B: 68.2 ps after its trim (r21), against 60 ps. Five attempts (four
+  on revision A from r14 to r18, and the trim of r21 on both). The earliest register has no SLVT
+  cell on its own clock path to give back, so the early groups need delay cells and a reroute.
+  Revision B's trim ran at commit 54dcce2 and is out of date against the trim's later repair and
+  check changes.
+- Revision B's three views faults named the closing stage's folder and errored in r21 (fixed in
+  1299ea9, not run again).
+- The closing stage reads its constraints before the extraction, so the port references pick
+  their register on timing without wires. The trim's checks, which read the extraction first,
+  gave sign-off's own figures, where the closing stage had shown -15.9 ps of hold on revision B's
+  scan_in[1] path that sign-off never had. The closing stage is not changed yet.
 - Revision B: the frozen check counts its own scan order as a logic change (a 'tool:' row,
   tried again with signoff 1.6d from r15 to r20; 10,451 changes on the new netlist, every one a
   scan input; the scan shift simulation stands in). The east-pair floorplan was stopped at
   placement (r13).
-- The closing stage changed after r20 (commit 8da4aee): its slew sizing now reaches output
-  ports, which it had skipped, so that revision A's noc_araddr[12] (324.0 ps in the flow's own
-  timing with its 5 fF load) started a second round that could not mend it. Sign-off does not
-  read port slews. Both revisions' closing stages are out of date against it and have not been
-  run with it.
-- The flow's timing leaves scan_en free, and in revision B's second round it showed -4.4 ps of
-  setup (scan_out[9]) and -15.9 ps of hold (scan_in[1] into a chain head) at SS that the repair
-  did not mend; sign-off, which sets scan_en per mode, passes both paths. The scan outputs are
-  the tightest output paths because the stitch order ends each chain far from its scan_out pin.
+- The scan outputs are the tightest output paths because the stitch order ends each chain far
+  from its scan_out pin.
 - Detailed routing takes 35 to 38 GB whatever the number of nets it routes (the closing stage's
   reroutes too), so only one fits on this 47 GB machine at a time; the route and closing stages
   wait for each other on a lock file. The first closing-stage route of each revision stops on
@@ -181,12 +178,12 @@ folder whose inputs have changed rebuilds every later stage there.
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
 (LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`, and
 collected with the GDS, netlist, SPEF and mode SDCs in `build/eis_a/handoff`),
-`eco` (the closing stage), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
+`eco` (the closing stage), `trim` (the clock trim), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
 revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
 date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
 the copy is byte-identical. A stage runs again only when the content of its inputs changes. Other targets:
 `make bench`, `coverage`, `mutants`, `early`, `check-floorplan`, `reset-x`, `scan-shift`,
-`views-fault`, `clock-report` and `clock-report-fault` (on the closing stage's database), and
+`views-fault`, `clock-report` and `clock-report-fault` (on the trim stage's database), and
 `clock-rc` (the clock layers' RC fitted to the final stage's extraction by
 `scripts/clock_rc_fit.py`, written into the build folder to compare with the committed
 `flow/scripts/grt_clock_rc.tcl`; it needs Python's numpy).
@@ -219,7 +216,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(88.9 ps on revision A and 105.6 ps on revision B in r20), because its clean copy fails the clock report too. Every revision B fault except
+(105.6 ps on revision B in r20 and 68.2 ps after its trim in r21), because its clean copy fails the clock report too. Revision A's trimmed database (58.9 ps) passes the clock report, and no whole run has judged its fault yet. Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
