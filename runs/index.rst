@@ -198,10 +198,10 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - A: 85,103 cells, 49.98% (netlist), skew 88.9 ps, port registers 29.1 ps (limit 42.1); B: 86,637 cells, 56.01% (netlist), 58.26% (database), skew 105.6 ps, port registers 31.8 ps
    * - r21 clock trim after the closing stage (LVT and SLVT swaps on the extraction); both closing stages on the committed flow
      - 54dcce2, 8c3b303, cb2f439 (trim), 3f840e7 (closing stage), 1299ea9 (views faults)
-     - A: closing stage, trim, views, own checks, sign-off slack, clocks and electrical; B: closing stage, trim, views, own checks, whole sign-off run
+     - A and B: closing stage, trim, views, own checks, whole sign-off run
      - A: +5.5 (sign-off); B: +13.9 (sign-off)
      - A: 0; B: 0
      - A: +1.4 fast; B: +2.7
      - 0
-     - B: DRC pass, LVS pass; A: not run
+     - A and B: DRC pass, LVS pass
      - A: 85,078 cells, 49.98% (netlist), skew 58.9 ps (r20 88.9), port registers 13.7 ps; B: 86,637 cells, skew 68.2 ps (r20 105.6), port registers 21.0 ps

@@ -196,8 +196,20 @@ Sign-off's slack, clocks and electrical checks on it (``--only slack,clocks,elec
 (setup +5.5 ps, hold +1.4 ps, port registers 13.7 ps from their mean, clock-pin slew 31.4 ps).
 The floorplan check passed (49.98%, SLVT 3.0% of 85,078 cells), the pin table written from it
 equals ``flow/pins_a.csv``, and the scan shift simulation passed on all 16 chains. The views were
-written and read back, and the models are committed in views/eis_a. No whole sign-off run of
-this database ended within the session.
+written and read back, and the models are committed in views/eis_a.
+
+Revision A's whole sign-off run on the trimmed database (``--record``, 6 jobs, 50 minutes), made
+with the views faults still naming the closing stage's folder::
+
+    FAIL  faults       3 of 7 items passed, 719 s
+            fail views_lef_pin: the command exited with 0 and did not print 'FAIL lef_pins'
+            fail clock_leaf_delayed: the command exited with 0 and did not print 'FAIL typical clk_core register skew' [open: ...]
+    SIGNOFF FAIL eis_a (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+Every other check passed, LVS and DRC among them. The views faults damaged the views in the trim
+folder while their check read the closing stage's folder, so they were not caught (fixed in
+1299ea9, not run again). The skew fault was judged for the first time and was not caught: the
+clock report passed with the delayed leaf.
 
 ``make clock-report-fault`` did not fail on the trimmed database: with six buffers in front of
 ``clkbuf_leaf_0_clk_core_regs`` the report still read 58.9 ps. On r20's untrimmed database the
@@ -233,12 +245,12 @@ same target failed as it must. The cause is not yet found, and it is listed as a
      - 21.0 ps
    * - IR drop, VDD
      - 1.41%
-     - not run
+     - passed (csv row)
      - 1.74%
      - 1.82% at 161.6 mW
 
-Not run or open after this run: the whole sign-off run of revision A's trimmed database (so its
-skew fault is not judged), the views faults of revision B at the fixed path, the cause of
+Not run or open after this run: the skew fault of revision A, which its whole run judged and
+did not catch, the views faults of revision B at the fixed path, the cause of
 ``make clock-report-fault`` passing on revision A's trimmed database, and revision B's skew.
 Revision B's trim stage ran at commit 54dcce2, so it is out of date against the repair and check
 changes of 8c3b303 and cb2f439. Revision A's trim stage is current at cb2f439.

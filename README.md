@@ -20,10 +20,11 @@ cb2f439, revision B's at 54dcce2, both on closing stages of commit 3f840e7's flo
 names another run. r21 added the clock trim, a stage after the closing stage that swaps clock
 cells between LVT and SLVT on the extraction (runs/r21_clock_trim.rst).
 
-- Revision A now meets the register skew budget (58.9 ps at typical, from 88.9 ps), and sign-off's
-  slack, clocks and electrical checks pass on the trimmed database. Its whole sign-off run has not
-  been made, so its skew fault is not judged yet, and its own clock report fault did not fail on
-  the trimmed database (a listed miss).
+- Revision A now meets the register skew budget (58.9 ps at typical, from 88.9 ps). Its whole
+  sign-off run on the trimmed database passes 29 checks and fails only the faults check: the
+  three views faults named the wrong folder (fixed in commit 1299ea9, not run again), and the
+  skew fault was not caught, because the clock report passed with the delayed leaf (a listed
+  miss, not yet understood).
 - Revision B's skew is 68.2 ps (from 105.6 ps), still over the budget. Its whole sign-off run
   passes every check except its frozen tool row and the faults check, whose three views faults
   named the wrong folder (fixed in commit 1299ea9, not run again) and whose skew fault is open.
@@ -59,7 +60,7 @@ The figures of each run are in the runs record (runs/index.rst and one record a 
 
 | Exit criterion | How it is shown | Result |
 | --- | --- | --- |
-| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | not met: revision B's register skew (68.2 ps) and frozen tool row; revision A meets the skew after the trim but has no whole run of it yet (r21) |
+| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | not met: revision B's register skew (68.2 ps) and frozen tool row; revision A meets the skew after the trim, and its whole run fails only the faults check (r21) |
 | One pixel per clock sustained across strips of both streams | bench test `workload` (both streams at 512 x 64, several strips each, NoC latency 2,000 cycles), figure `pixels_per_clock` | 1.0000 (r18 `make bench`, commit c629e8d; the bench check passed in both revisions' sign-off runs in r20) |
 | Correction latency on small frames, scaling by profile length within 40,000 cycles | bench test `latency` (256 x 16 and 1024 x 64, 136 and 544 profile entries), and sign-off's goals check, which extrapolates to 4K | 2,971 and 7,051 cycles, 31,611 cycles at 4K (r18 `make bench`; goals check passed in r20) |
 | Revision B's netlist equivalent to revision A's, and its west, south and east pins at revision A's coordinates | sign-off's equiv (revision B's final netlist against revision A's synthesized netlist) and frozen pin_order, and the floorplan check against the committed pin table `flow/pins_a.csv`; faults pin_table_moved (moved pin) | equiv passed and frozen pin order passed (r20, 0a1c117); the floorplan check found every west, south and east pin as in the table (r20); pin_table_moved caught in both revisions' faults checks (r20). The frozen logic item is open (tool row) |
@@ -114,9 +115,9 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
-- Revision A's trimmed database has had no whole sign-off run, so its skew fault
-  (clock_leaf_delayed) is not judged, and `make clock-report-fault` did not fail on it (the
-  delayed leaf left the skew at 58.9 ps; cause not found). Its margins after the trim are
+- Revision A's skew fault (clock_leaf_delayed) was judged in its whole run of r21 and not caught,
+  and `make clock-report-fault` did not fail either (the delayed leaf left the skew at 58.9 ps;
+  cause not found). Its margins after the trim are
   small: +5.5 ps of setup and +1.4 ps of hold at sign-off.
 - Register skew of revision B: 68.2 ps after its trim (r21), against 60 ps. Five attempts (four
   on revision A from r14 to r18, and the trim of r21 on both). The earliest register has no SLVT
@@ -216,7 +217,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(105.6 ps on revision B in r20 and 68.2 ps after its trim in r21), because its clean copy fails the clock report too. Revision A's trimmed database (58.9 ps) passes the clock report, and no whole run has judged its fault yet. Every revision B fault except
+(105.6 ps on revision B in r20 and 68.2 ps after its trim in r21), because its clean copy fails the clock report too. Revision A's trimmed database (58.9 ps) passes the clock report, and in r21 its fault was not caught (listed miss). Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
