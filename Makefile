@@ -299,7 +299,7 @@ layout-image: trim
 # by six buffers, on which it must fail.
 CLOCK_RUN = EIS_CLOCK_DB=$(TRIM_RESULTS)/6_final.odb EIS_CLOCK_SPEF=$(TRIM_RESULTS)/6_final.spef \
             openroad -no_init -no_splash -exit scripts/clock_report.tcl
-CLOCK_FAULT_LEAF = clkbuf_leaf_0_clk_core_regs
+CLOCK_FAULT_LEAF = busiest
 
 .PHONY: clock-report clock-report-fault
 

@@ -47,9 +47,28 @@ proc clock_report::run {} {
   }
 
   # FAULT
-  # A chain of buffers in front of one leaf driver stands for a skewed tree.
+  # A chain of buffers in front of one leaf driver stands for a skewed tree. The value 'busiest'
+  # takes the leaf driver of clk_core's register tree that clocks the most flip-flops; a named leaf
+  # must clock at least one, since a leaf with only a dummy load (clkload*) moves no register.
   if {[info exists ::env(EIS_CLOCK_FAULT_LEAF)]} {
-    set pin [get_pins $::env(EIS_CLOCK_FAULT_LEAF)/A]
+    set leaf_name $::env(EIS_CLOCK_FAULT_LEAF)
+    set most 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                    [[ord::get_db_block] getInsts]] {
+      set name [$inst getName]
+      if {$leaf_name eq "busiest" ? ![string match clkbuf_leaf_*_clk_core_regs $name] : $name ne $leaf_name} continue
+      set count 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[regexp {^(ASYNC_)?(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { incr count }
+      }
+      if {$count > $most} {
+        set most $count
+        set chosen $name
+      }
+    }
+    if {$most == 0} { error "fault leaf $leaf_name clocks no flip-flop" }
+    puts "fault: six BUFx2_ASAP7_75t_L in front of $chosen, which clocks $most flip-flops"
+    set pin [get_pins $chosen/A]
     for {set stage 0} {$stage < 6} {incr stage} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
         -buffer_name clock_fault_$stage -net_name clock_fault_net_$stage
