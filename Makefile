@@ -9,7 +9,7 @@ STAMPS     = $(BUILD)/stamps
 # and for revision B 4 up to global route, which make signoff runs beside revision A, and 8 from
 # detailed route on, which it runs alone (a detailed route takes about 40 GB of the machine's 47).
 REVISION_B = flow/eis_b.mk
-LATE_STAGES = route final eco trim views views-fault layout-image
+LATE_STAGES = route final eco trim delay views views-fault layout-image
 NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),$(if $(filter $(LATE_STAGES),$@),8,4),8)
 
 # The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
@@ -201,7 +201,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
 GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl grt_clock_rc.tcl) $(REVISION_FILES)
 
-.PHONY: grt congestion route final layout-image eco trim
+.PHONY: grt congestion route final layout-image eco trim delay
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 # The report reads the database without changing it, so it runs each time and is no stage input.
@@ -281,13 +281,39 @@ TRIM_RESULTS = $(BUILD)/results/asap7/kaituna_eis/trim
 TRIM_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/trim
 TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim DONT_USE_CELLS="$(DONT_USE)"
 
+TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim.tcl clock_trim_repair.tcl clock_trim_check.tcl \
+                 clock_trim_apply.tcl cts_port_registers.tcl) flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc
+
 trim: eco
-	$(STAGE) trim eco $(TRIM_RESULTS)/6_final.gds "" $(CONFIG) "" \
-	  $(addprefix flow/scripts/,clock_trim.sh clock_trim.tcl clock_trim_repair.tcl clock_trim_check.tcl \
-	    clock_trim_apply.tcl cts_port_registers.tcl) flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc -- sh -c '\
+	$(STAGE) trim eco $(TRIM_RESULTS)/6_final.gds "" $(CONFIG) "" $(TRIM_FILES) -- sh -c '\
 	  flow/scripts/clock_trim.sh $(abspath $(ECO_RESULTS)) $(abspath $(TRIM_RESULTS)) $(abspath $(TRIM_REPORTS)) && \
 	  $(TRIM_ORFS) do-6_report && \
 	  $(TRIM_ORFS) do-gds'
+
+# CLOCK DELAY (revision B, not in its flow)
+# Revision B's trim stops where the earliest registers have no SLVT cell left to give back. This
+# stage plans a BUFx2 in front of the early branches of the trimmed database
+# (flow/scripts/clock_delay.sh), inserts them, routes the touched nets again and extracts, in the
+# flow variant delay. Run r22 routed a first plan and trimmed again, and the skew fell only from
+# 68.2 to 66.5 ps while hold at FF failed. A buffer moves its registers by 12 to 22 ps, and the 5%
+# derates leave each register a band of only 16 ps, so the stage is left out of revision B's
+# flow and the trim reads the closing stage's database.
+DELAY_RESULTS   = $(BUILD)/results/asap7/kaituna_eis/delay
+DELAY_REPORTS   = $(BUILD)/reports/asap7/kaituna_eis/delay
+DELAY_ORFS      = $(ORFS) FLOW_VARIANT=delay DONT_USE_CELLS="$(DONT_USE)" EIS_ROUTE_LOCK=$(ROUTE_LOCK)
+DELAY_SETTINGS  = $(shell sed -n 's/^export \(EIS_DELAY_[A-Z_]*\) *= *\([^ ]*\) *$$/\1=\2/p' $(CONFIG))
+
+delay: trim
+	$(STAGE) delay trim $(DELAY_RESULTS)/6_final.odb "CLOCK_DELAY" $(CONFIG) "$(DONT_USE)" \
+	  $(addprefix flow/scripts/,clock_delay.sh clock_delay_data.tcl clock_delay_plan.py clock_delay.tcl \
+	    eco_route.tcl eco_drt.tcl set_rc.tcl) flow/constraints/eis_func.sdc -- sh -c '\
+	  env $(DELAY_SETTINGS) flow/scripts/clock_delay.sh $(abspath $(TRIM_RESULTS))/6_1_fill.odb \
+	    $(abspath $(ECO_RESULTS))/6_final.spef $(abspath $(DELAY_RESULTS)) $(abspath $(DELAY_REPORTS)) && \
+	  $(DELAY_ORFS) EIS_ECO_DB=../trim/6_1_fill.odb EIS_ECO_SDC=../trim/6_1_fill.sdc \
+	    EIS_DELAY_PLAN=$(abspath $(DELAY_RESULTS))/clock_delay.plan RUN_LOG_NAME_STEM=6_0_delay \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_delay.tcl && \
+	  test -f $(DELAY_RESULTS)/6_1_fill.odb && \
+	  $(DELAY_ORFS) do-6_report'
 
 # Routed layout picture from the final GDS, signal metals only.
 layout-image: trim

@@ -21,3 +21,25 @@ export MAX_ROUTING_LAYER = M7
 # of stream 1's right row clock ran 320 um around the row to a channel 60 um away (register skew
 # 299.8 ps at typical, routed). Revision A's taller outline leaves its tree 3 crossings (r16).
 export EIS_CTS_CHANNEL_FEED = 1
+# CLOCK DELAY
+# make delay, which revision B's flow leaves out (see the Makefile). After the trim the registers'
+# arrivals at typical spread over 68 ps, about 44 ps of which is the 5% derate on each side of a
+# 330 ps insertion. A register earlier than the goal before the latest late arrival gets a BUFx2
+# in front of the highest LVT clock cell on a sharp edge whose registers all may take one: their
+# late arrivals stay under the latest, their inputs keep 3 ps of hold at FF and the paths that
+# they launch keep 5 ps of setup at SS. Registers left over get a BUFx2 of their own between their
+# leaf driver and them. The shifts are those that r22's routed plan gave its registers: the mean
+# early shift at TT and the largest late shifts at TT, FF and SS.
+export EIS_DELAY_CELL = BUFx2_ASAP7_75t_L
+export EIS_DELAY_GOAL = 58
+export EIS_DELAY_MAX_SLEW = 40
+export EIS_DELAY_BRANCH_EARLY = 11.8
+export EIS_DELAY_BRANCH_TT = 17.0
+export EIS_DELAY_BRANCH_FF = 14.5
+export EIS_DELAY_BRANCH_SS = 22.8
+export EIS_DELAY_SPLIT_EARLY = 17.7
+export EIS_DELAY_SPLIT_TT = 22.1
+export EIS_DELAY_SPLIT_FF = 16.5
+export EIS_DELAY_SPLIT_SS = 32.1
+export EIS_DELAY_HOLD_MARGIN = 3
+export EIS_DELAY_SETUP_MARGIN = 5
