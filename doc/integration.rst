@@ -20,8 +20,10 @@ for early port registers, and both pass setup (+15.1 ps on revision A, +16.3 ps 
 hold (+4.5 and +2.9 ps) and every port register's clock limit at sign-off. In r21 both went
 through the clock trim, which swaps clock cells between LVT and SLVT after the closing stage.
 Revision A's register skew is then 58.9 ps, within the budget, with +5.5 ps of setup and +1.4 ps
-of hold at sign-off, and revision B's 68.2 ps, with +13.9 and +2.7 ps. The models committed in
-views/eis_a and views/eis_b are from r21, and the figures below are r19's unless marked.
+of hold at sign-off, and revision B's 68.2 ps, with +13.9 and +2.7 ps. In r22 revision A's whole
+sign-off run on that database passed (SIGNOFF PASS), and revision B stays over the skew budget.
+The models committed in views/eis_a and views/eis_b are from r21's databases, which r22 signed
+off unchanged, and the figures below are r19's unless marked.
 
 Clocks
 ======
@@ -431,7 +433,8 @@ places, and its clock tree keeps every clock wire out of the profile row.
 
 After its closing stage in r19 revision B has +13.6 ps of setup at SS. After its clock trim in
 r21 its register skew of clk_core at typical is 68.2 ps (revision A 58.9 ps), over the 60 ps of
-the specification, section Clock trees.
+the specification, section Clock trees. A trial with delay buffers on its early branches in r22
+did not bring it under the budget, so revision B is not signed off.
 
 Hand-off views
 ==============

@@ -205,3 +205,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0
      - A and B: DRC pass, LVS pass
      - A: 85,078 cells, 49.98% (netlist), skew 58.9 ps (r20 88.9), port registers 13.7 ps; B: 86,637 cells, skew 68.2 ps (r20 105.6), port registers 21.0 ps
+   * - r22 revision A's whole sign-off run passes (SIGNOFF PASS) once the skew fault delays a leaf that clocks flip-flops; revision B's trim at the committed scripts; a clock delay trial on revision B
+     - 34faa47 (skew fault), 33e86c5 (A's run), 00c2728 (clock delay stage, B's run)
+     - A: whole sign-off run on r21's trimmed database; B: trim again, views, trial (delay buffers, reroute, trim), whole sign-off run
+     - A: +5.5 (sign-off); B: +13.9 (sign-off); trial: +11.6 before its checks
+     - A: 0; B: 0
+     - A: +1.4 fast; B: +2.7; trial: -2.8 fast (no swap applied)
+     - 0
+     - A and B: DRC pass, LVS pass; trial: 0 router violations
+     - A: skew 58.9 ps, signed off; B: skew 68.2 ps; trial: 125 BUFx2, skew 66.5 ps after its trim

@@ -9,34 +9,34 @@ revision B at 56%.
 
 <img src="runs/img/r21_trim_a.png" alt="Revision A after the clock trim" width="600">
 
-Revision A after detailed routing, the closing stage and the clock trim (run r21), signal metals M2 to M7. The
+Revision A after detailed routing, the closing stage and the clock trim (run r21, signed off unchanged in r22), signal metals M2 to M7. The
 four profile macros lie along the north edge and the bank groups of the two streams along the
 south edge, with the logic between them.
 
 ## Status
 
-Nothing is signed off. The figures below come from run r21 (revision A's trim stage at commit
-cb2f439, revision B's at 54dcce2, both on closing stages of commit 3f840e7's flow), unless a cell
-names another run. r21 added the clock trim, a stage after the closing stage that swaps clock
-cells between LVT and SLVT on the extraction (runs/r21_clock_trim.rst).
+Revision A passes sign-off: its whole sign-off run in r22, at commit 33e86c5 on r21's trimmed
+database in the build of a working checkout, printed SIGNOFF PASS. Our own checks passed on that
+database in r21 (floorplan check, pin table, scan shift simulation, views check) and r22 (clock
+report and its fault). It is not yet signed off in the full sense, which takes `make signoff`
+from a clean checkout and then the release run (`signoff run --release`); neither has been made.
+Revision B is not signed off. Its register skew is 68.2 ps against the specification's 60 ps
+(six attempts), and with it its skew fault stays open, and its frozen logic item is a tool row.
+Its whole sign-off run at commit 00c2728 (r22) printed SIGNOFF OPEN: every other check passed,
+and the two open ones (frozen and faults) fail only on items in signoff/pending.
 
-- Revision A now meets the register skew budget (58.9 ps at typical, from 88.9 ps). Its whole
-  sign-off run on the trimmed database passes 29 checks and fails only the faults check: the
-  three views faults named the wrong folder (fixed in commit 1299ea9, not run again), and the
-  skew fault was not caught, because the clock report passed with the delayed leaf (a listed
-  miss, not yet understood).
-- Revision B's skew is 68.2 ps (from 105.6 ps), still over the budget. Its whole sign-off run
-  passes every check except its frozen tool row and the faults check, whose three views faults
-  named the wrong folder (fixed in commit 1299ea9, not run again) and whose skew fault is open.
+The figures below come from run r22 (both revisions' whole sign-off runs on r21's trimmed
+databases; runs/r22_signoff_a_clock_delay.rst) and r21 (the clock trim, runs/r21_clock_trim.rst),
+unless a cell names another run.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +5.5 ps (r20 before the trim: +15.1 ps) | +13.9 ps (r20: +16.3 ps) | r21 sign-off (A: slack check only) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +1.4 ps at FF | worst +2.7 ps | r21 sign-off (A: slack check only) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +5.5 ps (r20 before the trim: +15.1 ps) | +13.9 ps (r20: +16.3 ps) | r22 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +1.4 ps at FF | worst +2.7 ps | r22 sign-off |
 | Slew at every pin | at most 320 ps | no pin over, worst 287.2 ps | no pin over, worst 292.0 ps | r20 sign-off, ae1016b, 0a1c117 |
 | Register skew of clk_core, typical, routed | at most 60 ps | 58.9 ps (insertion 300.6 to 359.5 ps, mean 331.1 ps) | 68.2 ps (283.7 to 351.9 ps) | r21 clock reports |
 | Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r21 clock reports |
-| Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 13.7 ps (r20: 29.1 ps) | 21.0 ps (r20: 31.8 ps) | r21 sign-off (clocks) |
+| Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 13.7 ps (r20: 29.1 ps) | 21.0 ps (r20: 31.8 ps) | r21 trim checks; r22 sign-off (clocks) passed |
 | Macro clocks against the registers, typical | reported | macro mean 0.3 ps before the register mean | macro mean 15.9 ps after the register mean | r20 clock reports |
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | 1.0000 (same RTL) | r18 make bench, c629e8d; r20 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries, 2,971 and 7,051 cycles) | 31,611 cycles | r20 sign-off (goals) |
@@ -46,13 +46,13 @@ cells between LVT and SLVT on the extraction (runs/r21_clock_trim.rst).
 | SLVT share | at most 28% of instances | 3.0% | 2.2% | r21 floorplan checks |
 | Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; flow/pins_a.csv equals the table written from this database | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | r20 floorplan checks and pin table comparison |
 | Signal routing M1 to M7, M8 and M9 power only |  | signals on M2 to M7 | signals on M2 to M7 | r20 floorplan checks and sign-off (routing) |
-| DRC, LVS, router violations | none | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | r20 sign-off |
-| Static IR drop | at most 3% per rail | 1.41% VDD, 1.09% VSS at 162.8 mW (r20, before the trim) | 1.82% at 161.6 mW | r20 (A) and r21 (B) sign-off |
+| DRC, LVS, router violations | none | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | r20 router; r22 sign-off |
+| Static IR drop | at most 3% per rail | 1.47% VDD, 1.09% VSS at 163.0 mW | 1.82% VDD, 1.65% VSS at 161.6 mW | r22 sign-off |
 | RTL against the routed netlist (rtl check) | pass | pass (28 of 34,748 compare points rest on 20,000 random cycles) | pass (the same) | r20 sign-off |
-| Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passes (10,597 registers, 153 outputs, 2,260 macro inputs); frozen pin order passes, logic open (tool row, 10,451 scan-input changes) | r20 sign-off of revision B |
+| Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passes (10,597 registers, 153 outputs, 2,260 macro inputs); frozen pin order passes, logic open (tool row, 10,451 scan-input changes, against revision A's signed-off database) | r20 (equiv figures) and r22 sign-off of revision B |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r18 make coverage; r20 sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r18 make mutants; r20 sign-off (mutants) |
-| Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r21 after the trim (Liberty rewritten, LEF unchanged); views check passed and caught its three faults | views/eis_b from r21 after the trim; views check passed; sign-off's rebuilt check passed | r21 make views views-fault, sign-off of B (rebuilt) |
+| Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r21 after the trim (Liberty rewritten, LEF unchanged); views check passed and caught its three faults | views/eis_b from r21 after the trim, written again equal in r22; views check passed; sign-off's rebuilt check passed | r21 make views views-fault; r22 sign-off (rebuilt) of both |
 
 The figures of each run are in the runs record (runs/index.rst and one record a run).
 
@@ -60,7 +60,7 @@ The figures of each run are in the runs record (runs/index.rst and one record a 
 
 | Exit criterion | How it is shown | Result |
 | --- | --- | --- |
-| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | not met: revision B's register skew (68.2 ps) and frozen tool row; revision A meets the skew after the trim, and its whole run fails only the faults check (r21) |
+| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | revision A: SIGNOFF PASS (r22, whole run on the build of a checkout, not yet from a clean one); revision B: not met, register skew 68.2 ps, its skew fault and the frozen tool row (r22) |
 | One pixel per clock sustained across strips of both streams | bench test `workload` (both streams at 512 x 64, several strips each, NoC latency 2,000 cycles), figure `pixels_per_clock` | 1.0000 (r18 `make bench`, commit c629e8d; the bench check passed in both revisions' sign-off runs in r20) |
 | Correction latency on small frames, scaling by profile length within 40,000 cycles | bench test `latency` (256 x 16 and 1024 x 64, 136 and 544 profile entries), and sign-off's goals check, which extrapolates to 4K | 2,971 and 7,051 cycles, 31,611 cycles at 4K (r18 `make bench`; goals check passed in r20) |
 | Revision B's netlist equivalent to revision A's, and its west, south and east pins at revision A's coordinates | sign-off's equiv (revision B's final netlist against revision A's synthesized netlist) and frozen pin_order, and the floorplan check against the committed pin table `flow/pins_a.csv`; faults pin_table_moved (moved pin) | equiv passed and frozen pin order passed (r20, 0a1c117); the floorplan check found every west, south and east pin as in the table (r20); pin_table_moved caught in both revisions' faults checks (r20). The frozen logic item is open (tool row) |
@@ -89,12 +89,15 @@ Closed at this commit:
   round's extraction where that still misses. Early port registers get a clock buffer of their
   own (r20). A detailed route that stops on DRT-1231 is run again with the named pin's net
   rerouted too, and the detailed routes of both revisions take one lock file.
-- Both revisions pass setup, hold, slew, port-register skew, LVS, DRC, IR and every other
-  sign-off check in whole runs (r20), apart from the two open items below.
+- Revision A passes every sign-off check in a whole run on its trimmed database (r22, SIGNOFF
+  PASS, seven faults caught). Revision B passes every check but its frozen tool row and its
+  faults check, which fails only on the skew fault (r22).
 - The clock trim (`make trim`, after the closing stage): clock cells swapped between LVT and
   SLVT on the extraction to balance the register arrivals at typical, the slack that this costs
   mended by swaps on the missing paths' own clock branches, and every corner and mode checked
   before any swap is applied (r21). Sign-off, the views and the own checks read its database.
+- The skew fault delays the leaf driver that clocks the most flip-flops, and fails if the leaf
+  clocks none; on r21's trimmed tree the old fault's leaf drove only a dummy load (r22).
 - Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF,
   committed in views/eis_a and views/eis_b (r20), compared with the rebuilt ones by sign-off,
   and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
@@ -111,27 +114,26 @@ Closed at this commit:
   target three points lower must fail it.
 - The project's own checks, each seen to fail on a faulty input, and seven of them entered as
   sign-off faults, each script or patch opening with 'deliberate test bug'. In r20 six of seven
-  are judged and caught on each revision. The seventh is below.
+  are judged and caught on each revision, and in r22 all seven on revision A. Revision B's skew
+  fault is below.
 
 Open (each in signoff/pending or the run records):
 
-- Revision A's skew fault (clock_leaf_delayed) was judged in its whole run of r21 and not caught,
-  and `make clock-report-fault` did not fail either (the delayed leaf left the skew at 58.9 ps;
-  cause not found). Its margins after the trim are
-  small: +5.5 ps of setup and +1.4 ps of hold at sign-off.
-- Register skew of revision B: 68.2 ps after its trim (r21), against 60 ps. Five attempts (four
-  on revision A from r14 to r18, and the trim of r21 on both). The earliest register has no SLVT
-  cell on its own clock path to give back, so the early groups need delay cells and a reroute.
-  Revision B's trim ran at commit 54dcce2 and is out of date against the trim's later repair and
-  check changes.
-- Revision B's three views faults named the closing stage's folder and errored in r21 (fixed in
-  1299ea9, not run again).
+- Register skew of revision B: 68.2 ps after its trim (r21, and again at the committed scripts in
+  r22), against 60 ps. Six attempts: four on revision A from r14 to r18, the trim of r21 on both,
+  and in r22 delay buffers on 125 early branches of revision B, rerouted and trimmed again, which
+  reached 66.5 ps and failed the trim's hold check, so nothing of it was kept. Each register's late
+  arrival lies 42 to 44 ps after its early one (the 5% derates), which leaves a 16 ps band, and a
+  buffer moves its registers by 12 to 22 ps. `make delay` keeps the trial outside revision B's flow.
+  Revision B's skew fault cannot be judged while its clean copy fails the budget.
+- Revision A's margins after the trim are small: +5.5 ps of setup and +1.4 ps of hold at
+  sign-off.
 - The closing stage reads its constraints before the extraction, so the port references pick
   their register on timing without wires. The trim's checks, which read the extraction first,
   gave sign-off's own figures, where the closing stage had shown -15.9 ps of hold on revision B's
   scan_in[1] path that sign-off never had. The closing stage is not changed yet.
 - Revision B: the frozen check counts its own scan order as a logic change (a 'tool:' row,
-  tried again with signoff 1.6d from r15 to r20; 10,451 changes on the new netlist, every one a
+  tried again with signoff 1.6d from r15 to r22; 10,451 changes on the new netlist, every one a
   scan input; the scan shift simulation stands in). The east-pair floorplan was stopped at
   placement (r13).
 - The scan outputs are the tightest output paths because the stitch order ends each chain far
@@ -166,8 +168,8 @@ faults, and the scan shift simulation on the placed netlist with its faults.
 
 `make signoff` rebuilds both revisions from a clean checkout. Revision A's synthesis runs first,
 because revision B starts from its netlist. Revision B then goes through global route on 4
-threads beside revision A, which goes to GDS, through the closing stage and to its hand-off
-views. Then `signoff run signoff/eis_a.toml` and our own checks on revision A's closing-stage
+threads beside revision A, which goes to GDS, through the closing stage and the clock trim to its hand-off
+views. Then `signoff run signoff/eis_a.toml` and our own checks on revision A's trimmed
 database (the floorplan check, the clock report with its skew budget and fault, the pin table
 comparison and its fault, the scan shift simulation, the four-state reset simulation). Only then
 is revision B routed and closed on 8 threads, because one detailed route takes 35 to 38 GB,
@@ -179,7 +181,8 @@ folder whose inputs have changed rebuilds every later stage there.
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
 (LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`, and
 collected with the GDS, netlist, SPEF and mode SDCs in `build/eis_a/handoff`),
-`eco` (the closing stage), `trim` (the clock trim), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
+`eco` (the closing stage), `trim` (the clock trim), `delay` (revision B's clock delay trial, outside
+its flow), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
 revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
 date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
 the copy is byte-identical. A stage runs again only when the content of its inputs changes. Other targets:
@@ -207,7 +210,7 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 | Fault | Planted by | Check run | Must print |
 | --- | --- | --- | --- |
 | pin_table_moved | patch: isp_tdata[0] one pitch higher in `flow/pins_a.csv` | A: `scripts/pin_table.tcl` and a diff with the table; B: the floorplan check on the placed database | A: `< isp_tdata[0],west,M4`; B: `pins out of place: isp_tdata[0] at` |
-| clock_leaf_delayed | `delay_clock_leaf.tcl`: six buffers in front of clkbuf_leaf_0_clk_core_regs | `scripts/clock_report.tcl` at typical, with the SPEF | `FAIL typical clk_core register skew` |
+| clock_leaf_delayed | `delay_clock_leaf.tcl`: six buffers in front of the leaf driver of clk_core's register tree that clocks the most flip-flops | `scripts/clock_report.tcl` at typical, with the SPEF | `FAIL typical clk_core register skew` |
 | scan_flop_skipped | `skip_scan_flop.tcl`: the middle flop of chain 9 bypassed | `scripts/scan_shift.sh` on the final database | `SCAN-SHIFT FAIL chain 9:` |
 | reset_never_asserted | patch: the reset synchronizers never assert | `scripts/reset_x.sh rtl` | `RESET-X FAIL` |
 | views_lef_pin | `damage_views.sh`: noc_rready taken out of the LEF | `scripts/check_views.tcl` | `FAIL lef_pins` |
@@ -217,7 +220,9 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
 Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(105.6 ps on revision B in r20 and 68.2 ps after its trim in r21), because its clean copy fails the clock report too. Revision A's trimmed database (58.9 ps) passes the clock report, and in r21 its fault was not caught (listed miss). Every revision B fault except
+(68.2 ps on revision B after its trim), because its clean copy fails the clock report too.
+Revision A's trimmed database (58.9 ps) passes the clock report, and its fault was caught in r22
+(128.0 ps). Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
