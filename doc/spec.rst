@@ -1012,8 +1012,16 @@ swaps clock cells between LVT and SLVT, which keeps every footprint and wire, so
 stays valid and the trim's own skew figure is the clock report's. It pulls the latest registers
 in and pushes the earliest out where their own clock paths allow, then mends the setup and hold
 that this costs by further swaps on the missing paths' own clock branches (a macro's branch
-first, since it moves no register), and applies the swaps only if every corner and mode keeps
-5 ps of setup, 2 ps of hold and the port registers within 42.1 ps of their mean.
+first, since it moves no register), aiming at 2 ps of hold. It applies the swaps only if every
+corner and mode keeps 5 ps of setup, 1 ps of hold and the port registers within 42.1 ps of their
+mean. The checks read the extraction before the constraints and gave sign-off's own setup and
+hold to 0.1 ps, so 1 ps at the checks is 1 ps at sign-off.
+
+On revision B the trim stops at 68.2 ps. Each register's late arrival lies 42 to 44 ps after its
+early one, so within the budget every early arrival must fall in a band of about 16 ps, and the
+earliest registers have no SLVT cell left to give back. A BUFx2 in front of an early branch moves
+its registers by 12 to 22 ps, which is too coarse for that band (run r22), so revision B's skew
+stays open.
 
 Verification plan
 =================
