@@ -448,15 +448,16 @@ For each revision the Makefile builds:
 * SPEF parasitics of the routed block,
 * the SDC of each mode (func and shift).
 
-Both revisions' views were written from their closing-stage databases and read back by the views
-check in r19, which also failed on each of its three planted faults. They are committed in
-views/eis_a and views/eis_b. Sign-off's rebuilt check found revision B's committed views equal to
-those rebuilt from its database (r19). It has not been run on revision A's r19 database.
+Both revisions' views were written from their trimmed databases and read back by the views check
+in r21, which also failed on each of its three planted faults. They are committed in views/eis_a
+and views/eis_b. Sign-off's rebuilt check found both revisions' committed views equal to those
+rebuilt from their databases in r22, and revision B's views, written again from its trim at the
+committed scripts, were equal byte for byte.
 
 ``make views`` collects the views with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff,
 and ``make views CONFIG=flow/eis_b.mk BUILD=build/eis_b`` does so for revision B in
 build/eis_b/handoff. The mode SDCs source sign-off's procedures for the mean clock arrival
-(/opt/signoff/sdc.tcl), which the top must replace with its own latency. The run record of r19
+(/opt/signoff/sdc.tcl), which the top must replace with its own latency. The run record of r22
 gives the sign-off state of each revision.
 
 Operating rules

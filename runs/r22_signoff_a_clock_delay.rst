@@ -169,6 +169,14 @@ checkout's build) and counted the same 10,451 scan-input changes. The figures eq
 +13.9 ps, hold +2.7 ps, 161.6 mW, static IR drop 1.82% on VDD and 1.65% on VSS), and
 ``runs/signoff.csv`` did not change.
 
+Other DRC windows
+-----------------
+
+The drc check samples a fifth of the die's 10 um windows. It was run once more on each revision
+with another draw (``--only drc --seed 7``, its own ``--out``): it passed on 131 of revision A's
+651 windows and 118 of revision B's 589, with only markers of the rules that stock blocks break
+too (99,380 and 87,973, not judged). Which windows the two draws share was not worked out.
+
 Not run or left open
 --------------------
 
