@@ -172,10 +172,11 @@ checkout's build) and counted the same 10,451 scan-input changes. The figures eq
 Other DRC windows
 -----------------
 
-The drc check samples a fifth of the die's 10 um windows. It was run once more on each revision
-with another draw (``--only drc --seed 7``, its own ``--out``): it passed on 131 of revision A's
-651 windows and 118 of revision B's 589, with only markers of the rules that stock blocks break
-too (99,380 and 87,973, not judged). Which windows the two draws share was not worked out.
+The drc check samples a fifth of the die's 10 um windows. It was run twice more on each revision
+with other draws (``--only drc --seed 7`` and ``--seed 8``, each with its own ``--out``). Each
+passed, on 131 of revision A's 651 windows and 118 of revision B's 589, with only markers of the
+rules that stock blocks break too (99,380 and 99,836 on revision A, 87,973 and 85,681 on
+revision B, not judged). Which windows the three draws share was not worked out.
 
 Not run or left open
 --------------------

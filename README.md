@@ -149,7 +149,7 @@ Open (each in signoff/pending or the run records):
 - `make signoff` routes revision B after revision A, one detailed route at a time, and takes
   about 7 hours by the stage times of r14 to r20. It has not been run end to end since r09, and
   the release run has not been made.
-- CI takes about 40 minutes, against an aim of 20: placement and the scan shift simulation are
+- CI takes about 35 minutes (34 in a local run of .ci/run on a fresh clone in r22), against an aim of 20: placement and the scan shift simulation are
   most of it.
 - The mode SDCs of the hand-off folder source sign-off's SDC procedures for the mean clock
   arrival (`/opt/signoff/sdc.tcl`), which an integrator does not have.
