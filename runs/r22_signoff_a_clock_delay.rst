@@ -145,6 +145,36 @@ An added load on an early leaf net was measured the same way (``set_load`` on th
 at TT): about 0.35 ps a fF above the first few fF, so an 8 ps shift would take some 25 fF a leaf,
 about ten BUFx24 inputs, on each of some 200 leaf nets. It was not tried further.
 
+Where the two tails lie on the trimmed database, by the clock gate above each register:
+
+.. list-table:: Revision B's registers outside the 60 ps window at TT (r22, trimmed database)
+   :header-rows: 1
+
+   * - Clock domain
+     - Registers
+     - Early (more than 60 ps before the latest)
+     - Late (more than 60 ps after the earliest)
+   * - Free register tree
+     - 3,506
+     - 885
+     - 1,186
+   * - ``u_correlator/lane_gate``
+     - 2,422
+     - 753
+     - 356
+   * - ``u_warp/u_gate``
+     - 1,494
+     - 0
+     - 1,399
+   * - Other gates (profile unit, configuration crossing)
+     - 2,417
+     - 168
+     - 1,479
+
+The free tree and the correlator's lanes, which hold 1,638 of the 1,806 early registers, have
+registers at both ends, so no move of a whole gated subtree closes the window. A new tree with less spread inside the free tree and the correlator's lanes
+(or less insertion delay, which narrows the derate band's cost) is what remains.
+
 The stage stays out of revision B's flow, whose trim reads the closing stage's database as before.
 This is the sixth attempt at revision B's skew, and clock_skew_b stays in signoff/pending.
 
