@@ -9,7 +9,7 @@ STAMPS     = $(BUILD)/stamps
 # and for revision B 4 up to global route, which make signoff runs beside revision A, and 8 from
 # detailed route on, which it runs alone (a detailed route takes about 40 GB of the machine's 47).
 REVISION_B = flow/eis_b.mk
-LATE_STAGES = route final eco trim delay views views-fault layout-image
+LATE_STAGES = route final eco leaf trim delay views views-fault layout-image
 NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),$(if $(filter $(LATE_STAGES),$@),8,4),8)
 
 # The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
@@ -201,7 +201,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
 GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl grt_clock_rc.tcl) $(REVISION_FILES)
 
-.PHONY: grt congestion route final layout-image eco trim delay
+.PHONY: grt congestion route final layout-image eco leaf trim delay
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 # The report reads the database without changing it, so it runs each time and is no stage input.
@@ -270,23 +270,56 @@ eco: final
 	  { ! grep -q "^result: repaired" $(ECO_REPORTS)/eco2_summary.rpt || $(ECO_ORFS) do-6_report; } && \
 	  $(ECO_ORFS) do-gds'
 
+# CLOCK LEAVES
+# A register clocked from a branch net beside the leaf buffers of its clock is moved to the nearest
+# of those leaf nets (flow/scripts/clock_leaf_plan.tcl), and the two nets are routed again and the
+# design extracted, in the flow variant leaf. Where no register needs it, the closing stage's
+# database, extraction and constraints are taken as they are. The trim reads this stage's results.
+LEAF_RESULTS = $(BUILD)/results/asap7/kaituna_eis/leaf
+LEAF_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/leaf
+LEAF_ORFS    = $(ORFS) FLOW_VARIANT=leaf DONT_USE_CELLS="$(DONT_USE)" EIS_ROUTE_LOCK=$(ROUTE_LOCK)
+
+leaf: eco
+	$(STAGE) leaf eco $(LEAF_RESULTS)/6_final.spef "" $(CONFIG) "$(DONT_USE)" \
+	  $(addprefix flow/scripts/,clock_leaf_plan.tcl clock_leaf.tcl eco_route.tcl eco_drt.tcl) -- sh -c '\
+	  rm -rf $(LEAF_RESULTS) $(LEAF_REPORTS) && mkdir -p $(LEAF_RESULTS) $(LEAF_REPORTS) && \
+	  EIS_LEAF_DB=$(ECO_RESULTS)/6_final.odb EIS_LEAF_PLAN=$(LEAF_RESULTS)/clock_leaf.plan \
+	    openroad -no_init -no_splash -exit flow/scripts/clock_leaf_plan.tcl > $(LEAF_REPORTS)/clock_leaf_plan.log && \
+	  grep "^clock leaf" $(LEAF_REPORTS)/clock_leaf_plan.log && \
+	  if [ -s $(LEAF_RESULTS)/clock_leaf.plan ]; then \
+	    $(LEAF_ORFS) EIS_ECO_DB=../eco/6_1_fill.odb EIS_ECO_SDC=../eco/6_1_fill.sdc \
+	      EIS_LEAF_PLAN=$(abspath $(LEAF_RESULTS))/clock_leaf.plan RUN_LOG_NAME_STEM=6_0_leaf \
+	      run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_leaf.tcl && \
+	    test -f $(LEAF_RESULTS)/6_1_fill.odb && \
+	    $(LEAF_ORFS) do-6_report; \
+	  else \
+	    cp $(addprefix $(ECO_RESULTS)/,6_final.odb 6_1_fill.sdc 6_final.spef) $(LEAF_RESULTS)/; \
+	  fi'
+
 # CLOCK TRIM
-# On the closing stage's database and extraction: clock cells swapped between LVT and SLVT until the
-# register skew at typical stops falling, the slack that this costs mended by more swaps on the
-# missing paths' own clock branches, and every corner and mode checked (flow/scripts/clock_trim.sh).
-# A swap keeps footprint and pins, so the routing stays, and the final report extracts it again and
-# writes the GDS in the flow variant trim. Where a check fails, no swap is applied. Its database is
-# the one that sign-off, the views and the own checks read.
+# On the clock leaf stage's database and extraction: clock cells swapped between threshold flavours
+# until the register skew at typical stops falling, the slack that this costs mended by more swaps
+# on the missing paths' own clock branches, and every corner and mode checked
+# (flow/scripts/clock_trim.sh). A swap keeps footprint and pins, so the routing stays, and the final
+# report extracts it again and writes the GDS in the flow variant trim. Where a check fails, no swap
+# is applied. Its database is the one that sign-off, the views and the own checks read. The
+# flavours are SLVT and LVT, or those of EIS_TRIM_VT in the settings' CLOCK TRIM section, and the
+# final report and GDS load each of them. EIS_TRIM_SLOW_LAUNCH there lets the repair give a launch
+# register a slower flavour for hold (flow/scripts/clock_trim_repair.tcl).
 TRIM_RESULTS = $(BUILD)/results/asap7/kaituna_eis/trim
 TRIM_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/trim
-TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim DONT_USE_CELLS="$(DONT_USE)"
+TRIM_VT      = $(or $(shell sed -n 's/^export EIS_TRIM_VT *= *//p' $(CONFIG)),SLVT LVT)
+TRIM_SLOW_LAUNCH = $(shell sed -n 's/^export EIS_TRIM_SLOW_LAUNCH *= *//p' $(CONFIG))
+TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim DONT_USE_CELLS="$(DONT_USE)" ASAP7_USE_VT="LVT $(filter-out LVT,$(TRIM_VT))"
 
-TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim.tcl clock_trim_repair.tcl clock_trim_check.tcl \
-                 clock_trim_apply.tcl cts_port_registers.tcl) flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc
+TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim_vt.tcl clock_trim.tcl clock_trim_repair.tcl \
+                 clock_trim_check.tcl clock_trim_apply.tcl cts_port_registers.tcl) \
+               flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc
 
-trim: eco
-	$(STAGE) trim eco $(TRIM_RESULTS)/6_final.gds "" $(CONFIG) "" $(TRIM_FILES) -- sh -c '\
-	  flow/scripts/clock_trim.sh $(abspath $(ECO_RESULTS)) $(abspath $(TRIM_RESULTS)) $(abspath $(TRIM_REPORTS)) && \
+trim: leaf
+	$(STAGE) trim leaf $(TRIM_RESULTS)/6_final.gds "CLOCK_TRIM" $(CONFIG) "" $(TRIM_FILES) -- sh -c '\
+	  EIS_TRIM_VT="$(TRIM_VT)" EIS_TRIM_SLOW_LAUNCH="$(TRIM_SLOW_LAUNCH)" flow/scripts/clock_trim.sh $(abspath $(LEAF_RESULTS)) $(abspath $(TRIM_RESULTS)) \
+	    $(abspath $(TRIM_REPORTS)) && \
 	  $(TRIM_ORFS) do-6_report && \
 	  $(TRIM_ORFS) do-gds'
 
@@ -308,7 +341,7 @@ delay: trim
 	  $(addprefix flow/scripts/,clock_delay.sh clock_delay_data.tcl clock_delay_plan.py clock_delay.tcl \
 	    eco_route.tcl eco_drt.tcl set_rc.tcl) flow/constraints/eis_func.sdc -- sh -c '\
 	  env $(DELAY_SETTINGS) flow/scripts/clock_delay.sh $(abspath $(TRIM_RESULTS))/6_1_fill.odb \
-	    $(abspath $(ECO_RESULTS))/6_final.spef $(abspath $(DELAY_RESULTS)) $(abspath $(DELAY_REPORTS)) && \
+	    $(abspath $(LEAF_RESULTS))/6_final.spef $(abspath $(DELAY_RESULTS)) $(abspath $(DELAY_REPORTS)) && \
 	  $(DELAY_ORFS) EIS_ECO_DB=../trim/6_1_fill.odb EIS_ECO_SDC=../trim/6_1_fill.sdc \
 	    EIS_DELAY_PLAN=$(abspath $(DELAY_RESULTS))/clock_delay.plan RUN_LOG_NAME_STEM=6_0_delay \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_delay.tcl && \

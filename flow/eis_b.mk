@@ -21,6 +21,15 @@ export MAX_ROUTING_LAYER = M7
 # of stream 1's right row clock ran 320 um around the row to a channel 60 um away (register skew
 # 299.8 ps at typical, routed). Revision A's taller outline leaves its tree 3 crossings (r16).
 export EIS_CTS_CHANNEL_FEED = 1
+# CLOCK TRIM
+# The trim may also give a clock cell RVT. After the trim with SLVT and LVT alone, revision B's
+# earliest registers had no SLVT cell left on their own clock paths (r21: 68.2 ps against 60 ps),
+# and an RVT cell makes their branch later without a new wire, by less than a delay buffer does.
+export EIS_TRIM_VT = SLVT LVT RVT
+# RVT clock cells on a capture branch are later at the slow corner than the typical balance shows
+# (r23: -0.5 ps of hold at SS on a scan hop into a left_gclk register), and the balance leaves the
+# repair no clock cell to give back, so the repair may also make the launch register slower.
+export EIS_TRIM_SLOW_LAUNCH = 1
 # CLOCK DELAY
 # make delay, which revision B's flow leaves out (see the Makefile). After the trim the registers'
 # arrivals at typical spread over 68 ps, about 44 ps of which is the 5% derate on each side of a

@@ -27,7 +27,7 @@ proc clock_report::run {} {
   set libs $::env(PLATFORM_DIR)/lib/NLDM
 
   # LIBRARIES AND LAYOUT
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach file [glob $libs/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*] { read_liberty $file }
   }
   foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libs/$macro.lib }

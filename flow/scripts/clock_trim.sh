@@ -2,12 +2,12 @@
 set -euo pipefail
 
 # ARGUMENTS
-# ECO_RESULTS TRIM_RESULTS TRIM_REPORTS
-eco=$1 results=$2 reports=$3
+# LEAF_RESULTS TRIM_RESULTS TRIM_REPORTS
+routed=$1 results=$2 reports=$3
 scripts=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$results" "$reports"
 rm -f "$results"/clock_trim*.swaps "$results"/clock_trim_early.txt "$results"/6_1_fill.* "$reports"/clock_trim*
-export EIS_TRIM_DB=$eco/6_final.odb EIS_TRIM_SPEF=$eco/6_final.spef
+export EIS_TRIM_DB=$routed/6_final.odb EIS_TRIM_SPEF=$routed/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
 summary=$reports/clock_trim_summary.rpt
 openroad_run() { openroad -no_init -no_splash -exit "$@"; }
@@ -50,7 +50,7 @@ done
 applied=$([ $verdict = PASS ] && echo "$count" || echo 0)
 EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$applied EIS_TRIM_OUT=$results/6_1_fill.odb \
   openroad_run "$scripts/clock_trim_apply.tcl" > "$reports/clock_trim_apply.log" 2>&1
-cp "$eco/6_1_fill.sdc" "$results/6_1_fill.sdc"
+cp "$routed/6_1_fill.sdc" "$results/6_1_fill.sdc"
 {
   grep -h "^routed\|^trimmed" "$reports/clock_trim_balance.rpt"
   grep -h "^repaired" "$reports/clock_trim_repair.rpt"

@@ -1,17 +1,14 @@
-# Swaps between LVT and SLVT keep a clock cell's footprint and pins, so the routing and its
+# Swaps between threshold flavours keep a clock cell's footprint and pins, so the routing and its
 # extraction stay valid and the skew reached here is the one that the clock report measures. One
 # corner is loaded, so that no latency mixes corners.
 namespace eval eis_trim {
   variable root [file normalize [file join [file dirname [info script]] ../..]]
 }
+source $eis_trim::root/flow/scripts/clock_trim_vt.tcl
 
-if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
-set libs $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach file [lsort [glob $libs/asap7sc7p5t_*_${vt}_TT_nldm_2*]] { read_liberty $file }
-}
-foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libs/$macro.lib }
+eis_trim::read_libraries TT
 read_db $::env(EIS_TRIM_DB)
+eis_trim::read_layouts
 set ::clock_tree_built 1
 read_sdc $eis_trim::root/flow/constraints/eis_func.sdc
 source $eis_trim::root/flow/scripts/set_rc.tcl
@@ -75,54 +72,49 @@ proc eis_trim::skew {registers} {
   list [expr {$late - $early}] $early $late $earliest $latest
 }
 
-# The other flavour of a clock cell, or "" where it has none
-proc eis_trim::flavour {inst to} {
-  set name [[$inst getMaster] getName]
-  set from [dict get {SL L L SL} $to]
-  if {![regexp "^(.*_ASAP7_75t_)$from\$" $name -> stem]} { return "" }
-  set master [[ord::get_db] findMaster ${stem}$to]
-  expr {$master eq "NULL" ? "" : $master}
-}
-
 # TRIM
-# Each round tries every LVT cell on the latest register's own clock path as SLVT and every SLVT
-# cell on the earliest register's own path as LVT, and keeps the swap that lowers the skew most.
+# Each round tries every cell on the latest register's own clock path one flavour faster and every
+# cell on the earliest register's own path one flavour slower, and keeps the swap that lowers the
+# skew most.
 # Where several registers share the extreme arrival, a swap that moves this one without worsening
-# the other side also counts.
+# the other side also counts. A cell is moved one way only, since with three flavours a cell on
+# both sides' paths was swapped back and forth with no gain (r23).
 set goal $::env(EIS_TRIM_GOAL)
 lassign [eis_trim::skew $registers] skew early late earliest latest
 puts $summary [format "routed     register skew at typical %.1f ps (early %.1f, late %.1f ps), goal %.1f ps" \
   $skew $early $late $goal]
 set swaps [open $::env(EIS_TRIM_SWAPS) w]
 set count 0
+set directions {}
 for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr round} {
   set late_path [eis_trim::path $latest]
   set early_path [eis_trim::path $earliest]
   set candidates {}
   foreach inst $late_path {
-    if {$inst ni $early_path} { lappend candidates $inst SL }
+    if {$inst ni $early_path} { lappend candidates $inst faster }
   }
   foreach inst $early_path {
-    if {$inst ni $late_path} { lappend candidates $inst L }
+    if {$inst ni $late_path} { lappend candidates $inst slower }
   }
   set own_late [get_property $latest arrival_max_rise]
   set own_early [get_property $earliest arrival_min_rise]
   set best ""
   foreach {inst to} $candidates {
-    set master [eis_trim::flavour $inst $to]
+    if {[dict exists $directions [$inst getName]] && [dict get $directions [$inst getName]] ne $to} continue
+    set master [eis_trim::flavour_step $inst $to]
     if {$master eq ""} continue
     set before [$inst getMaster]
     $inst swapMaster $master
     set trial [eis_trim::skew $registers]
-    set moved [expr {$to eq "SL" ? $own_late - [get_property $latest arrival_max_rise]
+    set moved [expr {$to eq "faster" ? $own_late - [get_property $latest arrival_max_rise]
                                   : [get_property $earliest arrival_min_rise] - $own_early}]
     $inst swapMaster $before
     lassign $trial trial_skew trial_early trial_late
-    set other_kept [expr {$to eq "SL" ? $trial_early >= $early - 0.05 : $trial_late <= $late + 0.05}]
+    set other_kept [expr {$to eq "faster" ? $trial_early >= $early - 0.05 : $trial_late <= $late + 0.05}]
     if {!($trial_skew < $skew - 0.05 || ($trial_skew <= $skew + 0.01 && $other_kept && $moved > 0.5))} continue
     if {$best eq "" || $trial_skew < [lindex $best 1 0] - 0.05 ||
         ($trial_skew <= [lindex $best 1 0] + 0.05 && $moved > [lindex $best 3])} {
-      set best [list $inst $trial $master $moved]
+      set best [list $inst $trial $master $moved $to]
     }
   }
   if {$best eq ""} {
@@ -130,7 +122,8 @@ for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr rou
       [get_full_name $latest] [get_full_name $earliest]]
     break
   }
-  lassign $best inst trial master
+  lassign $best inst trial master moved to
+  dict set directions [$inst getName] $to
   set from [[$inst getMaster] getName]
   $inst swapMaster $master
   incr count

@@ -1,4 +1,6 @@
+source [file join [file dirname [info script]] clock_trim_vt.tcl]
 read_db $::env(EIS_TRIM_DB)
+eis_trim::read_layouts
 set block [ord::get_db_block]
 set db [ord::get_db]
 set count 0

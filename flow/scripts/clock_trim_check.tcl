@@ -6,13 +6,10 @@ set corner $::env(EIS_TRIM_CORNER)
 if {$corner ni {SS TT FF}} { error "EIS_TRIM_CORNER is $corner, not SS, TT or FF" }
 set mode $::env(EIS_TRIM_MODE)
 if {$mode ni {func shift}} { error "EIS_TRIM_MODE is $mode, not func or shift" }
-if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
-set libs $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach file [lsort [glob $libs/asap7sc7p5t_*_${vt}_${corner}_nldm_2*]] { read_liberty $file }
-}
-foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libs/$macro.lib }
+source $eis_trim::root/flow/scripts/clock_trim_vt.tcl
+eis_trim::read_libraries $corner
 read_db $::env(EIS_TRIM_DB)
+eis_trim::read_layouts
 set block [ord::get_db_block]
 set db [ord::get_db]
 

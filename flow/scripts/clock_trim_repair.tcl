@@ -5,18 +5,11 @@ namespace eval eis_trim {
 # LIBRARIES AND LAYOUT
 # The slow and fast corners together, since only slack is read here. The trim's skew is judged at
 # the typical corner in a session of its own.
-if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
-set libs $::env(PLATFORM_DIR)/lib/NLDM
+source $eis_trim::root/flow/scripts/clock_trim_vt.tcl
 define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach file [lsort [glob $libs/asap7sc7p5t_*_${vt}_${tag}_nldm_2*]] { read_liberty -corner $corner $file }
-  }
-  foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} {
-    read_liberty -corner $corner $libs/$macro.lib
-  }
-}
+foreach {corner tag} {slow SS fast FF} { eis_trim::read_libraries $tag $corner }
 read_db $::env(EIS_TRIM_DB)
+eis_trim::read_layouts
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $eis_trim::root/flow/scripts/set_rc.tcl
@@ -93,10 +86,14 @@ proc eis_trim::instance {pin} {
 }
 
 # REPAIR
-# A hold miss is mended on the capture side and a setup miss on the launch side, by one LVT cell
-# made SLVT on that clock path alone. Cells with the fewest registers below come first (a macro's
-# own branch has none), so that the trim's balance moves as little as possible. A swap is kept when
-# the endpoint gains and neither worst slack falls below its margin or its value before the swap.
+# A hold miss is mended on the capture side and a setup miss on the launch side, by one cell made
+# one flavour faster on that clock path alone. Cells with the fewest registers below come first (a
+# macro's own branch has none), so that the trim's balance moves as little as possible. With
+# EIS_TRIM_SLOW_LAUNCH set, a hold miss that no clock cell mends may then be mended by the launch
+# register itself made one flavour slower, which delays its output and leaves its clock pin where
+# it is. A swap is kept when the endpoint gains and neither worst slack falls below its margin or
+# its value before the swap.
+set slow_launch [expr {[info exists ::env(EIS_TRIM_SLOW_LAUNCH)] && $::env(EIS_TRIM_SLOW_LAUNCH) eq "1"}]
 set margins [dict create min $::env(EIS_TRIM_HOLD_MARGIN) max $::env(EIS_TRIM_SETUP_MARGIN)]
 set summary [open $::env(EIS_TRIM_REPAIR_SUMMARY) w]
 set added {}
@@ -124,19 +121,23 @@ for {set round 1} {$round <= $::env(EIS_TRIM_REPAIR_ROUNDS)} {incr round} {
   set candidates {}
   foreach cell $own {
     if {$cell in $other || [dict exists $holding [$cell getName]]} continue
-    if {![regexp {^(.*_ASAP7_75t_)L$} [[$cell getMaster] getName] -> stem]} continue
-    set faster [$db findMaster ${stem}SL]
-    if {$faster eq "NULL"} continue
+    set faster [eis_trim::flavour_step $cell faster]
+    if {$faster eq ""} continue
     set count [expr {[dict exists $below [$cell getName]] ? [dict get $below [$cell getName]] : 0}]
     lappend candidates [list $count $cell $faster]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  if {$kind eq "min" && $slow_launch && $launch ne "" && ![[$launch getMaster] isBlock]} {
+    set slower [eis_trim::flavour_step $launch slower]
+    if {$slower ne ""} { lappend candidates [list 0 $launch $slower] }
   }
   set slack_before [get_property $endpoint slack_[expr {$kind eq "min" ? "min" : "max"}]]
   set worst_before [dict create min [worst_slack -min] max [worst_slack -max]]
   set kept ""
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate count cell faster
-    set slower [$cell getMaster]
-    $cell swapMaster $faster
+  foreach candidate $candidates {
+    lassign $candidate count cell master
+    set before [$cell getMaster]
+    $cell swapMaster $master
     set slack_after [get_property $endpoint slack_$kind]
     set fine [expr {$slack_after > $slack_before + 0.1}]
     foreach check {min max} {
@@ -144,10 +145,10 @@ for {set round 1} {$round <= $::env(EIS_TRIM_REPAIR_ROUNDS)} {incr round} {
       if {$check ne $kind && [worst_slack -$check] < $floor - 0.05} { set fine 0 }
     }
     if {$fine} {
-      set kept [list [$cell getName] [$slower getName] [$faster getName] $count]
+      set kept [list [$cell getName] [$before getName] [$master getName] $count]
       break
     }
-    $cell swapMaster $slower
+    $cell swapMaster $before
   }
   set check [dict get {min hold max setup} $kind]
   if {$kept eq ""} {

@@ -6,7 +6,7 @@ if {$corner ni {SS TT FF}} { error "EIS_VIEWS_CORNER is $corner, not SS, TT or F
 # clock-to-output, which hides hold misses at the top.
 if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
 set libs $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach file [lsort [glob $libs/asap7sc7p5t_*_${vt}_${corner}_nldm_2*]] { read_liberty $file }
 }
 foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libs/$macro.lib }

@@ -181,7 +181,7 @@ folder whose inputs have changed rebuilds every later stage there.
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
 (LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`, and
 collected with the GDS, netlist, SPEF and mode SDCs in `build/eis_a/handoff`),
-`eco` (the closing stage), `trim` (the clock trim), `delay` (revision B's clock delay trial, outside
+`eco` (the closing stage), `leaf` (registers on a branch clock net moved to a leaf net), `trim` (the clock trim), `delay` (revision B's clock delay trial, outside
 its flow), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
 revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
 date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
