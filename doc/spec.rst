@@ -845,7 +845,9 @@ internal times in func:
      - about 5.7 ns on clk_ring
 
 Placed timing is judged with scan flops and clock gates in. LVT is used for flops and the clock
-tree, and SLVT only where slack needs it, at most 28% of instances.
+tree, and SLVT only where slack needs it, at most 28% of instances. RVT, which the specification
+leaves free, is used only by revision B's clock trim: on clock cells that must be later, and on
+two launch registers for hold.
 
 Hold at the macros
 ------------------
@@ -1008,20 +1010,25 @@ the skew on the routed database and fails over the budget.
 The tree is balanced after global route, on the global route's parasitics, which still miss the
 extracted leaf groups by 5 to 6.5 ps of standard deviation and 27 to 45 ps from end to end. The
 last balance is therefore made on the extraction, after the closing stage, by the clock trim. It
-swaps clock cells between LVT and SLVT, which keeps every footprint and wire, so the extraction
-stays valid and the trim's own skew figure is the clock report's. It pulls the latest registers
-in and pushes the earliest out where their own clock paths allow, then mends the setup and hold
-that this costs by further swaps on the missing paths' own clock branches (a macro's branch
-first, since it moves no register), aiming at 2 ps of hold. It applies the swaps only if every
-corner and mode keeps 5 ps of setup, 1 ps of hold and the port registers within 42.1 ps of their
-mean. The checks read the extraction before the constraints and gave sign-off's own setup and
-hold to 0.1 ps, so 1 ps at the checks is 1 ps at sign-off.
+swaps clock cells between threshold flavours (SLVT and LVT, and on revision B also RVT), which
+keeps every footprint and wire, so the extraction stays valid and the trim's own skew figure is
+the clock report's. It pulls the latest registers in and pushes the earliest out where their own
+clock paths allow, each cell in one direction only, then mends the setup and hold that this costs
+by further swaps on the missing paths' own clock branches (a macro's branch first, since it moves
+no register), aiming at 2 ps of hold. On revision B a hold miss that no clock cell can mend may
+also be mended by the launch register made one flavour slower. The trim applies the swaps only if
+every corner and mode keeps 5 ps of setup, 1 ps of hold and the port registers within 42.1 ps of
+their mean. The checks read the extraction before the constraints and gave sign-off's own setup
+and hold to 0.1 ps, so 1 ps at the checks is 1 ps at sign-off.
 
-On revision B the trim stops at 68.2 ps. Each register's late arrival lies 42 to 44 ps after its
-early one, so within the budget every early arrival must fall in a band of about 16 ps, and the
-earliest registers have no SLVT cell left to give back. A BUFx2 in front of an early branch moves
-its registers by 12 to 22 ps, which is too coarse for that band (run r22), so revision B's skew
-stays open.
+Each register's late arrival lies 42 to 44 ps after its early one, so within the budget every
+early arrival must fall in a band of about 16 ps. An RVT leaf buffer moves its registers by about
+5 ps at typical, fine enough for that band, where a BUFx2 moves them by 12 to 22 ps. A register
+clocked straight from a branch net beside its clock's leaf buffers lies a leaf stage ahead of its
+neighbours with no clock cell of its own, so before the trim it is moved to the nearest leaf net
+below that branch and the two nets are routed again (the clock leaf stage). RVT cells slow down
+more than LVT at the slow corner, which widens revision B's register spread there to about 110 ps
+(revision A about 99 ps), with setup still met.
 
 Verification plan
 =================

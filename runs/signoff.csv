@@ -29,11 +29,11 @@ eis_b,correction_latency_4k_cycles,31611
 eis_b,die_area_um2,55857.7
 eis_b,excepted_endpoints,1728
 eis_b,exceptions,16
-eis_b,hold_slack_ns,0.002682
+eis_b,hold_slack_ns,0.002824
 eis_b,max_delays_ns,0.842
 eis_b,period_ns,0.842
-eis_b,power_mw,161.615
-eis_b,setup_slack_ns,0.013873
+eis_b,power_mw,161.437
+eis_b,setup_slack_ns,0.008055
 eis_b,synth_cells,76832
 eis_b,timed_endpoints,47078
 eis_b,wire_length_um,712717
