@@ -12,9 +12,9 @@ The last column names the testbench run (by its ``+test`` name in the bench), th
 simulation that shows each fix, with its result. Bench results come from ``make bench`` on the
 RTL of commit c629e8d in run r18, and all twelve bench runs passed again in the bench check of
 revision B's whole sign-off run in r19. The four-state reset simulation passed on the same RTL in
-r18. Flow results are as their run records (r05 to r22) state them. Revision A's whole sign-off
-run on its trimmed database passed in r22. Where a run exercises only part of a case, the cell
-says which part is left out.
+r18. Flow results are as their run records (r05 to r23) state them. Revision A's whole sign-off
+run on its trimmed database passed in r22, and revision B's in r23 was open only on the frozen
+tool row. Where a run exercises only part of a case, the cell says which part is left out.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +123,8 @@ says which part is left out.
      - r05 and r07, settled as recorded. r05 put 1,206 hold buffers at macro inputs, and r07 with
        delay cells 73, so the macro clocks stay on the register tree. Hold passes at every corner
        after the closing stage in r19 (worst +4.8 ps on revision A and +0.5 ps on revision B, both
-       at FF), and after the clock trim in r22 (worst +1.4 ps on revision A at FF, and +2.7 ps on
-       revision B). The area and pin-facing parts are floorplan figures, which no run checks.
+       at FF), and after the clock trim (worst +1.4 ps on revision A at FF in r22, and +2.8 ps on
+       revision B at FF in r23). The area and pin-facing parts are floorplan figures, which no run checks.
    * - DR-12
      - With y down, reading the column and row roll estimates the same way averages any roll to
        zero.
@@ -283,9 +283,9 @@ says which part is left out.
      - r19, pass. Revision B's whole sign-off run measured a static IR drop of 1.74% on VDD and
        1.56% on VSS at 161.4 mW, against at most 3% per rail. Revision A's drop is 1.41% on VDD and
        1.09% on VSS (r19). After the clock trim, revision A's whole sign-off run measured 1.47% and
-       1.09% at 163.0 mW (r22) and revision B's 1.82% and
-       1.65% at 161.6 mW. Revision B was also routed in r15, r16 and
-       r18.
+       1.09% at 163.0 mW (r22) and revision B's 1.82% and 1.65% at 161.6 mW, and after revision
+       B's clock leaf stage and trim with RVT 1.74% and 1.57% at 161.4 mW (r23). Revision B was
+       also routed in r15, r16 and r18.
    * - LY-1
      - One 4-bit entry register (``a_entry``) drove the read select of both streams' 12-entry
        caches and their write decode, and with ``a_sum`` the adders of both streams. After
@@ -302,7 +302,7 @@ says which part is left out.
        buffer tree in front (r18, STA of each final stage). After the closing stage setup
        passes at sign-off on both revisions (r19), worst +14.5 ps on revision A (``a_valid`` into
        a profile macro) and +13.6 ps on revision B (``corr_swap_q`` into the correlator), and after
-       the clock trim with +5.5 ps on revision A and +13.9 ps on revision B (r22). The bench,
+       the clock trim with +5.5 ps on revision A (r22) and +8.1 ps on revision B (r23). The bench,
        coverage, four-state reset simulation and mutant check passed on the new RTL (r18).
 
 Revision B floorplan proposal

@@ -21,9 +21,11 @@ hold (+4.5 and +2.9 ps) and every port register's clock limit at sign-off. In r2
 through the clock trim, which swaps clock cells between LVT and SLVT after the closing stage.
 Revision A's register skew is then 58.9 ps, within the budget, with +5.5 ps of setup and +1.4 ps
 of hold at sign-off, and revision B's 68.2 ps, with +13.9 and +2.7 ps. In r22 revision A's whole
-sign-off run on that database passed (SIGNOFF PASS), and revision B stays over the skew budget.
-The models committed in views/eis_a and views/eis_b are from r21's databases, which r22 signed
-off unchanged, and the figures below are r19's unless marked.
+sign-off run on that database passed (SIGNOFF PASS). In r23 revision B went through a clock leaf
+stage and a trim that also uses RVT, which brought its register skew to 59.2 ps, with +8.1 ps of
+setup and +2.8 ps of hold at sign-off, and its whole sign-off run is open only on the frozen
+check's tool row. The models committed in views/eis_a are from r21's database, which r22 signed
+off unchanged, those in views/eis_b from r23's, and the figures below are r19's unless marked.
 
 Clocks
 ======
@@ -432,9 +434,11 @@ revision A's interface, registers, constraints and chain lengths. Its macros may
 places, and its clock tree keeps every clock wire out of the profile row.
 
 After its closing stage in r19 revision B has +13.6 ps of setup at SS. After its clock trim in
-r21 its register skew of clk_core at typical is 68.2 ps (revision A 58.9 ps), over the 60 ps of
-the specification, section Clock trees. A trial with delay buffers on its early branches in r22
-did not bring it under the budget, so revision B is not signed off.
+r21 its register skew of clk_core at typical was 68.2 ps (revision A 58.9 ps), over the 60 ps of
+the specification, section Clock trees. In r23 one register moved from a branch net to a leaf net
+and a trim with RVT brought it to 59.2 ps. Revision B's netlist then holds RVT cells, 109 clock
+cells and two registers, so its Liberty models and GDS need the ASAP7 RVT libraries as well as LVT
+and SLVT. Revision B is not signed off while the frozen check's logic item is a tool row.
 
 Hand-off views
 ==============
@@ -449,16 +453,16 @@ For each revision the Makefile builds:
 * the SDC of each mode (func and shift).
 
 Both revisions' views were written from their trimmed databases and read back by the views check
-in r21, which also failed on each of its three planted faults. They are committed in views/eis_a
-and views/eis_b. Sign-off's rebuilt check found both revisions' committed views equal to those
-rebuilt from their databases in r22, and revision B's views, written again from its trim at the
-committed scripts, were equal byte for byte.
+in r21 (revision A) and r23 (revision B), which also failed on each of its three planted faults.
+They are committed in views/eis_a and views/eis_b. Sign-off's rebuilt check found the committed
+views equal to those rebuilt from the databases (revision A in r22, revision B in r23). Revision
+B's LEF abstract also blocks the RVT implant layers.
 
 ``make views`` collects the views with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff,
 and ``make views CONFIG=flow/eis_b.mk BUILD=build/eis_b`` does so for revision B in
 build/eis_b/handoff. The mode SDCs source sign-off's procedures for the mean clock arrival
-(/opt/signoff/sdc.tcl), which the top must replace with its own latency. The run record of r22
-gives the sign-off state of each revision.
+(/opt/signoff/sdc.tcl), which the top must replace with its own latency. The run records of r22 (revision A)
+and r23 (revision B) give the sign-off state of each revision.
 
 Operating rules
 ===============

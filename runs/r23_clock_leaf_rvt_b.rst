@@ -11,10 +11,11 @@ Runs:
   (stopped once, once with checks failing, once passing), then ``make views views-fault
   layout-image clock-report clock-report-fault``, the floorplan check and the scan shift
   simulation.
-- Revision B (the same checkout at commit 6d1e29c): the whole sign-off run of
-  ``signoff/eis_b.toml`` with ``--record``.
-- Revision A, scratch: the new trim balance and repair on r21's closing-stage database, to show
-  that revision A's swaps do not change.
+- Revision B (the same checkout at commit 6d1e29c, then at 1388920): the whole sign-off run of
+  ``signoff/eis_b.toml`` with ``--record``, twice.
+- Revision A, scratch: the new trim balance and repair on r21's closing-stage database. Then, in
+  revision A's checkout at commit 1388920, ``make trim views`` through the new leaf stage.
+- A local run of ``.ci/run`` on a fresh clone of commit 1388920.
 
 Every detailed route used 8 threads. The trim's sessions are single threaded.
 
@@ -114,13 +115,89 @@ well (views/eis_b, commit 6d1e29c). The views faults were caught.
 
 Revision B after the clock leaf stage and the trim with RVT (r23), signal metals M2 to M7.
 
+Revision B's sign-off
+---------------------
+
+The first whole run (commit 6d1e29c, 6 jobs, about 40 minutes) caught all seven faults, the skew
+fault among them for the first time on revision B, and failed only because a pending row was left
+with nothing under it::
+
+    FAIL  faults       7 of 8 items passed, 670 s
+            fail pending/clock_leaf_delayed: nothing fails under the pending row eis_b:faults:clock_leaf_delayed: remove the row
+    SIGNOFF FAIL eis_b (not signed off): 29 passed; failed: faults; open: frozen; not applicable: antenna, levels, record
+
+Commit 1388920 removed that row and the skew row. The second whole run (6 jobs, about 42
+minutes)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  frozen       1 of 2 items passed
+            fail logic: 10451 changes: isp_tready (its cell or an input differs), ... [open: tool: ...]
+    PASS  faults       7 of 7 items passed, 781 s
+    SIGNOFF OPEN eis_b (not signed off): 30 passed; open: frozen; not applicable: antenna, levels, record
+
+Setup is +8.1 ps at SS (``g_stream[0].left_pending`` into a profile macro's ``wd_in[44]``), hold
++2.8 ps, the port registers lie within 14.7 ps of their mean at SS, the static IR drop is 1.74%
+on VDD and 1.57% on VSS at 161.4 mW, and no pin is over the slew limit (worst 292.0 ps). Both
+runs wrote the same figures into ``runs/signoff.csv``. The frozen check counts the same 10,451
+changes as in r22, every one a flop whose scan input differs. The two registers made RVT by the
+repair are among them already, and a change of flavour is a sizing change, which the
+specification allows.
+
+.. list-table:: Revision B before and after
+   :header-rows: 1
+
+   * - Figure
+     - r21 and r22 (trim with SLVT and LVT)
+     - r23 (leaf stage, trim with RVT)
+   * - Register skew of clk_core, typical
+     - 68.2 ps
+     - 59.2 ps
+   * - Insertion, typical (early to late)
+     - 283.7 to 351.9 ps
+     - 307.1 to 366.3 ps
+   * - Register skew, slow corner (no budget)
+     - not recorded
+     - 109.9 ps
+   * - Setup, SS (sign-off)
+     - +13.9 ps
+     - +8.1 ps
+   * - Hold, worst corner (sign-off)
+     - +2.7 ps
+     - +2.8 ps
+   * - Port registers from their mean, SS
+     - 21.0 ps
+     - 14.7 ps
+   * - Static IR drop, VDD and VSS
+     - 1.82% and 1.65% at 161.6 mW
+     - 1.74% and 1.57% at 161.4 mW
+   * - Trim swaps
+     - 136
+     - 175 (109 to RVT)
+   * - Sign-off verdict
+     - SIGNOFF OPEN (frozen tool row, skew fault pending)
+     - SIGNOFF OPEN (frozen tool row only)
+
 Revision A
 ----------
 
 Revision A's balance and repair at the new scripts, on r21's closing-stage database, gave the
-same 177 and 187 swaps as r21, byte for byte, and its leaf plan is empty. Its signed-off database
-was not rebuilt. The stage chain now runs through ``leaf``, so its next build runs the leaf stage
-(a copy) and the trim again.
+same 177 and 187 swaps as r21, byte for byte, and its leaf plan is empty. Then its checkout was
+moved to commit 1388920 and ``make trim views`` ran the leaf stage (0 registers on branch nets,
+the closing stage's files copied) and the trim again. The swaps, the database and the netlist
+were equal to r21's byte for byte, the SPEF was equal but for its date line, the GDS had the same
+size and differed in 1,544 bytes (its structures' dates were not told apart from other content),
+and the four views equalled the committed ones in views/eis_a. The whole sign-off run of r22 was
+not repeated.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 1388920 passed (``ci: 11 passed, 0 failed``) in 37
+minutes.
 
 Not run or open after this run
 ------------------------------
@@ -130,4 +207,5 @@ Not run or open after this run
   untouched trim stage still counted as current. The leaf stage's plan script changed in its
   comments only after the stage ran, and its stamp was written again in the same way.
 - The margin under the budget is 0.8 ps. The skew at typical is a measured figure of this
-  database, and a rebuild from a clean checkout has not been made.
+  database, and a rebuild from a clean checkout (``make signoff``) has not been made.
+- Revision B is not signed off, since its frozen logic item is a tool row.

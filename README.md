@@ -20,39 +20,45 @@ database in the build of a working checkout, printed SIGNOFF PASS. Our own check
 database in r21 (floorplan check, pin table, scan shift simulation, views check) and r22 (clock
 report and its fault). It is not yet signed off in the full sense, which takes `make signoff`
 from a clean checkout and then the release run (`signoff run --release`); neither has been made.
-Revision B is not signed off. Its register skew is 68.2 ps against the specification's 60 ps
-(six attempts), and with it its skew fault stays open, and its frozen logic item is a tool row.
-Its whole sign-off run at commit 00c2728 (r22) printed SIGNOFF OPEN: every other check passed,
-and the two open ones (frozen and faults) fail only on items in signoff/pending.
+Revision B's register skew is within the budget since r23 (59.2 ps against the specification's
+60 ps), after a clock leaf stage and a trim that may also use RVT. Its whole sign-off run at
+commit 1388920 (r23) printed SIGNOFF OPEN: every check passed but frozen, whose logic item is a
+tool row (the frozen check counts revision B's own scan order as a logic change; the scan shift
+simulation stands in). Our own checks passed on revision B's trimmed database in r23 (floorplan
+check, clock report and its fault, scan shift simulation, views check). Revision B is therefore
+not signed off, and neither revision has been through `make signoff` from a clean checkout. In
+r23 revision A's trim, run again at the current flow, gave its signed-off netlist, database and
+views byte for byte.
 
-The figures below come from run r22 (both revisions' whole sign-off runs on r21's trimmed
-databases; runs/r22_signoff_a_clock_delay.rst) and r21 (the clock trim, runs/r21_clock_trim.rst),
+The figures below come from runs r22 (revision A's whole sign-off run on r21's trimmed database;
+runs/r22_signoff_a_clock_delay.rst), r21 (revision A's clock trim, runs/r21_clock_trim.rst) and
+r23 (revision B's clock leaf stage, trim and whole sign-off run; runs/r23_clock_leaf_rvt_b.rst),
 unless a cell names another run.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +5.5 ps (r20 before the trim: +15.1 ps) | +13.9 ps (r20: +16.3 ps) | r22 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +1.4 ps at FF | worst +2.7 ps | r22 sign-off |
-| Slew at every pin | at most 320 ps | no pin over, worst 287.2 ps | no pin over, worst 292.0 ps | r20 sign-off, ae1016b, 0a1c117 |
-| Register skew of clk_core, typical, routed | at most 60 ps | 58.9 ps (insertion 300.6 to 359.5 ps, mean 331.1 ps) | 68.2 ps (283.7 to 351.9 ps) | r21 clock reports |
-| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | r21 clock reports |
-| Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 13.7 ps (r20: 29.1 ps) | 21.0 ps (r20: 31.8 ps) | r21 trim checks; r22 sign-off (clocks) passed |
-| Macro clocks against the registers, typical | reported | macro mean 0.3 ps before the register mean | macro mean 15.9 ps after the register mean | r20 clock reports |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +5.5 ps (r20 before the trim: +15.1 ps) | +8.1 ps (r22: +13.9 ps) | A: r22 sign-off; B: r23 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +1.4 ps at FF | worst +2.8 ps at FF | A: r22 sign-off; B: r23 sign-off |
+| Slew at every pin | at most 320 ps | no pin over, worst 287.2 ps | no pin over, worst 292.0 ps | A: r20 sign-off, ae1016b; B: r23 sign-off |
+| Register skew of clk_core, typical, routed | at most 60 ps | 58.9 ps (insertion 300.6 to 359.5 ps, mean 331.1 ps) | 59.2 ps (307.1 to 366.3 ps, mean 335.8 ps; r21: 68.2 ps) | A: r21 clock report; B: r23 clock report |
+| Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | A: r21 clock report; B: r23 clock report |
+| Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 13.7 ps (r20: 29.1 ps) | 14.7 ps at SS (r21: 21.0 ps) | A: r21 trim checks, r22 sign-off (clocks); B: r23 sign-off (clocks) |
+| Macro clocks against the registers, typical | reported | macro mean 0.3 ps before the register mean | macro mean 5.4 ps after the register mean | A: r20 clock report; B: r23 clock report |
 | Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | 1.0000 (same RTL) | r18 make bench, c629e8d; r20 sign-off (bench) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries, 2,971 and 7,051 cycles) | 31,611 cycles | r20 sign-off (goals) |
 | Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | 55,858 um2 (304.2 x 183.6 um) | r20 sign-off (goals) |
 | Utilization (netlist cells and macros over the core) | A 50%, B 56% | 49.98% (the closing-stage database 51.85%) | 56.01% (the closing-stage database 58.26%) | r20 floorplan checks |
 | Size | about 50,000 instances (locked limit 100,000 cells) | 85,103 cells after the closing stage, 70,797 by sign-off's count (buffers and ties aside) | 86,637 cells after the closing stage | r20 floorplan checks and sign-off (size) |
-| SLVT share | at most 28% of instances | 3.0% | 2.2% | r21 floorplan checks |
+| SLVT share | at most 28% of instances | 3.0% | 2.1% (RVT, which the specification leaves free, on 109 clock cells and 2 registers) | A: r21 floorplan check; B: r23 floorplan check |
 | Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; flow/pins_a.csv equals the table written from this database | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | r20 floorplan checks and pin table comparison |
 | Signal routing M1 to M7, M8 and M9 power only |  | signals on M2 to M7 | signals on M2 to M7 | r20 floorplan checks and sign-off (routing) |
-| DRC, LVS, router violations | none | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | r20 router; r22 sign-off |
-| Static IR drop | at most 3% per rail | 1.47% VDD, 1.09% VSS at 163.0 mW | 1.82% VDD, 1.65% VSS at 161.6 mW | r22 sign-off |
+| DRC, LVS, router violations | none | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | r20 and r23 (B's leaf stage) router; A: r22 sign-off; B: r23 sign-off |
+| Static IR drop | at most 3% per rail | 1.47% VDD, 1.09% VSS at 163.0 mW | 1.74% VDD, 1.57% VSS at 161.4 mW | A: r22 sign-off; B: r23 sign-off |
 | RTL against the routed netlist (rtl check) | pass | pass (28 of 34,748 compare points rest on 20,000 random cycles) | pass (the same) | r20 sign-off |
-| Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passes (10,597 registers, 153 outputs, 2,260 macro inputs); frozen pin order passes, logic open (tool row, 10,451 scan-input changes, against revision A's signed-off database) | r20 (equiv figures) and r22 sign-off of revision B |
+| Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passes (10,597 registers, 153 outputs, 2,260 macro inputs); frozen pin order passes, logic open (tool row, 10,451 scan-input changes, against revision A's signed-off database) | r20 (equiv figures) and r23 sign-off of revision B |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r18 make coverage; r20 sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r18 make mutants; r20 sign-off (mutants) |
-| Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r21 after the trim (Liberty rewritten, LEF unchanged); views check passed and caught its three faults | views/eis_b from r21 after the trim, written again equal in r22; views check passed; sign-off's rebuilt check passed | r21 make views views-fault; r22 sign-off (rebuilt) of both |
+| Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r21 after the trim (Liberty rewritten, LEF unchanged); views check passed and caught its three faults | views/eis_b from r23 after the trim; views check passed and caught its three faults; sign-off's rebuilt check passed | A: r21 make views views-fault, r22 sign-off (rebuilt); B: r23 |
 
 The figures of each run are in the runs record (runs/index.rst and one record a run).
 
@@ -60,7 +66,7 @@ The figures of each run are in the runs record (runs/index.rst and one record a 
 
 | Exit criterion | How it is shown | Result |
 | --- | --- | --- |
-| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | revision A: SIGNOFF PASS (r22, whole run on the build of a checkout, not yet from a clean one); revision B: not met, register skew 68.2 ps, its skew fault and the frozen tool row (r22) |
+| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | revision A: SIGNOFF PASS (r22, whole run on the build of a checkout, not yet from a clean one); revision B: SIGNOFF OPEN on the frozen tool row alone (r23) |
 | One pixel per clock sustained across strips of both streams | bench test `workload` (both streams at 512 x 64, several strips each, NoC latency 2,000 cycles), figure `pixels_per_clock` | 1.0000 (r18 `make bench`, commit c629e8d; the bench check passed in both revisions' sign-off runs in r20) |
 | Correction latency on small frames, scaling by profile length within 40,000 cycles | bench test `latency` (256 x 16 and 1024 x 64, 136 and 544 profile entries), and sign-off's goals check, which extrapolates to 4K | 2,971 and 7,051 cycles, 31,611 cycles at 4K (r18 `make bench`; goals check passed in r20) |
 | Revision B's netlist equivalent to revision A's, and its west, south and east pins at revision A's coordinates | sign-off's equiv (revision B's final netlist against revision A's synthesized netlist) and frozen pin_order, and the floorplan check against the committed pin table `flow/pins_a.csv`; faults pin_table_moved (moved pin) | equiv passed and frozen pin order passed (r20, 0a1c117); the floorplan check found every west, south and east pin as in the table (r20); pin_table_moved caught in both revisions' faults checks (r20). The frozen logic item is open (tool row) |
@@ -90,10 +96,15 @@ Closed at this commit:
   own (r20). A detailed route that stops on DRT-1231 is run again with the named pin's net
   rerouted too, and the detailed routes of both revisions take one lock file.
 - Revision A passes every sign-off check in a whole run on its trimmed database (r22, SIGNOFF
-  PASS, seven faults caught). Revision B passes every check but its frozen tool row and its
-  faults check, which fails only on the skew fault (r22).
-- The clock trim (`make trim`, after the closing stage): clock cells swapped between LVT and
-  SLVT on the extraction to balance the register arrivals at typical, the slack that this costs
+  PASS, seven faults caught). Revision B passes every check but its frozen tool row (r23, seven
+  faults caught).
+- Register skew of both revisions within the specification's 60 ps at typical, routed: revision A
+  58.9 ps (r21), revision B 59.2 ps (r23). Revision B's took a seventh attempt: the clock leaf
+  stage (`make leaf`), which moves a register clocked straight from a branch net to a leaf net
+  and reroutes the two nets, and RVT as a third flavour in its trim, whose leaf step of about 5 ps
+  fits the band that the derates leave.
+- The clock trim (`make trim`, after the closing stage and the clock leaf stage): clock cells
+  swapped between threshold flavours (SLVT and LVT, on revision B also RVT) on the extraction to balance the register arrivals at typical, the slack that this costs
   mended by swaps on the missing paths' own clock branches, and every corner and mode checked
   before any swap is applied (r21). Sign-off, the views and the own checks read its database.
 - The skew fault delays the leaf driver that clocks the most flip-flops, and fails if the leaf
@@ -114,26 +125,22 @@ Closed at this commit:
   target three points lower must fail it.
 - The project's own checks, each seen to fail on a faulty input, and seven of them entered as
   sign-off faults, each script or patch opening with 'deliberate test bug'. In r20 six of seven
-  are judged and caught on each revision, and in r22 all seven on revision A. Revision B's skew
-  fault is below.
+  are judged and caught on each revision, in r22 all seven on revision A and in r23 all seven on
+  revision B.
 
 Open (each in signoff/pending or the run records):
 
-- Register skew of revision B: 68.2 ps after its trim (r21, and again at the committed scripts in
-  r22), against 60 ps. Six attempts: four on revision A from r14 to r18, the trim of r21 on both,
-  and in r22 delay buffers on 125 early branches of revision B, rerouted and trimmed again, which
-  reached 66.5 ps and failed the trim's hold check, so nothing of it was kept. Each register's late
-  arrival lies 42 to 44 ps after its early one (the 5% derates), which leaves a 16 ps band, and a
-  buffer moves its registers by 12 to 22 ps. `make delay` keeps the trial outside revision B's flow.
-  Revision B's skew fault cannot be judged while its clean copy fails the budget.
-- Revision A's margins after the trim are small: +5.5 ps of setup and +1.4 ps of hold at
-  sign-off.
+- Both revisions' register skew lies less than 1.1 ps under the 60 ps budget (58.9 and 59.2 ps),
+  and revision A's margins after the trim are small (+5.5 ps of setup and +1.4 ps of hold at
+  sign-off). Revision B's register spread at the slow corner, which has no budget, is 109.9 ps
+  (revision A 98.6 ps), since its RVT clock cells slow down more there. `make delay`, r22's
+  delay-buffer trial, stays outside revision B's flow.
 - The closing stage reads its constraints before the extraction, so the port references pick
   their register on timing without wires. The trim's checks, which read the extraction first,
   gave sign-off's own figures, where the closing stage had shown -15.9 ps of hold on revision B's
   scan_in[1] path that sign-off never had. The closing stage is not changed yet.
 - Revision B: the frozen check counts its own scan order as a logic change (a 'tool:' row,
-  tried again with signoff 1.6d from r15 to r22; 10,451 changes on the new netlist, every one a
+  tried again with signoff 1.6d from r15 to r23; 10,451 changes on the new netlist, every one a
   scan input; the scan shift simulation stands in). The east-pair floorplan was stopped at
   placement (r13).
 - The scan outputs are the tightest output paths because the stitch order ends each chain far
@@ -149,7 +156,7 @@ Open (each in signoff/pending or the run records):
 - `make signoff` routes revision B after revision A, one detailed route at a time, and takes
   about 7 hours by the stage times of r14 to r20. It has not been run end to end since r09, and
   the release run has not been made.
-- CI takes about 35 minutes (34 in a local run of .ci/run on a fresh clone in r22), against an aim of 20: placement and the scan shift simulation are
+- CI takes about 35 minutes (37 in a local run of .ci/run on a fresh clone in r23), against an aim of 20: placement and the scan shift simulation are
   most of it.
 - The mode SDCs of the hand-off folder source sign-off's SDC procedures for the mean clock
   arrival (`/opt/signoff/sdc.tcl`), which an integrator does not have.
@@ -168,7 +175,7 @@ faults, and the scan shift simulation on the placed netlist with its faults.
 
 `make signoff` rebuilds both revisions from a clean checkout. Revision A's synthesis runs first,
 because revision B starts from its netlist. Revision B then goes through global route on 4
-threads beside revision A, which goes to GDS, through the closing stage and the clock trim to its hand-off
+threads beside revision A, which goes to GDS, through the closing stage, the clock leaf stage and the clock trim to its hand-off
 views. Then `signoff run signoff/eis_a.toml` and our own checks on revision A's trimmed
 database (the floorplan check, the clock report with its skew budget and fault, the pin table
 comparison and its fault, the scan shift simulation, the four-state reset simulation). Only then
@@ -219,10 +226,10 @@ revision's build, and their patches and scripts are in `tests/faults/`.
 
 They are judged with `signoff run signoff/eis_a.toml --only faults --out build/signoff_faults_a`
 after `make views`. The scan shift fault builds the simulator twice and takes most of the time.
-Note that clock_leaf_delayed cannot pass while the routed tree misses the 60 ps skew budget
-(68.2 ps on revision B after its trim), because its clean copy fails the clock report too.
-Revision A's trimmed database (58.9 ps) passes the clock report, and its fault was caught in r22
-(128.0 ps). Every revision B fault except
+Note that clock_leaf_delayed can only be judged while the routed tree meets the 60 ps skew
+budget, because otherwise its clean copy fails the clock report too. Revision A's trimmed database
+(58.9 ps) passes the clock report, and its fault was caught in r22 (128.0 ps); revision B's
+(59.2 ps) in r23 (`make clock-report-fault`: 122.6 ps). Every revision B fault except
 reset_never_asserted needs revision B's placed or closing-stage database.
 
 Tools the project needs, all used where they are installed: the `signoff` command (the
