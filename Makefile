@@ -324,13 +324,14 @@ trim: leaf
 	  $(TRIM_ORFS) do-gds'
 
 # CLOCK DELAY (revision B, not in its flow)
-# Revision B's trim stops where the earliest registers have no SLVT cell left to give back. This
-# stage plans a BUFx2 in front of the early branches of the trimmed database
+# Run r22's trial for revision B's skew, kept for the record; since r23 the clock leaf stage and
+# RVT in the trim bring the skew under the budget instead. This stage plans a BUFx2 in front of
+# the early branches of the trimmed database
 # (flow/scripts/clock_delay.sh), inserts them, routes the touched nets again and extracts, in the
 # flow variant delay. Run r22 routed a first plan and trimmed again, and the skew fell only from
 # 68.2 to 66.5 ps while hold at FF failed. A buffer moves its registers by 12 to 22 ps, and the 5%
 # derates leave each register a band of only 16 ps, so the stage is left out of revision B's
-# flow and the trim reads the closing stage's database.
+# flow.
 DELAY_RESULTS   = $(BUILD)/results/asap7/kaituna_eis/delay
 DELAY_REPORTS   = $(BUILD)/reports/asap7/kaituna_eis/delay
 DELAY_ORFS      = $(ORFS) FLOW_VARIANT=delay DONT_USE_CELLS="$(DONT_USE)" EIS_ROUTE_LOCK=$(ROUTE_LOCK)

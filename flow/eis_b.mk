@@ -31,9 +31,9 @@ export EIS_TRIM_VT = SLVT LVT RVT
 # repair no clock cell to give back, so the repair may also make the launch register slower.
 export EIS_TRIM_SLOW_LAUNCH = 1
 # CLOCK DELAY
-# make delay, which revision B's flow leaves out (see the Makefile). After the trim the registers'
-# arrivals at typical spread over 68 ps, about 44 ps of which is the 5% derate on each side of a
-# 330 ps insertion. A register earlier than the goal before the latest late arrival gets a BUFx2
+# make delay, r22's trial, which revision B's flow leaves out (see the Makefile). After r21's trim
+# the registers' arrivals at typical spread over 68 ps, about 44 ps of which is the 5% derate on
+# each side of a 330 ps insertion. A register earlier than the goal before the latest late arrival gets a BUFx2
 # in front of the highest LVT clock cell on a sharp edge whose registers all may take one: their
 # late arrivals stay under the latest, their inputs keep 3 ps of hold at FF and the paths that
 # they launch keep 5 ps of setup at SS. Registers left over get a BUFx2 of their own between their
