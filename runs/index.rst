@@ -216,7 +216,7 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - A: skew 58.9 ps, signed off; B: skew 68.2 ps; trial: 125 BUFx2, skew 66.5 ps after its trim
    * - r23 revision B's register skew under the budget: a register moved from a branch clock net to a leaf net (clock leaf stage), and RVT as a third flavour in its trim
      - 4faab64 (leaf stage and trim), 6d1e29c (B's views and first run), 1388920 (B's run without the skew rows)
-     - B: leaf stage (2 nets rerouted), trim, views, own checks, whole sign-off runs; A: trim balance and repair at the new scripts (scratch, same swaps)
+     - B: leaf stage (2 nets rerouted), trim, views, own checks, whole sign-off runs (SIGNOFF OPEN on the frozen tool row); A: trim and views again at the new flow (same database), whole sign-off run at 87e0083 (SIGNOFF PASS)
      - B: +8.1 (sign-off)
      - B: 0
      - B: +2.8 fast

@@ -14,7 +14,8 @@ Runs:
 - Revision B (the same checkout at commit 6d1e29c, then at 1388920): the whole sign-off run of
   ``signoff/eis_b.toml`` with ``--record``, twice.
 - Revision A, scratch: the new trim balance and repair on r21's closing-stage database. Then, in
-  revision A's checkout at commit 1388920, ``make trim views`` through the new leaf stage.
+  revision A's checkout at commit 1388920, ``make trim views`` through the new leaf stage, and at
+  commit 87e0083 the whole sign-off run of ``signoff/eis_a.toml`` with ``--record``.
 - A local run of ``.ci/run`` on a fresh clone of commit 1388920.
 
 Every detailed route used 8 threads. The trim's sessions are single threaded.
@@ -190,8 +191,14 @@ moved to commit 1388920 and ``make trim views`` ran the leaf stage (0 registers 
 the closing stage's files copied) and the trim again. The swaps, the database and the netlist
 were equal to r21's byte for byte, the SPEF was equal but for its date line, the GDS had the same
 size and differed in 1,544 bytes (its structures' dates were not told apart from other content),
-and the four views equalled the committed ones in views/eis_a. The whole sign-off run of r22 was
-not repeated.
+and the four views equalled the committed ones in views/eis_a. Its whole sign-off run on that
+database at commit 87e0083 (``--record``, 6 jobs, 46 minutes)::
+
+    PASS  faults       7 of 7 items passed, 729 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eis_a: 30 passed; not applicable: frozen, antenna, levels, record
+
+It wrote the same figures into ``runs/signoff.csv`` as r22.
 
 CI
 --

@@ -16,7 +16,8 @@ south edge, with the logic between them.
 ## Status
 
 Revision A passes sign-off: its whole sign-off run in r22, at commit 33e86c5 on r21's trimmed
-database in the build of a working checkout, printed SIGNOFF PASS. Our own checks passed on that
+database in the build of a working checkout, printed SIGNOFF PASS, and so did its run in r23 at
+commit 87e0083 on the same database rebuilt by the current flow's trim. Our own checks passed on that
 database in r21 (floorplan check, pin table, scan shift simulation, views check) and r22 (clock
 report and its fault). It is not yet signed off in the full sense, which takes `make signoff`
 from a clean checkout and then the release run (`signoff run --release`); neither has been made.
@@ -66,7 +67,7 @@ The figures of each run are in the runs record (runs/index.rst and one record a 
 
 | Exit criterion | How it is shown | Result |
 | --- | --- | --- |
-| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | revision A: SIGNOFF PASS (r22, whole run on the build of a checkout, not yet from a clean one); revision B: SIGNOFF OPEN on the frozen tool row alone (r23) |
+| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | revision A: SIGNOFF PASS (r22, and r23 at 87e0083; whole runs on the build of a checkout, not yet from a clean one); revision B: SIGNOFF OPEN on the frozen tool row alone (r23) |
 | One pixel per clock sustained across strips of both streams | bench test `workload` (both streams at 512 x 64, several strips each, NoC latency 2,000 cycles), figure `pixels_per_clock` | 1.0000 (r18 `make bench`, commit c629e8d; the bench check passed in both revisions' sign-off runs in r20) |
 | Correction latency on small frames, scaling by profile length within 40,000 cycles | bench test `latency` (256 x 16 and 1024 x 64, 136 and 544 profile entries), and sign-off's goals check, which extrapolates to 4K | 2,971 and 7,051 cycles, 31,611 cycles at 4K (r18 `make bench`; goals check passed in r20) |
 | Revision B's netlist equivalent to revision A's, and its west, south and east pins at revision A's coordinates | sign-off's equiv (revision B's final netlist against revision A's synthesized netlist) and frozen pin_order, and the floorplan check against the committed pin table `flow/pins_a.csv`; faults pin_table_moved (moved pin) | equiv passed and frozen pin order passed (r20, 0a1c117); the floorplan check found every west, south and east pin as in the table (r20); pin_table_moved caught in both revisions' faults checks (r20). The frozen logic item is open (tool row) |
