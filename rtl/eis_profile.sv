@@ -97,13 +97,16 @@ module eis_profile
   assign group_last   = {height_units, 2'd0} - 10'd1;
 
   // FRAME START DECISIONS
-  // A stream joins the open pair if the pair's copy enables it. It opens a
-  // new pair if no pair is open or it already has a frame in the open one,
-  // and the pending copy enables it. Otherwise its beats are ignored. A
-  // frame that would start while the stream's last frame waits for its pair
-  // or its search is early, and a new frame of a stream with a frame in
-  // progress abandons the open pair. An early frame whose last frame waits
-  // in a pair that the other enabled stream never joined drops that pair.
+  // A new frame of a stream with a frame in progress abandons the open pair.
+  // A frame start also abandons the open pair if the other stream has a
+  // frame in progress in it and the pending copy disables that stream; the
+  // frame is then decided as if no pair were open. A stream joins the open
+  // pair if the pair's copy enables it. It opens a new pair if no pair is
+  // open or it already has a frame in the open one, and the pending copy
+  // enables it. Otherwise its beats are ignored. A frame that would start
+  // while the stream's last frame waits for its pair or its search is early.
+  // An early frame whose last frame waits in a pair that the other enabled
+  // stream never joined drops that pair.
   logic       s;
   logic [1:0] open_en;
   logic [1:0] pending_en;
@@ -113,6 +116,8 @@ module eis_profile
   logic       want_open;
   logic       early;
   logic       drop;
+  logic       stale;
+  logic       pair_live;
   logic       lone;
   logic       join_pair;
   logic       open_new;
@@ -126,9 +131,11 @@ module eis_profile
   assign open_en    = open_cfg.en;
   assign pending_en = cfg_pending.en;
   assign first_beat = tap_valid & tap_first;
-  assign held       = wait_done[s] | searching[s];
-  assign want_join  = first_beat & pair_open & ~member[s] & open_en[s];
-  assign want_open  = first_beat & (~pair_open | member[s]) & pending_en[s];
+  assign stale      = first_beat & pair_open & member[~s] & active[~s] & ~pending_en[~s];
+  assign pair_live  = pair_open & ~stale;
+  assign held       = (wait_done[s] & ~(stale & member[s])) | searching[s];
+  assign want_join  = first_beat & pair_live & ~member[s] & open_en[s];
+  assign want_open  = first_beat & (~pair_live | member[s]) & pending_en[s];
   assign early      = (want_join | want_open) & held;
   assign drop       = first_beat & active[s];
   assign lone       = early & wait_done[s] & member[s] & open_en[~s] & ~member[~s];
@@ -252,8 +259,9 @@ module eis_profile
         wait_done[s] <= 1'b0;
       end
 
-      // A member's new frame abandons the open pair
-      if (drop) begin
+      // A member's new frame, or a frame start beside a frame in progress of
+      // a stream that the pending copy disables, abandons the open pair
+      if (drop | stale) begin
         pair_open <= 1'b0;
         member    <= 2'b00;
         for (int t = 0; t < 2; t++) begin
