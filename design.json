@@ -46,7 +46,8 @@
       "+test=status",
       "+test=overrun",
       "+test=motion",
-      "+test=single"
+      "+test=single",
+      "+test=stopped"
     ]
   },
   "spec": "doc/spec.rst",

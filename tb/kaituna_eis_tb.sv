@@ -205,6 +205,7 @@ module kaituna_eis_tb;
     longint start[2];
     longint hblank[2];
     int lines[2];
+    int beats[2];                  // a stream stops after this many beats, 0 for the whole frame
     int mode;
     int idle_percent;
     bit after_reset;               // waits for the next core reset and starts as it ends
@@ -582,6 +583,7 @@ module kaituna_eis_tb;
       tap_ready_at[s] = core_cycle + 1 + tap_current.hblank[s];
       if (tap_line[s] == tap_current.lines[s]) tap_done[s] = 1;
     end
+    if (tap_sent[s] == tap_current.beats[s]) tap_done[s] = 1;
     tap_check_done();
   endfunction
 
@@ -1189,6 +1191,7 @@ module kaituna_eis_tb;
     tap.idle_percent = int'(arg(11));
     tap.after_reset = arg(12) & 1;
     tap.from_minimum = (arg(12) >> 1) & 1;
+    for (int s = 0; s < 2; s++) tap.beats[s] = nargs > 13 ? int'(arg(13 + s)) : 0;
     tap.releases = core_releases;
     tap_queue.push_back(tap);
   endtask

@@ -400,19 +400,25 @@ class Case:
         return self.tag
 
     def tap(self, frame_ids, vblank, start=(0, 0), hblank=(0, 0), lines=None, mode=0, idle=0, after_reset=False,
-            tag=None, from_minimum=False):
+            tag=None, from_minimum=False, beats=(0, 0)):
         """With from_minimum the tap ends vblank cycles after the minimum frame period measured by
-        warp_time, counted from the last beat of the tap before it."""
+        warp_time, counted from the last beat of the tap before it. A stream with nonzero beats stops
+        after that many beats, the tuser beat included."""
         tag = tag or self.new_tag()
         heights = [self.frames[f]['height'] if f is not None else 0 for f in frame_ids]
         lines = lines or heights
         if from_minimum:
-            assert start == (0, 0) and hblank == (0, 0) and mode == 0 and idle == 0
-        self.record('TAP', [tag, -1 if frame_ids[0] is None else frame_ids[0],
-                            -1 if frame_ids[1] is None else frame_ids[1], vblank, start[0], start[1], hblank[0],
-                            hblank[1], lines[0], lines[1], mode, idle, int(after_reset) | (int(from_minimum) << 1)],
-                    'tap %d frames %s %s %d start %s' % (tag, frame_ids, 'period minimum +' if from_minimum
-                                                         else 'vblank', vblank, start))
+            assert start == (0, 0) and hblank == (0, 0) and mode == 0 and idle == 0 and not any(beats)
+        words = [tag, -1 if frame_ids[0] is None else frame_ids[0], -1 if frame_ids[1] is None else frame_ids[1],
+                 vblank, start[0], start[1], hblank[0], hblank[1], lines[0], lines[1], mode, idle,
+                 int(after_reset) | (int(from_minimum) << 1)]
+        text = 'tap %d frames %s %s %d start %s' % (tag, frame_ids, 'period minimum +' if from_minimum else 'vblank',
+                                                    vblank, start)
+        # The beat limits go last and only when set, so that older case files read the same.
+        if any(beats):
+            words += list(beats)
+            text += ' stops after %s beats' % (beats,)
+        self.record('TAP', words, text)
         return tag
 
     def expect(self, tag, cfg, result, measure=False):
@@ -1603,9 +1609,137 @@ def run_single():
     return case
 
 
+def run_stopped():
+    case = Case('stopped', 13, 'stopped: a camera that stops part-way through a frame, at 256x16 with WARP_DELAY 4000 '
+                'and the NoC answering in 20 cycles. Both streams enabled and stream 1 stops: stream 0 is early '
+                'until stream 1 is disabled, then its next frame opens a pair with zero correction and the pairs '
+                'after it are searched. Stream 0 alone stops and stream 1 is enabled in its place, and the mirror: '
+                'the new stream\'s pairs are warped. Stream 1 stops and is disabled before stream 0\'s next frame, '
+                'which is searched against its frame of the dropped pair')
+    case.limit(900000)
+    case.reset(3, core_len=16, ring_len=4)
+    case.ring_reset_state()
+    case.held = model.Config.reset()
+    case.core_reset_model()
+    case.wait_ring(5)
+    case.noc(20)
+
+    width, height = 256, 16
+    both = config(width, height, warp_delay=4000)
+    only = [both.copy(), both.copy()]
+    only[0].en = 1
+    only[1].en = 2
+    frame_beats = tap_cycles(width, height, 1)
+
+    # One blanking for every frame, past the minimum of each stream and clear of a two-stream warp
+    blanking = warp_cycles(both, case.noc_latency) + 1500 - tap_cycles(width, height, 2)
+    assert blanking > max(minimum_blanking(width, height))
+
+    def shots(cfg):
+        return [case.frame(width, height, 140 + s, case.rng.uniform(-4, 4), case.rng.uniform(-0.5, 0.5))
+                if cfg.enabled(s) else None for s in (0, 1)]
+
+    def next_pair(cfg, after=None, restart=()):
+        if after is not None:
+            case.wait_tap_beats(after, cfg.streams()[0], 1)
+        ids = shots(cfg)
+        cfg = case.commit(case.with_frames(cfg, ids))
+        return case.pair(cfg, ids, vblank=blanking, options=dict(restart=restart))
+
+    def stop(cfg, stream, beats):
+        ids = shots(cfg)
+        case.commit(case.with_frames(cfg, ids))
+        limits = [0, 0]
+        limits[stream] = beats
+        case.say('pair %d: stream %d stops after %d of its %d beats, the tuser included' % (case.tag + 1, stream,
+                                                                                         beats, frame_beats))
+        case.tap(ids, blanking, beats=tuple(limits))
+        case.wait_tap()
+        return ids
+
+    def settle():
+        case.wait_tap()
+        case.wait_core(20000)
+        case.wait_ring(20)
+        case.read(STATUS, 0)
+        case.frames_register()
+        case.wait_out(timeout=20000)
+        case.corrections()
+
+    # Both streams
+    tag = None
+    for n in range(3):
+        tag, result = next_pair(both, after=tag)
+    assert all(result['shifts'][s] is not None for s in (0, 1))
+    case.wait_tap_beats(tag, 0, 1)
+    stop(both, 1, case.rng.randrange(2, 1002))
+    case.wait_out()
+    case.read(STATUS, 0)
+    case.frames_register()
+    case.corrections()
+
+    case.say('stream 0 sends three frames while stream 1 is still enabled: each is early')
+    for n in range(3):
+        case.tap(shots(only[0]), blanking)
+        case.wait_tap()
+        case.wait_ring(20)
+        case.read(STATUS, EARLY[0])
+        case.write(STATUS, 0x3F)
+    case.frames_register()
+
+    case.say('pair %d: CTRL = 0x101 disables stream 1, and stream 0 restarts in a pair of its own; five '
+             'searched pairs follow' % (case.tag + 1))
+    tag, result = next_pair(only[0], restart=(0,))
+    assert result['shifts'][0] is None
+    for n in range(5):
+        tag, result = next_pair(only[0], after=tag)
+        assert result['shifts'][0] is not None
+    settle()
+
+    # Stream 0 alone stops, stream 1 takes over
+    stop(only[0], 0, 2)
+    case.say('pair %d: CTRL = 0x102 enables stream 1 alone, which restarts; three searched pairs follow'
+             % (case.tag + 1))
+    tag, result = next_pair(only[1])
+    assert result['shifts'][1] is None
+    for n in range(3):
+        tag, result = next_pair(only[1], after=tag)
+        assert result['shifts'][1] is not None
+    settle()
+
+    # The mirror
+    stop(only[1], 1, 1001)
+    case.say('pair %d: CTRL = 0x101 enables stream 0 alone, which restarts; three searched pairs follow'
+             % (case.tag + 1))
+    tag, result = next_pair(only[0])
+    assert result['shifts'][0] is None
+    for n in range(3):
+        tag, result = next_pair(only[0], after=tag)
+        assert result['shifts'][0] is not None
+    settle()
+
+    # Stream 1 is disabled before stream 0's next tuser, so that frame is not early. Stream 0's frame
+    # in the dropped pair is complete and is the previous profile of the next one.
+    case.say('pair %d: both streams, stream 1 restarts on its enable' % (case.tag + 1))
+    tag, result = next_pair(both)
+    assert result['shifts'][0] is not None and result['shifts'][1] is None
+    tag, result = next_pair(both, after=tag)
+    case.wait_tap_beats(tag, 0, 1)
+    dropped = stop(both, 1, case.rng.randrange(2, 1002))
+    case.engine.previous_profile[0] = model.profile(case.frames[dropped[0]]['luma'], width, height)
+    case.say('pair %d: CTRL = 0x101 before stream 0\'s next tuser; stream 0 is searched against its frame of '
+             'pair %d' % (case.tag + 1, case.tag))
+    tag, result = next_pair(only[0])
+    assert result['shifts'][0] is not None
+    tag, result = next_pair(only[0], after=tag)
+    settle()
+    return case
+
+
 RUNS = dict(workload=run_workload, latency=run_latency, stalls=run_stalls, reset_core=run_reset_core,
             reset_commit=run_reset_commit, reset_ring=run_reset_ring, reset_both=run_reset_both, ring=run_ring,
-            status=run_status, overrun=run_overrun, motion=run_motion, single=run_single)
+            status=run_status, overrun=run_overrun, motion=run_motion, single=run_single,
+            stopped=run_stopped)
 
 
 def main():
