@@ -46,8 +46,7 @@
       "+test=status",
       "+test=overrun",
       "+test=motion",
-      "+test=single",
-      "+test=stopped"
+      "+test=single"
     ]
   },
   "spec": "doc/spec.rst",

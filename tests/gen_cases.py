@@ -1606,17 +1606,23 @@ def run_single():
     case.frames_register()
     case.reset(1)
     case.core_reset_model()
+
+    stopped_camera(case)
     return case
 
 
-def run_stopped():
-    case = Case('stopped', 13, 'stopped: a camera that stops part-way through a frame, at 256x16 with WARP_DELAY 4000 '
-                'and the NoC answering in 20 cycles. Both streams enabled and stream 1 stops: stream 0 is early '
-                'until stream 1 is disabled, then its next frame opens a pair with zero correction and the pairs '
-                'after it are searched. Stream 0 alone stops and stream 1 is enabled in its place, and the mirror: '
-                'the new stream\'s pairs are warped. Stream 1 stops and is disabled before stream 0\'s next frame, '
-                'which is searched against its frame of the dropped pair')
-    case.limit(900000)
+def stopped_camera(case):
+    case.say('a camera that stops part-way through a frame, at 256x16 with WARP_DELAY 4000 and the NoC answering '
+             'in 20 cycles. Both streams enabled and stream 1 stops: stream 0 is early until stream 1 is disabled, '
+             'then its next frame opens a pair with zero correction and the pairs after it are searched. Stream 0 '
+             'alone stops and stream 1 is enabled in its place, and the mirror: the new stream\'s pairs are warped. '
+             'Stream 1 stops and is disabled before stream 0\'s next frame, which is searched against its frame of '
+             'the dropped pair')
+
+    # Own draws, so that a change to the sections before these moves no stop point
+    case.rng = random.Random(13)
+
+    # Both domains from reset
     case.reset(3, core_len=16, ring_len=4)
     case.ring_reset_state()
     case.held = model.Config.reset()
@@ -1733,13 +1739,11 @@ def run_stopped():
     assert result['shifts'][0] is not None
     tag, result = next_pair(only[0], after=tag)
     settle()
-    return case
 
 
 RUNS = dict(workload=run_workload, latency=run_latency, stalls=run_stalls, reset_core=run_reset_core,
             reset_commit=run_reset_commit, reset_ring=run_reset_ring, reset_both=run_reset_both, ring=run_ring,
-            status=run_status, overrun=run_overrun, motion=run_motion, single=run_single,
-            stopped=run_stopped)
+            status=run_status, overrun=run_overrun, motion=run_motion, single=run_single)
 
 
 def main():
