@@ -5,14 +5,16 @@ Kaituna-EIS design review
 Every fault below was shown with a concrete failing case. Rows DR-1 to DR-18 come from the review
 of the first plan before design work, rows R2-1 to R2-6 from a second review of the working
 design, and rows SP-1 to SP-7 were found while the specification was written. Row LY-1 was found
-in the layout runs (r12 to r17). The fixes are in the Kaituna-EIS specification and the
-Kaituna-EIS interface, and the fix of LY-1 is in the RTL of the profile unit (commit c629e8d).
+in the layout runs (r12 to r17), and row PR-1 after them, in a case of the frame pair rules. The
+fixes are in the Kaituna-EIS specification and the Kaituna-EIS interface, and the fixes of LY-1
+and PR-1 are in the RTL of the profile unit (commits c629e8d and 07b900e).
 
 The last column names the testbench run (by its ``+test`` name in the bench), the flow run or the
 simulation that shows each fix, with its result. Bench results come from ``make bench`` on the
 RTL of commit c629e8d in run r18, and all twelve bench runs passed again in the bench check of
-revision B's whole sign-off run in r19. The four-state reset simulation passed on the same RTL in
-r18. Flow results are as their run records (r05 to r23) state them. Revision A's whole sign-off
+revision B's whole sign-off run in r19. On the RTL of commit 07b900e, with the bench of commit
+0eec4e6, all twelve runs passed in ``make bench`` in run r24, which also covers PR-1. The
+four-state reset simulation passed on the RTL of c629e8d in r18. Flow results are as their run records (r05 to r23) state them. Revision A's whole sign-off
 run on its trimmed database passed in r22, and revision B's in r23 was open only on the frozen
 tool row. Where a run exercises only part of a case, the cell says which part is left out.
 
@@ -304,6 +306,19 @@ tool row. Where a run exercises only part of a case, the cell says which part is
        a profile macro) and +13.6 ps on revision B (``corr_swap_q`` into the correlator), and after
        the clock trim with +5.5 ps on revision A (r22) and +8.1 ps on revision B (r23). The bench,
        coverage, four-state reset simulation and mutant check passed on the new RTL (r18).
+   * - PR-1
+     - With both streams enabled, stream 1's camera stops part-way through a frame while stream
+       0's frame of that period is complete. Stream 0's later frames are early, and a commit that
+       disables stream 1 does not help, because the pair that holds stream 1's incomplete frame
+       stays open until a tuser of stream 1 or a core reset. With one stream enabled and its
+       camera stopped in the same way, a commit that enables only the other stream leaves that
+       stream's frames ignored.
+     - serious
+     - A tuser drops the collecting pair when the other stream has an incomplete frame in it and
+       the pending copy disables that stream, and the frame is then handled as if no pair were
+       collecting (interface, Frames and pairs, rule 2).
+     - single, pass (both cases, the mirror of the second, and a disable committed before the
+       other stream's next tuser). The run fails in these parts on the RTL before the fix.
 
 Revision B floorplan proposal
 =============================

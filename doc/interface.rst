@@ -217,13 +217,17 @@ uses for that pair (profiling, search, fit, fetch and warp). A pair collects fra
 tuser until it is done. A tuser of stream s is handled in this order:
 
 #. If stream s still has an incomplete frame, that frame is abandoned and its pair is dropped.
+#. If the other stream has an incomplete frame in the collecting pair and the pending copy
+   disables that stream, that frame is abandoned and its pair is dropped.
 #. If the frame would join or open a pair (below) while the stream's previous frame still waits
    for its pair to be done, or for the search to release the stream, it is an early frame.
 #. If a pair is collecting frames, stream s is enabled in its copy and has no frame in it yet,
    the frame joins that pair.
-#. Otherwise, if stream s is enabled in the pending copy, the frame opens a new pair, and the
-   pending copy becomes the pair's copy at this beat.
-#. Otherwise the frame is ignored.
+#. Otherwise, if stream s is enabled in the pending copy, and no pair is collecting frames or
+   stream s has a frame in the collecting one, the frame opens a new pair, and the pending copy
+   becomes the pair's copy at this beat.
+#. Otherwise the frame is ignored. A stream enabled while a pair without it collects frames
+   therefore starts with the next pair.
 
 A pair is done when every stream enabled in its copy has a complete frame in it. pair_done follows
 4 cycles after the later last tap beat of the pair.
@@ -249,15 +253,20 @@ that are aligned again.
 
 If the previous frame waits in a pair that another enabled stream has not joined at all, the pair
 is also dropped. An enabled stream whose camera sends nothing therefore makes every other frame of
-the other stream early, and no pair is warped. Software sees STATUS.early and disables the silent
-stream, which takes effect at the next pair.
+the other stream early, and no pair is warped. A camera that stops in the middle of a frame keeps
+that frame's pair collecting, so every frame of the other stream is early. In both cases software
+sees STATUS.early and disables the silent stream. Once the commit has reached the core, the other
+stream's next frame opens a pair without the silent stream, or, if it is early and drops a pair
+that the silent stream never joined, the frame after it does. The pair that holds a stopped
+camera's incomplete frame is dropped at that next frame (rule 2 above). A stream enabled by the
+same commit starts in the same way, with its next frame.
 
 Restarts
 --------
 
-A stream restarts after a core reset, when its enable changes between pairs, when the geometry
-of a pair differs from the previous pair's (both streams restart), after an early frame and after
-a dropped pair as described above. After a restart the stream's next profiled frame has no
+A stream restarts after a core reset, when its enable differs from that of the last pair opened, a
+dropped one included, when the geometry of a pair differs from the previous pair's (both streams
+restart), after an early frame and after a dropped pair as described above. After a restart the stream's next profiled frame has no
 previous profile, so it is not searched. In the pair of that frame the stream's correction state
 is set to zero, its correction is the zero correction, and it raises no late error. The frame
 after that is searched again.
@@ -622,7 +631,8 @@ merge into it and it carries the latest values.
 After a core reset, the core's pending copy is the reset configuration with both streams
 disabled, so tap beats are ignored until the core has its configuration back. The core asks for it
 with a resend request, and the ring side answers with a normal transfer of its held registers,
-without copying the working registers.
+without copying the working registers. The resend reaches the core within 16 clk_ring cycles after
+rst_core_n rises, or after rst_ring_n rises if that is later.
 
 The core captures a snapshot continuously, made of FRAMES, LATENCY, the CORR values and the error
 events since the last capture, and passes it to the ring side with a four-phase handshake. The
@@ -647,16 +657,20 @@ clk_core cycles, and the first beat may be taken in the first cycle in which isp
 next frame of each stream is the first after reset, without a previous profile, with zero
 correction and without a late error. Error events collected on the core side but not yet captured
 in a snapshot are lost. The ring registers keep their values, and the snapshot registers show the
-last snapshot from before the reset until the first one after it.
+last snapshot from before the reset until the first one after it. The core's pair counts, LATENCY
+and current corrections restart from 0, and the first snapshot after the reset shows them so.
 
 A ring reset alone returns every register to its reset value, clears STATUS and irq, drops a
 queued commit and sets ring_out_valid to 0. The core keeps its committed configuration and keeps
-running. A commit transfer in flight keeps its request and held data until the core acknowledges,
+running. A packet whose data beat arrives at the first clk_ring edge after rst_ring_n falls is
+still executed, though that beat is not passed on, and a commit so written completes with the
+registers as they stood before the reset. A commit transfer in flight keeps its request and held data until the core acknowledges,
 and then completes. The held registers then take their reset values, as they do at once when no
 transfer is in flight, so a later core reset alone brings the reset configuration, with both
 streams disabled, into the core. The first
 snapshot after the reset fills the snapshot registers and sets STATUS bits for events since the
-previous capture.
+previous capture. It can be a capture taken before the reset. The current values follow within 22
+clk_ring cycles after rst_ring_n rises.
 
 After rst_ring_n rises the node is quiet for 4 clk_ring cycles. Counting the first clk_ring edge at
 which rst_ring_n is sampled high as cycle 1, a packet whose header arrives in cycles 1 to 4 is
@@ -678,6 +692,8 @@ Where requests meet
        waits for the next pair.
    * - commit in the middle of a pair
      - The streams of the open pair keep the pair's copy. The new copy is taken by the next pair.
+       If the commit disables a stream whose frame in the open pair is incomplete, the pair is
+       dropped at the other stream's next tuser (see Frames and pairs).
    * - two commits in flight
      - The second is queued, one deep, and copies the working registers when it starts. A third
        merges into the queued one.
@@ -693,7 +709,8 @@ Where requests meet
    * - IRQ_MASK write and a STATUS change
      - irq follows both one clk_ring cycle later.
    * - ring access against a ring reset
-     - Packets in the reset and the 4 quiet cycles after it are dropped. See Resets.
+     - Packets in the reset and the 4 quiet cycles after it are dropped, except one whose data beat
+       arrives at the first clk_ring edge after rst_ring_n falls. See Resets.
    * - ring access during a core reset
      - Handled normally. Register writes stay on the ring side, and a commit transfer waits for
        the core to leave reset and then completes.
@@ -716,8 +733,9 @@ Where requests meet
    * - two frame starts in one cycle
      - They cannot meet, because the tap carries one beat a cycle.
    * - pair_done while the previous pair is searched or fitted
-     - The new pair waits, one deep, with its own copy of the configuration. Its search starts in
-       the cycle after the previous search's last pass, and it is fitted after the previous pair. This happens at small geometries when an enable changes
+     - The new pair waits, one deep, with its own copy of the configuration. Its events are those
+       of the correlator timing table with x one cycle before the previous pair's last
+       search_release, and it is fitted after the previous pair. This happens at small geometries when an enable changes
        between pairs. One place is enough, because the next pair needs at least one more frame
        (1,024 cycles at 256 x 16), which outlasts the rest of the previous pair's search.
    * - pair_done while a timed start is pending

@@ -186,7 +186,8 @@ pass), the correlator and the fit give these events when they are idle at pair_d
 
 A restarted stream is fitted in 311 cycles when it comes first, and 309 more cycles after the
 stream before it. A pair that is done while the previous pair is still searched waits, one deep,
-and its search starts in the cycle after the previous search's last pass.
+and its events are those of the correlator timing table with x one cycle before the previous
+pair's last search_release.
 
 At LANES = 32 (P = 5, k64 = 0) the figures are:
 
@@ -256,6 +257,8 @@ correction::
     oy  = ((H-1) << 19) + (cy << 12) - ((b*(W-1)) >>> 1) - ((a*(H-1)) >>> 1)
 
 (cx, cy, roll) is the new filter state of the stream, and (ox, oy, a, b) are its terms in Q20.
+The fit keeps this state and advances it at every fit, also when the pair is skipped or its
+correction is late.
 Positive m is content moving right (x) or down (y), and y points down. Positive roll is the
 rotation by a small angle t that takes (x, y) to (x - t*y, y + t*x). The correction follows the
 motion (the source origin is the nominal one plus c), which holds the content still in the output.
@@ -690,15 +693,15 @@ tiles and streams, and a stream switch costs no cycle.
 A tile of one stream takes 4,096 cycles. The next strip of the other stream must be filled within
 that time. A strip is 24 x 20 luma beats and 12 x 20 chroma beats, 720 beats, which is 18% of the
 NoC read port. With up to 72 bursts outstanding all requests of a strip are issued at once, so the
-fill takes about L + 720 cycles of data plus about 20 cycles to compute the bounds and issue. The
-condition and the design point are::
+fill takes about L + 720 cycles of data plus 47 cycles to compute the bounds, issue and hand the
+strip to the warp. The condition and the design point are::
 
-    L + 740 <= 4,096        so L <= 3,356 cycles
-    design point L = 2,000: fill 2,740 cycles, margin 1,356 cycles
+    L + 767 <= 4,096        so L <= 3,329 cycles
+    design point L = 2,000: fill 2,767 cycles, margin 1,329 cycles
 
 The workload run uses the design point. With only one stream enabled the fill of its next strip
-cannot overlap its own tile, so a tile takes about 4,096 + L + 740 cycles. At 4K60 a single stream
-then needs 2,025 x 6,836 = 13.8 M cycles, within the 19.8 M of a frame.
+cannot overlap its own tile, so a tile takes about 4,096 + L + 767 cycles. At 4K60 a single stream
+then needs 2,025 x 6,863 = 13.9 M cycles, within the 19.8 M of a frame.
 
 Correction latency
 ------------------
@@ -1091,7 +1094,12 @@ stream's previous strip. The flow reads the RTL with assertions ignored.
        roll at its limit, so that the last tile row and column and the smallest frame (256 x 16)
        read at the frame edges, an abandoned frame in a pair of one stream, a stream enabled with
        its first tuser in the cycle after the last beat of a pair, and the x margin used up by the
-       roll at 256 x 1120
+       roll at 256 x 1120; then, after both resets, a camera that stops part-way through a frame at
+       256 x 16: with both streams enabled, the other stream's early frames, then a commit that
+       disables the stopped stream and the other stream's pairs warped again from its next frame;
+       with one stream enabled, a commit that enables only the other stream, whose next frame opens
+       a pair, in both directions; and a disable committed before the other stream's next tuser,
+       whose frame is searched against its complete frame of the dropped pair
 
 Every run checks the address of every NoC read.
 
