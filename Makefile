@@ -198,7 +198,7 @@ ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan che
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # CLOCK TREE AND GLOBAL ROUTE
-CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
+CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts_gate_copies.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
 GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl grt_clock_rc.tcl) $(REVISION_FILES)
 
 .PHONY: grt congestion route final layout-image eco leaf trim delay

@@ -983,7 +983,8 @@ of the profile unit (some 2,300 instances, 400 um2), which at 50% local density 
 height makes it about 10 um wide. Hold cells, if chosen, add 2,660 cells of about 0.065 um2 and
 about 4 um of width. The bank
 channels are sized the same way at the first floorplan. At 56% the channels around the banks are
-the first place to congest.
+the first place to congest. The profile macros' north halos reach the core's top edge, so no cell
+stands in the rows above the row, which only the channels reach.
 
 Clock trees
 -----------
@@ -991,7 +992,10 @@ Clock trees
 clk_core enters on the north edge and is built as one tree over the core flops, the clock gates
 and the 20 macros. clk_ring is a small tree over the ring node and register file in the north-east
 corner. Revision B re-implements revision A's synthesized netlist, so only buffers, sizing and
-scan order may differ, and its macros may move.
+scan order may differ, and its macros may move. A clock gate whose registers stand mostly in the
+profile row's band gets a copy, on the same clock, enable and test enable, in every other profile
+channel that holds at least eight of them, before the tree is built, so that no gated clock runs
+from one channel to another.
 
 The register skew of clk_core must stay within 60 ps at the typical corner after routing. It is
 counted from the earliest early arrival to the latest late arrival at the registers' clock pins,

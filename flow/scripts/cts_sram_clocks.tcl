@@ -14,3 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "SRAM clock pins taken off the clock net: [expr {[llength $::eis_sram_clocks] / 2}]"
+
+if {[info exists ::env(EIS_CTS_CHANNEL_FEED)] && $::env(EIS_CTS_CHANNEL_FEED)} {
+  source $::env(EIS_SCRIPTS)/cts_gate_copies.tcl
+}

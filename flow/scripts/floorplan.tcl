@@ -101,9 +101,9 @@ proc eis::channel_width {pins inputs edge_length} {
 }
 
 # Halo box in master coordinates: west (pin side), south, east, north.
-proc eis::set_halo {inst pin_side} {
+proc eis::set_halo {inst pin_side {north ""}} {
   set halo [eis::dbu $eis::halo]
-  odb::dbBox_create $inst [eis::dbu $pin_side] $halo $halo $halo
+  odb::dbBox_create $inst [eis::dbu $pin_side] $halo $halo [expr {$north eq "" ? $halo : [eis::dbu $north]}]
 }
 
 proc eis::place {inst x y orient} {
@@ -133,6 +133,12 @@ set profile_channel [eis::channel_width [expr {2 * $profile_pins}] [expr {2 * $p
 set profile_pin_halo [eis::pin_halo $profile_pins $profile_height]
 set profile_hold [eis::hold_band $profile_inputs $profile_height]
 set profile_y [expr {[eis::snap_down [expr {$core_top - $profile_height}] $grid_y]}]
+
+# The rows left above the profile macros are reached only through the channels, under M6 that the
+# macros' own nets fill. Registers placed there came 90 ps after the mean clock arrival at the
+# tree step (r24), because their clock ran up a channel, back down to its mouth and up another, so
+# the north halo reaches the core's top edge.
+set profile_north [expr {max($halo, $core_top - $profile_y - $profile_height)}]
 set x $core_left
 foreach stream {0 1} {
   set copy0 [dict get $profile_macros [list $stream 0]]
@@ -142,7 +148,7 @@ foreach stream {0 1} {
   eis::place $copy1 $x $profile_y R0
   set x [eis::snap_up [expr {$x + $profile_width + 2 * $halo}] $grid_x]
   foreach inst [list $copy0 $copy1] {
-    eis::set_halo $inst $profile_pin_halo
+    eis::set_halo $inst $profile_pin_halo $profile_north
     eis::hold_blockage $inst $profile_pin_halo $profile_hold $profile_y [expr {$profile_y + $profile_height}]
   }
 }
