@@ -13,10 +13,11 @@ The last column names the testbench run (by its ``+test`` name in the bench), th
 simulation that shows each fix, with its result. Bench results come from ``make bench`` on the
 RTL of commit c629e8d in run r18, and all twelve bench runs passed again in the bench check of
 revision B's whole sign-off run in r19. On the RTL of commit 07b900e, with the bench of commit
-0eec4e6, all twelve runs passed in ``make bench`` in run r24, which also covers PR-1. The
-four-state reset simulation passed on the RTL of c629e8d in r18. Flow results are as their run records (r05 to r23) state them. Revision A's whole sign-off
-run on its trimmed database passed in r22, and revision B's in r23 was open only on the frozen
-tool row. Where a run exercises only part of a case, the cell says which part is left out.
+0eec4e6, all twelve runs passed in ``make bench`` in run r24, which also covers PR-1, and so did
+the four-state reset simulation, which had passed on the RTL of c629e8d in r18. Flow results are
+as their run records (r05 to r23) state them, on the netlist of the RTL before commit 07b900e.
+Revision A's whole sign-off run on its trimmed database passed in r22, and revision B's in r23
+was open only on the frozen tool row. The new netlist is laid out again from run r24 on. Where a run exercises only part of a case, the cell says which part is left out.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,8 @@ Kaituna-EIS integration notes
 
 Kaituna-EIS is a hard macro with an ISP tap on its west edge, a NoC read port on its south edge,
 an encoder stream on its east edge, and its clocks, resets, test pins, register ring and interrupt
-on the north edge. It ships in two outlines of one width. Revision A is 304.236 x 205.200 um and
-revision B 304.236 x 183.600 um, and both have the same ports, registers, constraints and scan
+on the north edge. It ships in two outlines of one width. Revision A is 304.884 x 204.660 um and
+revision B 304.884 x 183.060 um, and both have the same ports, registers, constraints and scan
 chain lengths. These notes cover what the chip must provide around the block. Ports and registers
 are specified in the Kaituna-EIS interface.
 
@@ -26,6 +26,12 @@ stage and a trim that also uses RVT, which brought its register skew to 59.2 ps,
 setup and +2.8 ps of hold at sign-off, and its whole sign-off run is open only on the frozen
 check's tool row. The models committed in views/eis_a are from r21's database, which r22 signed
 off unchanged, those in views/eis_b from r23's, and the figures below are r19's unless marked.
+
+All of these runs were made on the netlist of the RTL before commit 07b900e, whose outlines were
+304.236 x 205.200 um and 304.236 x 183.600 um. The current RTL fixes a frame pair that a stopped
+camera kept open, and its netlist is slightly larger, so the outlines and the pin coordinates
+below are those of its floorplan (run r24). Its layout is not closed yet, and the committed views
+are still those of the earlier netlist.
 
 Clocks
 ======
@@ -253,34 +259,36 @@ narrower die). The ranges below are the outer edges of the first and last pin.
    * - west
      - M4
      - 37
-     - x = 0, y = 85.200 to 100.584
+     - x = 0, y = 84.096 to 99.480
      - as revision A
      - isp_tvalid, isp_tready, isp_tdata[31:0], isp_tdest, isp_tuser, isp_tlast
    * - south
      - M5
      - 183
-     - y = 0, x = 114.096 to 190.152
+     - y = 0, x = 114.432 to 190.488
      - as revision A
      - noc_arvalid, noc_arready, noc_araddr[39:0], noc_arlen[7:0], noc_rvalid, noc_rready,
        noc_rdata[127:0], noc_rresp[1:0], noc_rlast
    * - east
      - M4
      - 69
-     - x = 304.236, y = 70.176 to 97.848
+     - x = 304.884, y = 70.176 to 97.848
      - as revision A
      - enc_tvalid, enc_tready, enc_tdata[63:0], enc_tdest, enc_tuser, enc_tlast
    * - north
      - M5
      - 105
-     - y = 205.200, x = 238.320 to 292.104
-     - y = 183.600, x = 238.320 to 292.104
+     - y = 204.660, x = 238.944 to 292.728
+     - y = 183.060, x = 238.944 to 292.728
      - clk_core, clk_ring, rst_core_n, rst_ring_n, test_mode, scan_en, scan_in[15:0],
        scan_out[15:0], ring_in_valid, ring_in_data[31:0], ring_out_valid, ring_out_data[31:0],
        irq
 
-Revision B's core runs from 2.160 to 181.440 um in y. Its west, south and east pins have the boxes
+Revision B's core runs from 2.160 to 180.900 um in y. Its west, south and east pins have the boxes
 and layers of revision A's table, and its north pins have revision A's order, layer and x
-coordinates on the lowered edge. Three checks on the r19 closing-stage databases confirm this:
+coordinates on the lowered edge. On the current netlist the floorplan check of revision B's
+placement found this against the table written from revision A's placement (r24). Three checks on
+the r19 closing-stage databases of the earlier netlist confirmed it:
 
 * The floorplan check found every west, south and east pin of revision B as in flow/pins_a.csv and
   the north pins in order on the lowered edge. ``make pin-table-compare`` found the table equal to

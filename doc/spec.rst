@@ -1123,8 +1123,8 @@ beat of a pair with enc_tready high), ``latency_short_entries`` and ``latency_lo
 ((W + H)/2 of the geometry) and ``latency_short_cycles`` and ``latency_long_cycles`` (LATENCY).
 
 The mutant check of the sign-off caught 29 of 30 drawn mutants overall and 19 of 20 in control
-logic, against bars of 26 and 14 (r14, and again with ``make mutants`` on the frozen RTL and this
-bench). The two survivors change no output under any input, so no test at the ports can catch them.
+logic, against bars of 26 and 14 (r14, and again with ``make mutants`` on the RTL of commit
+07b900e and this bench in r24). The two survivors change no output under any input, so no test at the ports can catch them.
 The prover did not settle either within its time limit, and both pass all 12 runs when simulated
 as drawn.
 
