@@ -225,10 +225,10 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - B: skew 59.2 ps (r21 68.2), 175 swaps (109 to RVT), port registers 14.7 ps, SLVT 2.1%
    * - r24 a camera that stops mid-frame (RTL fix), and the new netlist's clock tree: clock gate copies in the profile channels, no rows above the profile macros
      - 07b900e (RTL), 0eec4e6 (bench), 7a61235 (tree and floorplan)
-     - RTL checks pass; first try stopped at global route (GRT-0116, both); then A: detailed route and final stage; B: global route, detailed route started
-     - A: -27.8 (final stage, before the closing stage); grt A -8.7, B -16.0
+     - RTL checks pass; first try stopped at global route (GRT-0116, both); then A and B: detailed route and final stage
+     - A: -27.8, B: -21.6 (final stage, before the closing stage); grt A -8.7, B -16.0
      - A: -183.7 (final stage)
      - A: -10.6 (final stage); grt A +9.9, B +9.6
      - 0 (A and B after the fix)
-     - A: 0 router violations
+     - A and B: 0 router violations
      - A: 62,398 die, B: 55,812 die; A routed skew 102.7 ps before the closing stage

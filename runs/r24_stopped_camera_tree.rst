@@ -192,6 +192,11 @@ and those reached 58.9 ps (A) and 59.2 ps (B) after the closing stage, the leaf 
 trim. The global route balance had estimated 70.8 ps for this tree, so its estimate of the gated
 subtrees is about 30 ps short on this placement; that was not analysed further.
 
+Revision B's detailed route then took the lock: 25,580 violations down to 0 in eight iterations,
+60 min 23 s at a peak of 35.6 GB (the stage 7,190 s, the wait for revision A's route included),
+and its final stage (396 s) read a worst setup slack of -21.58 ps (TNS -74.0 ps) before its
+closing stage. Its routed tree was not measured.
+
 The routed layout (signal metals, ``runs/img/r24_route_a.png``) is from the final stage's GDS,
 before the closing stage.
 

@@ -7,34 +7,44 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-<img src="runs/img/r21_trim_a.png" alt="Revision A after the clock trim" width="600">
+<img src="runs/img/r24_route_a.png" alt="Revision A after detailed routing, new netlist" width="600">
 
-Revision A after detailed routing, the closing stage and the clock trim (run r21, signed off unchanged in r22), signal metals M2 to M7. The
+Revision A of the current netlist after detailed routing, before the closing stage (run r24, commit 7a61235), signal metals M2 to M7. The
 four profile macros lie along the north edge and the bank groups of the two streams along the
 south edge, with the logic between them.
 
 ## Status
 
-Revision A passes sign-off: its whole sign-off run in r22, at commit 33e86c5 on r21's trimmed
-database in the build of a working checkout, printed SIGNOFF PASS, and so did its run in r23 at
-commit 87e0083 on the same database rebuilt by the current flow's trim. Our own checks passed on that
-database in r21 (floorplan check, pin table, scan shift simulation, views check) and r22 (clock
-report and its fault). It is not yet signed off in the full sense, which takes `make signoff`
-from a clean checkout and then the release run (`signoff run --release`); neither has been made.
-Revision B's register skew is within the budget since r23 (59.2 ps against the specification's
-60 ps), after a clock leaf stage and a trim that may also use RVT. Its whole sign-off run at
-commit 1388920 (r23) printed SIGNOFF OPEN: every check passed but frozen, whose logic item is a
-tool row (the frozen check counts revision B's own scan order as a logic change; the scan shift
-simulation stands in). Our own checks passed on revision B's trimmed database in r23 (floorplan
-check, clock report and its fault, scan shift simulation, views check). Revision B is therefore
-not signed off, and neither revision has been through `make signoff` from a clean checkout. In
-r23 revision A's trim, run again at the current flow, gave its signed-off netlist, database and
-views byte for byte.
+Neither revision is signed off at this commit. The RTL changed at commit 07b900e (row PR-1 of the
+review table: a camera that stops part-way through a frame kept its pair open until a core reset,
+even after software disabled its stream), and both revisions are being laid out again from the
+new synthesized netlist (run r24, runs/r24_stopped_camera_tree.rst). On the new RTL the bench (all
+twelve runs), coverage, mutant check and four-state reset simulation pass (r24).
 
-The figures below come from runs r22 (revision A's whole sign-off run on r21's trimmed database;
+The new netlist's first placement broke the clock tree: stream 0's profile row registers spread
+into stream 1's channel and above the profile macros, the tree step read 168.7 ps of register
+skew, and the global route balance overflowed in both revisions. With clock gate copies in the
+profile channels and the profile macros' north halos up to the core's edge (commit 7a61235), the
+global route of both revisions ends with no overflow, its balance at 70.8 ps (A) and 68.9 ps (B),
+and setup at -8.7 ps (A) and -16.0 ps (B) before the closing stage. Revision A's detailed route ended with no violation (r24), and its
+routed tree reads 102.7 ps of register skew at typical before the closing stage, the clock leaf
+stage and the trim, which brought the earlier netlist's 88 to 106 ps routed trees under the 60 ps
+budget. Revision B's detailed route also ended with no violation (r24, final stage setup -21.6 ps
+before its closing stage).
+
+The last sign-off runs were made on the netlist of the RTL before commit 07b900e: revision A's
+whole run printed SIGNOFF PASS in r22 (commit 33e86c5) and r23 (commit 87e0083), and revision B's
+printed SIGNOFF OPEN in r23 (commit 1388920), open only on the frozen tool row (the frozen check
+counts revision B's own scan order as a logic change; the scan shift simulation stands in). The
+hand-off views in views/eis_a and views/eis_b are still those layouts' (r21 and r23), so sign-off's
+rebuilt check will fail on the new layouts until they are written again. Neither revision has
+been through `make signoff` from a clean checkout, and the release run has not been made.
+
+The table below holds the figures of those last signed-off layouts, on the netlist before commit
+07b900e, from runs r22 (revision A's whole sign-off run on r21's trimmed database;
 runs/r22_signoff_a_clock_delay.rst), r21 (revision A's clock trim, runs/r21_clock_trim.rst) and
 r23 (revision B's clock leaf stage, trim and whole sign-off run; runs/r23_clock_leaf_rvt_b.rst),
-unless a cell names another run.
+unless a cell names another run. Rows marked r24 hold the new netlist's figures so far.
 
 | Target | Specification | Revision A | Revision B | Run |
 | --- | --- | --- | --- | --- |
@@ -42,13 +52,16 @@ unless a cell names another run.
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | worst +1.4 ps at FF | worst +2.8 ps at FF | A: r22 sign-off; B: r23 sign-off |
 | Slew at every pin | at most 320 ps | no pin over, worst 287.2 ps | no pin over, worst 292.0 ps | A: r20 sign-off, ae1016b; B: r23 sign-off |
 | Register skew of clk_core, typical, routed | at most 60 ps | 58.9 ps (insertion 300.6 to 359.5 ps, mean 331.1 ps) | 59.2 ps (307.1 to 366.3 ps, mean 335.8 ps; r21: 68.2 ps) | A: r21 clock report; B: r23 clock report |
+| Register skew of clk_core, r24 (new netlist), before routing | (budget after routing) | tree step 115.1 ps (placement estimate), global route balance 70.8 ps | 106.5 ps and 68.9 ps | r24 tree step and global route |
 | Clock-pin slew at typical | at most 60 ps | 31.4 ps | 38.4 ps | A: r21 clock report; B: r23 clock report |
 | Port registers from the mean clock arrival | at most 5% of the period (42.1 ps) | 13.7 ps (r20: 29.1 ps) | 14.7 ps at SS (r21: 21.0 ps) | A: r21 trim checks, r22 sign-off (clocks); B: r23 sign-off (clocks) |
 | Macro clocks against the registers, typical | reported | macro mean 0.3 ps before the register mean | macro mean 5.4 ps after the register mean | A: r20 clock report; B: r23 clock report |
-| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | 1.0000 (same RTL) | r18 make bench, c629e8d; r20 sign-off (bench) |
+| Throughput, both streams, NoC latency 2,000 cycles | 1 pixel per clock | 1.0000 | 1.0000 (same RTL) | r18 make bench, c629e8d; r20 sign-off (bench); r24 make bench on the RTL of 07b900e (the same figure, and latency 2,971 and 7,051 cycles) |
 | Correction latency at 4K | at most 40,000 cycles | 31,611 cycles (extrapolated from 136 and 544 entries, 2,971 and 7,051 cycles) | 31,611 cycles | r20 sign-off (goals) |
 | Die area | A 61,350 to 63,800 um2, B 55,050 to 57,000 um2 | 62,429 um2 (304.2 x 205.2 um) | 55,858 um2 (304.2 x 183.6 um) | r20 sign-off (goals) |
+| Die area, r24 (new netlist) | as above | 62,398 um2 (304.884 x 204.660 um) | 55,812 um2 (304.884 x 183.060 um) | r24 floorplan |
 | Utilization (netlist cells and macros over the core) | A 50%, B 56% | 49.98% (the closing-stage database 51.85%) | 56.01% (the closing-stage database 58.26%) | r20 floorplan checks |
+| Utilization, r24 (new netlist) | A 50%, B 56% | 49.98% | 56.02% | r24 floorplan checks |
 | Size | about 50,000 instances (locked limit 100,000 cells) | 85,103 cells after the closing stage, 70,797 by sign-off's count (buffers and ties aside) | 86,637 cells after the closing stage | r20 floorplan checks and sign-off (size) |
 | SLVT share | at most 28% of instances | 3.0% | 2.1% (RVT, which the specification leaves free, on 109 clock cells and 2 registers) | A: r21 floorplan check; B: r23 floorplan check |
 | Pin sides and revision B's pins | ISP west, NoC south, encoder east, the rest north; B's west, south and east pins at A's coordinates | all on their sides; flow/pins_a.csv equals the table written from this database | west, south and east equal to flow/pins_a.csv, north in order on the lowered edge | r20 floorplan checks and pin table comparison |
@@ -57,8 +70,8 @@ unless a cell names another run.
 | Static IR drop | at most 3% per rail | 1.47% VDD, 1.09% VSS at 163.0 mW | 1.74% VDD, 1.57% VSS at 161.4 mW | A: r22 sign-off; B: r23 sign-off |
 | RTL against the routed netlist (rtl check) | pass | pass (28 of 34,748 compare points rest on 20,000 random cycles) | pass (the same) | r20 sign-off |
 | Revision B against revision A | equal logic, pins kept |  | equiv against revision A's synthesized netlist passes (10,597 registers, 153 outputs, 2,260 macro inputs); frozen pin order passes, logic open (tool row, 10,451 scan-input changes, against revision A's signed-off database) | r20 (equiv figures) and r23 sign-off of revision B |
-| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | same RTL | r18 make coverage; r20 sign-off (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same RTL | r18 make mutants; r20 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons (r24 on the RTL of 07b900e: the same) | same RTL | r18 make coverage; r20 sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (r24 on the RTL of 07b900e: the same, the same two survivors) | same RTL | r18 make mutants; r20 sign-off (mutants) |
 | Hand-off views | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs | views/eis_a from r21 after the trim (Liberty rewritten, LEF unchanged); views check passed and caught its three faults | views/eis_b from r23 after the trim; views check passed and caught its three faults; sign-off's rebuilt check passed | A: r21 make views views-fault, r22 sign-off (rebuilt); B: r23 |
 
 The figures of each run are in the runs record (runs/index.rst and one record a run).
@@ -67,7 +80,7 @@ The figures of each run are in the runs record (runs/index.rst and one record a 
 
 | Exit criterion | How it is shown | Result |
 | --- | --- | --- |
-| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | revision A: SIGNOFF PASS (r22, and r23 at 87e0083; whole runs on the build of a checkout, not yet from a clean one); revision B: SIGNOFF OPEN on the frozen tool row alone (r23) |
+| Both revisions pass sign-off against the targets | `signoff run signoff/eis_a.toml` and `signoff/eis_b.toml`, whole runs, and our own checks (`make signoff` runs both) | on the netlist before commit 07b900e: revision A SIGNOFF PASS (r22, and r23 at 87e0083; whole runs on the build of a checkout, not from a clean one), revision B SIGNOFF OPEN on the frozen tool row alone (r23); on the current netlist not yet run (r24 reached detailed route and the final stage on both) |
 | One pixel per clock sustained across strips of both streams | bench test `workload` (both streams at 512 x 64, several strips each, NoC latency 2,000 cycles), figure `pixels_per_clock` | 1.0000 (r18 `make bench`, commit c629e8d; the bench check passed in both revisions' sign-off runs in r20) |
 | Correction latency on small frames, scaling by profile length within 40,000 cycles | bench test `latency` (256 x 16 and 1024 x 64, 136 and 544 profile entries), and sign-off's goals check, which extrapolates to 4K | 2,971 and 7,051 cycles, 31,611 cycles at 4K (r18 `make bench`; goals check passed in r20) |
 | Revision B's netlist equivalent to revision A's, and its west, south and east pins at revision A's coordinates | sign-off's equiv (revision B's final netlist against revision A's synthesized netlist) and frozen pin_order, and the floorplan check against the committed pin table `flow/pins_a.csv`; faults pin_table_moved (moved pin) | equiv passed and frozen pin order passed (r20, 0a1c117); the floorplan check found every west, south and east pin as in the table (r20); pin_table_moved caught in both revisions' faults checks (r20). The frozen logic item is open (tool row) |
@@ -81,26 +94,29 @@ Closed at this commit:
   r18 and r19) and integration notes for both revisions (r19 figures) in doc/, and the bit-exact
   reference model in model/.
 - Full-size RTL in rtl/ (LANES = 32) and the self-checking testbench in tb/: all twelve runs pass,
-  with 100% line and branch coverage. The RTL was frozen at commit c20cbf5 and changed once
-  since, at commit c629e8d, for the select registers (row LY-1 of the review table; the reason is
-  r17's path report). The rtl, equiv, gatesim, bench, coverage and mutant checks pass on both
-  revisions' routed netlists (r20).
+  with 100% line and branch coverage (r24). The RTL was frozen at commit c20cbf5 and changed
+  twice since, at commit c629e8d for the select registers (row LY-1 of the review table; the
+  reason is r17's path report) and at commit 07b900e for a camera that stops part-way through a
+  frame (row PR-1; the run single covers it and fails on the RTL before). The rtl, equiv,
+  gatesim, bench, coverage and mutant checks passed on both revisions' routed netlists of the RTL
+  of c629e8d (r20); on the current RTL the bench, coverage and mutant checks pass (r24).
 - Constraints for func and shift, and the flow's own constraints with the test controls free;
   the flow of both revisions through placement, clock tree, global route, detailed route, GDS,
   the closing stage and the hand-off views, with our own synthesis script, floorplan, power
   grid, scan, clock tree (SRAM branches, late and early leaves, port-register branches, clock
-  wires kept out of the profile row, a balance at global route) and repair.
+  wires kept out of the profile row, clock gate copies in the profile channels, a balance at
+  global route) and repair.
 - The closing stage (`make eco`): repair of slew, hold and setup on the routed database with its
   extraction at SS, TT and FF, without pin swaps or cloned gates (a swap leaves a routed net
   timed with no wire, r19), a reroute of only the touched nets, and a second round on the first
   round's extraction where that still misses. Early port registers get a clock buffer of their
   own (r20). A detailed route that stops on DRT-1231 is run again with the named pin's net
   rerouted too, and the detailed routes of both revisions take one lock file.
-- Revision A passes every sign-off check in a whole run on its trimmed database (r22, SIGNOFF
-  PASS, seven faults caught). Revision B passes every check but its frozen tool row (r23, seven
-  faults caught).
-- Register skew of both revisions within the specification's 60 ps at typical, routed: revision A
-  58.9 ps (r21), revision B 59.2 ps (r23). Revision B's took a seventh attempt: the clock leaf
+- On the netlist of the RTL before commit 07b900e: revision A passed every sign-off check in a
+  whole run on its trimmed database (r22, SIGNOFF PASS, seven faults caught), and revision B every
+  check but its frozen tool row (r23, seven faults caught).
+- On the same netlist, register skew of both revisions within the specification's 60 ps at
+  typical, routed: revision A 58.9 ps (r21), revision B 59.2 ps (r23). Revision B's took a seventh attempt: the clock leaf
   stage (`make leaf`), which moves a register clocked straight from a branch net to a leaf net
   and reroutes the two nets, and RVT as a third flavour in its trim, whose leaf step of about 5 ps
   fits the band that the derates leave.
@@ -131,6 +147,13 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
+- The current netlist (RTL of commit 07b900e) is not yet closed: in r24 both revisions passed
+  global route with no overflow after the clock gate copies and detailed route with no violation,
+  and the closing stage, clock leaf
+  stage, trim, hand-off views, own checks and whole sign-off runs of both revisions remain.
+  views/eis_a and views/eis_b are of the netlist before 07b900e, so sign-off's rebuilt check fails
+  until they are written again. The closing figures of the table above are of that netlist.
+
 - Both revisions' register skew lies less than 1.1 ps under the 60 ps budget (58.9 and 59.2 ps),
   and revision A's margins after the trim are small (+5.5 ps of setup and +1.4 ps of hold at
   sign-off). Revision B's register spread at the slow corner, which has no budget, is 109.9 ps
@@ -157,8 +180,9 @@ Open (each in signoff/pending or the run records):
 - `make signoff` routes revision B after revision A, one detailed route at a time, and takes
   about 7 hours by the stage times of r14 to r20. It has not been run end to end since r09, and
   the release run has not been made.
-- CI takes about 35 minutes (37 in a local run of .ci/run on a fresh clone in r23), against an aim of 20: placement and the scan shift simulation are
-  most of it.
+- CI takes about 35 minutes (37 in a local run of .ci/run on a fresh clone in r23, and 50 in r24 on
+  7 cores beside a detailed route, 11 passed), against an aim of 20: placement and the scan shift
+  simulation are most of it.
 - The mode SDCs of the hand-off folder source sign-off's SDC procedures for the mean clock
   arrival (`/opt/signoff/sdc.tcl`), which an integrator does not have.
 - The flow's check_antennas after detailed routing is replaced by a note, because no layer of
@@ -201,7 +225,8 @@ the copy is byte-identical. A stage runs again only when the content of its inpu
 `flow/scripts/grt_clock_rc.tcl`; it needs Python's numpy).
 
 Revision A's pin table, `flow/pins_a.csv`, holds its die, core and every signal pin's box and
-layer, and is generated by `scripts/pin_table.tcl` from revision A's final database. `make
+layer, and is generated by `scripts/pin_table.tcl` (at this commit from revision A's placed
+database of r24, since the pins are fixed at the floorplan; its header names the database). `make
 pin-table` writes it again into `build/eis_a/pins_a.csv`, and `make pin-table-compare` fails on
 any difference from the committed table (`PIN_TABLE_DB=...` reads another database).
 `make pin-table-fault` shows that the comparison fails on a table with one pin moved.
