@@ -477,7 +477,7 @@ Operating rules
 
 * WARP_DELAY sets the fixed offset from capture to output. It must exceed the correction latency
   (31,611 cycles at 4K) and stay below the frame period. The reset value of 40,000 suits 4K.
-* The NoC read latency must be at most 3,329 cycles for one pixel per clock, and the design point
+* The NoC read latency must be at most 3,328 cycles for one pixel per clock, and the design point
   is 2,000 cycles.
 * The vertical blanking must be at least the minimum for the geometry and lane count, or frames
   are flagged early. At 4K60 the minimum is 31,286 cycles against 792,000 available.

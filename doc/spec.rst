@@ -693,15 +693,15 @@ tiles and streams, and a stream switch costs no cycle.
 A tile of one stream takes 4,096 cycles. The next strip of the other stream must be filled within
 that time. A strip is 24 x 20 luma beats and 12 x 20 chroma beats, 720 beats, which is 18% of the
 NoC read port. With up to 72 bursts outstanding all requests of a strip are issued at once, so the
-fill takes about L + 720 cycles of data plus 47 cycles to compute the bounds, issue and hand the
-strip to the warp. The condition and the design point are::
+fill takes about L + 720 cycles of data plus at most 48 cycles to compute the bounds, issue and
+hand the strip to the warp. The condition and the design point are::
 
-    L + 767 <= 4,096        so L <= 3,329 cycles
-    design point L = 2,000: fill 2,767 cycles, margin 1,329 cycles
+    L + 768 <= 4,096        so L <= 3,328 cycles
+    design point L = 2,000: fill 2,768 cycles, margin 1,328 cycles
 
 The workload run uses the design point. With only one stream enabled the fill of its next strip
-cannot overlap its own tile, so a tile takes about 4,096 + L + 767 cycles. At 4K60 a single stream
-then needs 2,025 x 6,863 = 13.9 M cycles, within the 19.8 M of a frame.
+cannot overlap its own tile, so a tile takes about 4,096 + L + 768 cycles. At 4K60 a single stream
+then needs 2,025 x 6,864 = 13.9 M cycles, within the 19.8 M of a frame.
 
 Correction latency
 ------------------
