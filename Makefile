@@ -305,7 +305,8 @@ leaf: eco
 # is applied. Its database is the one that sign-off, the views and the own checks read. The
 # flavours are SLVT and LVT, or those of EIS_TRIM_VT in the settings' CLOCK TRIM section, and the
 # final report and GDS load each of them. EIS_TRIM_SLOW_LAUNCH there lets the repair give a launch
-# register a slower flavour for hold (flow/scripts/clock_trim_repair.tcl).
+# register a slower flavour for hold (flow/scripts/clock_trim_repair.tcl). Both values are part of
+# the stage's hash.
 TRIM_RESULTS = $(BUILD)/results/asap7/kaituna_eis/trim
 TRIM_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/trim
 TRIM_VT      = $(or $(shell sed -n 's/^export EIS_TRIM_VT *= *//p' $(CONFIG)),SLVT LVT)
@@ -317,7 +318,7 @@ TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim_vt.tcl clock_t
                flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc
 
 trim: leaf
-	$(STAGE) trim leaf $(TRIM_RESULTS)/6_final.gds "CLOCK_TRIM" $(CONFIG) "" $(TRIM_FILES) -- sh -c '\
+	$(STAGE) trim leaf $(TRIM_RESULTS)/6_final.gds "CLOCK_TRIM" $(CONFIG) "$(TRIM_VT) $(TRIM_SLOW_LAUNCH)" $(TRIM_FILES) -- sh -c '\
 	  EIS_TRIM_VT="$(TRIM_VT)" EIS_TRIM_SLOW_LAUNCH="$(TRIM_SLOW_LAUNCH)" flow/scripts/clock_trim.sh $(abspath $(LEAF_RESULTS)) $(abspath $(TRIM_RESULTS)) \
 	    $(abspath $(TRIM_REPORTS)) && \
 	  $(TRIM_ORFS) do-6_report && \
