@@ -232,3 +232,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - 0 (A and B after the fix)
      - A and B: 0 router violations
      - A: 62,398 die, B: 55,812 die; A routed skew 102.7 ps before the closing stage
+   * - r25 the new netlist's closing stage, trim and sign-off of revision A; revision B's closing stage
+     - 45b4acc, 305752a
+     - A: trim and whole sign-off run (SIGNOFF FAIL on faults alone); B: closing stage
+     - A: +9.4 (sign-off); B: +15.2 (closing stage)
+     - 0
+     - A: +2.4 fast (sign-off)
+     - A: 0; B: 1 pin at 433 ps
+     - A: DRC pass, LVS pass, 0 router violations
+     - A: skew 68.3 ps (budget 60), 61 swaps; RVT trial 70.5 ps not kept

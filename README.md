@@ -7,9 +7,9 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-<img src="runs/img/r24_route_a.png" alt="Revision A after detailed routing, new netlist" width="600">
+<img src="runs/img/r25_route_a.png" alt="Revision A after the trim, new netlist" width="600">
 
-Revision A of the current netlist after detailed routing, before the closing stage (run r24, commit 7a61235), signal metals M2 to M7. The
+Revision A of the current netlist after the closing stage and the trim (run r25, commit 305752a), signal metals M2 to M7. The
 four profile macros lie along the north edge and the bank groups of the two streams along the
 south edge, with the logic between them.
 
@@ -18,8 +18,15 @@ south edge, with the logic between them.
 Neither revision is signed off at this commit. The RTL changed at commit 07b900e (row PR-1 of the
 review table: a camera that stops part-way through a frame kept its pair open until a core reset,
 even after software disabled its stream), and both revisions are being laid out again from the
-new synthesized netlist (run r24, runs/r24_stopped_camera_tree.rst). On the new RTL the bench (all
-twelve runs), coverage, mutant check and four-state reset simulation pass (r24).
+new synthesized netlist (runs r24 and r25). On the new RTL the bench (all twelve runs), coverage,
+mutant check and four-state reset simulation pass (r24).
+
+Run r25 (runs/r25_closing_new_netlist.rst): revision A's closing stage, leaf stage and trim on the
+new netlist, and its whole sign-off run: SIGNOFF FAIL, 29 checks passed (slack +9.4 ps setup,
++2.4 ps hold, equiv, rtl, gatesim, LVS, DRC, IR, electrical, rebuilt views), failed on faults
+alone: the register skew after the trim is 68.3 ps against the 60 ps budget, so the skew fault's
+clean copy fails. Revision B's closing stage is done (worst slack +15.2 ps) with one pin at
+433 ps slew that needs a buffer; its leaf stage, trim and sign-off are not run.
 
 The new netlist's first placement broke the clock tree: stream 0's profile row registers spread
 into stream 1's channel and above the profile macros, the tree step read 168.7 ps of register
@@ -147,6 +154,9 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
+- Revision A's register skew on the current netlist is 68.3 ps after the trim (r25), over the
+  60 ps budget, so its skew fault cannot be judged and its sign-off run fails on faults. Revision
+  B has one pin at 433 ps slew after its closing stage (u_profile/wire17590/A).
 - The current netlist (RTL of commit 07b900e) is not yet closed: in r24 both revisions passed
   global route with no overflow after the clock gate copies and detailed route with no violation,
   and the closing stage, clock leaf
