@@ -9,7 +9,7 @@ STAMPS     = $(BUILD)/stamps
 # and for revision B 4 up to global route, which make signoff runs beside revision A, and 8 from
 # detailed route on, which it runs alone (a detailed route takes about 40 GB of the machine's 47).
 REVISION_B = flow/eis_b.mk
-LATE_STAGES = route final eco leaf trim delay views views-fault layout-image
+LATE_STAGES = route final eco leaf ports trim delay views views-fault layout-image
 NUM_CORES  = $(if $(filter $(REVISION_B),$(CONFIG)),$(if $(filter $(LATE_STAGES),$@),8,4),8)
 
 # The platform overwrites DONT_USE_CELLS, so the list is set here. DFFHQx4 has no scan twin, and
@@ -194,14 +194,20 @@ scan-shift-fault: scan-shift
 
 # CONTINUOUS INTEGRATION
 ci: bench coverage mutants reset-x reset-x-fault place early check-floorplan check-floorplan-fault \
-    scan-shift scan-shift-fault
+    scan-shift scan-shift-fault trim-plan-test
 	@echo "ci: $(words $^) passed, 0 failed"
+
+# The trim's plan on a small tree whose best choice was found by hand, and its refusal of data in
+# which a register names a cell with no line (tests/trim_plan/run.sh).
+.PHONY: trim-plan-test
+trim-plan-test:
+	tests/trim_plan/run.sh $(BUILD)/trim_plan_test
 
 # CLOCK TREE AND GLOBAL ROUTE
 CTS_FILES = $(addprefix flow/scripts/,cts_sram_clocks.tcl cts_gate_copies.tcl cts.tcl cts_port_registers.tcl cts_channels.tcl) $(REVISION_FILES)
 GRT_FILES = $(addprefix flow/scripts/,grt_reports.tcl grt_balance.tcl grt_balance_plan.tcl grt_clock_rc.tcl) $(REVISION_FILES)
 
-.PHONY: grt congestion route final layout-image eco leaf trim delay
+.PHONY: grt congestion route final layout-image eco leaf ports trim delay
 
 # The tree must pass the clock report (insertion, skew and the clock-pin slew limit) before routing.
 # The report reads the database without changing it, so it runs each time and is no stage input.
@@ -272,9 +278,10 @@ eco: final
 
 # CLOCK LEAVES
 # A register clocked from a branch net beside the leaf buffers of its clock is moved to the nearest
-# of those leaf nets (flow/scripts/clock_leaf_plan.tcl), and the two nets are routed again and the
-# design extracted, in the flow variant leaf. Where no register needs it, the closing stage's
-# database, extraction and constraints are taken as they are. The trim reads this stage's results.
+# of those leaf nets, and a pin over the slew limit at the slow corner gets a buffer half way along
+# its wire (flow/scripts/clock_leaf_plan.tcl); the touched nets are routed again and the design
+# extracted, in the flow variant leaf. Where nothing needs it, the closing stage's database,
+# extraction and constraints are taken as they are. The trim reads this stage's results.
 LEAF_RESULTS = $(BUILD)/results/asap7/kaituna_eis/leaf
 LEAF_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/leaf
 LEAF_ORFS    = $(ORFS) FLOW_VARIANT=leaf DONT_USE_CELLS="$(DONT_USE)" EIS_ROUTE_LOCK=$(ROUTE_LOCK)
@@ -284,11 +291,14 @@ leaf: eco
 	  $(addprefix flow/scripts/,clock_leaf_plan.tcl clock_leaf.tcl eco_route.tcl eco_drt.tcl) -- sh -c '\
 	  rm -rf $(LEAF_RESULTS) $(LEAF_REPORTS) && mkdir -p $(LEAF_RESULTS) $(LEAF_REPORTS) && \
 	  EIS_LEAF_DB=$(ECO_RESULTS)/6_final.odb EIS_LEAF_PLAN=$(LEAF_RESULTS)/clock_leaf.plan \
+	  EIS_LEAF_SDC=$(ECO_RESULTS)/6_1_fill.sdc EIS_LEAF_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  EIS_LEAF_WIRES=$(LEAF_RESULTS)/long_wires.plan \
 	    openroad -no_init -no_splash -exit flow/scripts/clock_leaf_plan.tcl > $(LEAF_REPORTS)/clock_leaf_plan.log && \
-	  grep "^clock leaf" $(LEAF_REPORTS)/clock_leaf_plan.log && \
-	  if [ -s $(LEAF_RESULTS)/clock_leaf.plan ]; then \
+	  grep "^clock leaf\|^long wire" $(LEAF_REPORTS)/clock_leaf_plan.log && \
+	  if [ -s $(LEAF_RESULTS)/clock_leaf.plan ] || [ -s $(LEAF_RESULTS)/long_wires.plan ]; then \
 	    $(LEAF_ORFS) EIS_ECO_DB=../eco/6_1_fill.odb EIS_ECO_SDC=../eco/6_1_fill.sdc \
-	      EIS_LEAF_PLAN=$(abspath $(LEAF_RESULTS))/clock_leaf.plan RUN_LOG_NAME_STEM=6_0_leaf \
+	      EIS_LEAF_PLAN=$(abspath $(LEAF_RESULTS))/clock_leaf.plan \
+	      EIS_LEAF_WIRES=$(abspath $(LEAF_RESULTS))/long_wires.plan RUN_LOG_NAME_STEM=6_0_leaf \
 	      run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_leaf.tcl && \
 	    test -f $(LEAF_RESULTS)/6_1_fill.odb && \
 	    $(LEAF_ORFS) do-6_report; \
@@ -296,30 +306,64 @@ leaf: eco
 	    cp $(addprefix $(ECO_RESULTS)/,6_final.odb 6_1_fill.sdc 6_final.spef) $(LEAF_RESULTS)/; \
 	  fi'
 
+# PORT BUFFERS
+# The closing stage puts a buffer in front of an early port register's clock pin, one a round
+# while the register stays early, each judged on the tree of its round (flow/scripts/eco.tcl). A
+# register behind two or more of them keeps only the first (flow/scripts/port_buffers_plan.tcl),
+# and the trim's plan then holds it within the port limit. On revision A in r25, the two buffers of
+# u_profile/g_stream[0].left_row[9][13] set it 31 ps after the other registers of its leaf, which
+# were among the earliest of the design; the trim stopped on it at 68.3 ps, and its plan on the
+# same data finds no skew under 66.1 ps with both buffers and 56.5 ps with the first alone. The
+# register is joined to the first buffer's net, the rest removed and the touched nets routed
+# again and extracted, in the flow variant ports. Where no register needs it, the clock leaf
+# stage's database, extraction and constraints are taken as they are.
+PORTS_RESULTS = $(BUILD)/results/asap7/kaituna_eis/ports
+PORTS_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/ports
+PORTS_ORFS    = $(ORFS) FLOW_VARIANT=ports DONT_USE_CELLS="$(DONT_USE)" EIS_ROUTE_LOCK=$(ROUTE_LOCK)
+
+ports: leaf
+	$(STAGE) ports leaf $(PORTS_RESULTS)/6_final.spef "" $(CONFIG) "$(DONT_USE)" \
+	  $(addprefix flow/scripts/,port_buffers_plan.tcl port_buffers.tcl eco_route.tcl eco_drt.tcl) -- sh -c '\
+	  rm -rf $(PORTS_RESULTS) $(PORTS_REPORTS) && mkdir -p $(PORTS_RESULTS) $(PORTS_REPORTS) && \
+	  EIS_PORTS_DB=$(LEAF_RESULTS)/6_final.odb EIS_PORTS_PLAN=$(PORTS_RESULTS)/port_buffers.plan \
+	    openroad -no_init -no_splash -exit flow/scripts/port_buffers_plan.tcl > $(PORTS_REPORTS)/port_buffers_plan.log && \
+	  grep "^port buffers" $(PORTS_REPORTS)/port_buffers_plan.log && \
+	  if [ -s $(PORTS_RESULTS)/port_buffers.plan ]; then \
+	    $(PORTS_ORFS) EIS_ECO_DB=../leaf/6_final.odb EIS_ECO_SDC=../leaf/6_1_fill.sdc \
+	      EIS_PORTS_PLAN=$(abspath $(PORTS_RESULTS))/port_buffers.plan RUN_LOG_NAME_STEM=6_0_ports \
+	      run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_buffers.tcl && \
+	    test -f $(PORTS_RESULTS)/6_1_fill.odb && \
+	    $(PORTS_ORFS) do-6_report; \
+	  else \
+	    cp $(addprefix $(LEAF_RESULTS)/,6_final.odb 6_1_fill.sdc 6_final.spef) $(PORTS_RESULTS)/; \
+	  fi'
+
 # CLOCK TRIM
-# On the clock leaf stage's database and extraction: clock cells swapped between threshold flavours
+# On the port buffer stage's database and extraction: clock cells swapped between threshold flavours
 # until the register skew at typical stops falling, the slack that this costs mended by more swaps
 # on the missing paths' own clock branches, and every corner and mode checked
 # (flow/scripts/clock_trim.sh). A swap keeps footprint and pins, so the routing stays, and the final
 # report extracts it again and writes the GDS in the flow variant trim. Where a check fails, no swap
 # is applied. Its database is the one that sign-off, the views and the own checks read. The
-# flavours are SLVT and LVT, or those of EIS_TRIM_VT in the settings' CLOCK TRIM section, and the
-# final report and GDS load each of them. EIS_TRIM_SLOW_LAUNCH there lets the repair give a launch
+# flavours are SLVT, LVT and RVT, or those of EIS_TRIM_VT in the settings' CLOCK TRIM section, and
+# the final report and GDS load each of them. Revision A took RVT from r26 on: on its r25 data the
+# trim's plan finds no skew under 63.2 ps with SLVT and LVT alone, and 56.7 ps with RVT. EIS_TRIM_SLOW_LAUNCH there lets the repair give a launch
 # register a slower flavour for hold (flow/scripts/clock_trim_repair.tcl). Both values are part of
 # the stage's hash.
 TRIM_RESULTS = $(BUILD)/results/asap7/kaituna_eis/trim
 TRIM_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/trim
-TRIM_VT      = $(or $(shell sed -n 's/^export EIS_TRIM_VT *= *//p' $(CONFIG)),SLVT LVT)
+TRIM_VT      = $(or $(shell sed -n 's/^export EIS_TRIM_VT *= *//p' $(CONFIG)),SLVT LVT RVT)
 TRIM_SLOW_LAUNCH = $(shell sed -n 's/^export EIS_TRIM_SLOW_LAUNCH *= *//p' $(CONFIG))
 TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim DONT_USE_CELLS="$(DONT_USE)" ASAP7_USE_VT="LVT $(filter-out LVT,$(TRIM_VT))"
 
-TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim_vt.tcl clock_trim.tcl clock_trim_repair.tcl \
+TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim_vt.tcl clock_trim_data.tcl clock_trim_plan.py \
+                 clock_trim.tcl clock_trim_repair.tcl \
                  clock_trim_check.tcl clock_trim_apply.tcl cts_port_registers.tcl) \
                flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc
 
-trim: leaf
-	$(STAGE) trim leaf $(TRIM_RESULTS)/6_final.gds "CLOCK_TRIM" $(CONFIG) "$(TRIM_VT) $(TRIM_SLOW_LAUNCH)" $(TRIM_FILES) -- sh -c '\
-	  EIS_TRIM_VT="$(TRIM_VT)" EIS_TRIM_SLOW_LAUNCH="$(TRIM_SLOW_LAUNCH)" flow/scripts/clock_trim.sh $(abspath $(LEAF_RESULTS)) $(abspath $(TRIM_RESULTS)) \
+trim: ports
+	$(STAGE) trim ports $(TRIM_RESULTS)/6_final.gds "CLOCK_TRIM" $(CONFIG) "$(TRIM_VT) $(TRIM_SLOW_LAUNCH)" $(TRIM_FILES) -- sh -c '\
+	  EIS_TRIM_VT="$(TRIM_VT)" EIS_TRIM_SLOW_LAUNCH="$(TRIM_SLOW_LAUNCH)" flow/scripts/clock_trim.sh $(abspath $(PORTS_RESULTS)) $(abspath $(TRIM_RESULTS)) \
 	    $(abspath $(TRIM_REPORTS)) && \
 	  $(TRIM_ORFS) do-6_report && \
 	  $(TRIM_ORFS) do-gds'
@@ -343,7 +387,7 @@ delay: trim
 	  $(addprefix flow/scripts/,clock_delay.sh clock_delay_data.tcl clock_delay_plan.py clock_delay.tcl \
 	    eco_route.tcl eco_drt.tcl set_rc.tcl) flow/constraints/eis_func.sdc -- sh -c '\
 	  env $(DELAY_SETTINGS) flow/scripts/clock_delay.sh $(abspath $(TRIM_RESULTS))/6_1_fill.odb \
-	    $(abspath $(LEAF_RESULTS))/6_final.spef $(abspath $(DELAY_RESULTS)) $(abspath $(DELAY_REPORTS)) && \
+	    $(abspath $(PORTS_RESULTS))/6_final.spef $(abspath $(DELAY_RESULTS)) $(abspath $(DELAY_REPORTS)) && \
 	  $(DELAY_ORFS) EIS_ECO_DB=../trim/6_1_fill.odb EIS_ECO_SDC=../trim/6_1_fill.sdc \
 	    EIS_DELAY_PLAN=$(abspath $(DELAY_RESULTS))/clock_delay.plan RUN_LOG_NAME_STEM=6_0_delay \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_delay.tcl && \

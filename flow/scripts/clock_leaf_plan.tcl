@@ -74,3 +74,43 @@ foreach net [$block getNets] {
 }
 close $plan
 puts "clock leaf: $moved registers on branch nets"
+
+# LONG WIRES
+# A pin over the specification's slew limit (320 ps) at the slow corner, timed on the closing
+# stage's extraction, gets a buffer of its driver's own cell half way between the driver and the
+# pin's cell, and the buffer drives that pin alone (flow/scripts/clock_leaf.tcl). The closing
+# stage's slew round only sizes a driver up: on revision B in r25, u_profile/wire17590/A stayed at
+# 432 ps at the end of a 92 um wire from a BUFx16f, the largest buffer that the flow may use. Each
+# such pin is a line of EIS_LEAF_WIRES.
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {L SL R} {
+  foreach file [lsort [glob $libraries/asap7sc7p5t_*_${flavour}VT_SS_nldm_2*]] { read_liberty $file }
+}
+foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} { read_liberty $libraries/$macro.lib }
+set ::clock_tree_built 1
+read_sdc $::env(EIS_LEAF_SDC)
+read_spef $::env(EIS_LEAF_SPEF)
+set_max_transition 320 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set wires [open $::env(EIS_LEAF_WIRES) w]
+set long 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "slew violator $pin is not an input pin of a cell" }
+  puts $wires [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq ""} { error "the net of slew violator $pin has no driving cell" }
+  puts [format "long wire: %s at %.1f ps (limit %.1f ps), driven by %s (%s)" $pin $slew $limit \
+    [$driver getName] [[$driver getMaster] getName]]
+  incr long
+}
+close $wires
+if {$long != [sta::max_slew_violation_count]} { error "[sta::max_slew_violation_count] slew violations, $long of them read from the report" }
+puts "long wire: $long pins over the slew limit at the slow corner"

@@ -6,16 +6,30 @@ set -euo pipefail
 routed=$1 results=$2 reports=$3
 scripts=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$results" "$reports"
-rm -f "$results"/clock_trim*.swaps "$results"/clock_trim_early.txt "$results"/6_1_fill.* "$reports"/clock_trim*
+rm -f "$results"/clock_trim*.swaps "$results"/clock_trim.data "$results"/clock_trim_early.txt "$results"/6_1_fill.* "$reports"/clock_trim*
 export EIS_TRIM_DB=$routed/6_final.odb EIS_TRIM_SPEF=$routed/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
 summary=$reports/clock_trim_summary.rpt
 openroad_run() { openroad -no_init -no_splash -exit "$@"; }
 
+# PLAN AT TYPICAL
+# Flavours for the whole tree at once (flow/scripts/clock_trim_plan.py), from each cell's measured
+# shift (flow/scripts/clock_trim_data.tcl). The greedy balance below alone stopped at 68.3 ps on
+# revision A in r25, on the first register whose own cells were all at their fastest, while the
+# plan finds the lowest skew that the flavours allow. Port registers are held within 15 ps of their
+# mean at typical.
+EIS_TRIM_DATA=$results/clock_trim.data openroad_run "$scripts/clock_trim_data.tcl" > "$reports/clock_trim_data.log" 2>&1
+grep "^trim data" "$reports/clock_trim_data.log"
+python3 "$scripts/clock_trim_plan.py" "$results/clock_trim.data" "$results/clock_trim_plan.swaps" 50 15 \
+  > "$reports/clock_trim_plan.rpt"
+cat "$reports/clock_trim_plan.rpt"
+
 # BALANCE AT TYPICAL
-# The goal lies 10 ps inside the budget. On revision A's r20 database the trim ran out of swaps at
-# 57.6 ps before reaching it. The band is one swap (up to 3.8 ps at typical).
+# The plan's swaps, then greedy swaps while they lower the skew. The goal lies 10 ps inside the
+# budget. On revision A's r20 database the greedy trim ran out of swaps at 57.6 ps before reaching
+# it. The band is one swap (up to 3.8 ps at typical).
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SUMMARY=$reports/clock_trim_balance.rpt \
+  EIS_TRIM_PLAN=$results/clock_trim_plan.swaps \
   EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 EIS_TRIM_EARLY=$results/clock_trim_early.txt EIS_TRIM_EARLY_BAND=4 \
   openroad_run "$scripts/clock_trim.tcl" > "$reports/clock_trim_balance.log" 2>&1
 
@@ -52,7 +66,7 @@ EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$applied EIS_TR
   openroad_run "$scripts/clock_trim_apply.tcl" > "$reports/clock_trim_apply.log" 2>&1
 cp "$routed/6_1_fill.sdc" "$results/6_1_fill.sdc"
 {
-  grep -h "^routed\|^trimmed" "$reports/clock_trim_balance.rpt"
+  grep -h "^routed\|^planned\|^trimmed" "$reports/clock_trim_balance.rpt"
   grep -h "^repaired" "$reports/clock_trim_repair.rpt"
   cat "$reports"/clock_trim_check_*.rpt | grep -v "^  "
   echo "checks $verdict: $applied of $count swaps applied"

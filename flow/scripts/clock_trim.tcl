@@ -86,6 +86,33 @@ puts $summary [format "routed     register skew at typical %.1f ps (early %.1f, 
 set swaps [open $::env(EIS_TRIM_SWAPS) w]
 set count 0
 set directions {}
+
+# PLAN
+# The plan's swaps (flow/scripts/clock_trim_plan.py) first, each cell then kept to its direction.
+set channel [open $::env(EIS_TRIM_PLAN)]
+set planned {}
+foreach line [split [read $channel] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} { error "trim plan does not apply: $line" }
+  set master [$db findMaster $to]
+  if {$master eq "NULL"} { error "trim plan names no cell $to" }
+  regexp {_ASAP7_75t_([A-Z]+)$} $from -> old_flavour
+  regexp {_ASAP7_75t_([A-Z]+)$} $to -> new_flavour
+  set order [lmap vt $eis_trim::flavours { string trimright $vt }]
+  set faster [expr {[lsearch -exact $order $new_flavour] < [lsearch -exact $order $old_flavour]}]
+  if {[lsearch -exact $order $new_flavour] < 0} { error "trim plan gives $name the flavour $new_flavour, not one of $order" }
+  $inst swapMaster $master
+  dict set directions $name [expr {$faster ? "faster" : "slower"}]
+  lappend planned [list $name $from $to]
+  incr count
+}
+close $channel
+lassign [eis_trim::skew $registers] skew early late earliest latest
+foreach swap $planned { puts $swaps [list {*}$swap [format %.2f $skew]] }
+puts $summary [format "planned    register skew at typical %.1f ps (early %.1f, late %.1f ps), %d cells swapped" \
+  $skew $early $late $count]
 for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr round} {
   set late_path [eis_trim::path $latest]
   set early_path [eis_trim::path $earliest]

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Threshold flavours for the clock cells that bring the register skew to its lowest.
+
+Reads the data of flow/scripts/clock_trim_data.tcl: each register's late and early clock arrival
+at typical with the cells above it, and each cell's shift of the late and early arrival for each
+flavour. The register skew is the latest late arrival less the earliest early one. A choice of
+flavours moves a register's late arrival by the sum of its cells' late shifts, x, and its early
+arrival by about k times x, where k is the mean ratio of early to late shift in the data.
+
+For a window [low, low + skew], a register can take any x with late + x <= low + skew and
+early + k x >= low. A port register's late arrival must also stay within PORT ps of the port
+registers' present mean late arrival, since sign-off holds port registers to 5% of the period
+(42.1 ps) from their mean at every corner, and the spread at the slow corner has come out up to
+twice that at typical. Going up the tree, a cell's set of such x for the cells above it is the union
+over its flavours of the intersection of its loads' sets, moved by the flavour's shift. The
+window is feasible when every top cell's set holds 0. The skew is searched by bisection, each
+skew over a grid of window positions. The flavours are then chosen from the top down, keeping a
+cell's present flavour where the sets allow and otherwise taking the smallest shift, at the
+window position that changes the fewest cells.
+
+Usage: clock_trim_plan.py DATA SWAPS GOAL PORT
+Writes SWAPS, one line per changed cell: name, present cell, new cell, and the planned skew in ps.
+Prints the planned skew and window. Exits non-zero when the data are incomplete or unreadable.
+"""
+import sys
+
+
+def tcl_list(text):
+    """Splits one Tcl list into words, with braces nested; enough for the data file."""
+    words, depth, word, quoted = [], 0, [], False
+    for char in text:
+        if depth == 0 and char in " \t":
+            if word or quoted:
+                words.append("".join(word))
+            word, quoted = [], False
+            continue
+        if char == "{":
+            if depth == 0:
+                quoted = True
+            else:
+                word.append(char)
+            depth += 1
+            continue
+        if char == "}":
+            depth -= 1
+            if depth < 0:
+                raise ValueError("unbalanced braces: " + text)
+            if depth > 0:
+                word.append(char)
+            continue
+        word.append(char)
+    if depth != 0:
+        raise ValueError("unbalanced braces: " + text)
+    if word or quoted:
+        words.append("".join(word))
+    return words
+
+
+def read(path):
+    registers, cells = [], {}
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            line = line.strip()
+            if not line:
+                continue
+            words = tcl_list(line)
+            if words[0] == "register" and len(words) == 6 and words[5] in ("0", "1"):
+                registers.append((words[1], float(words[2]), float(words[3]), tcl_list(words[4]), words[5] == "1"))
+            elif words[0] == "cell" and len(words) == 4:
+                options = []
+                for option in tcl_list(words[3]):
+                    master, late, early = tcl_list(option)
+                    options.append((master, float(late), float(early)))
+                cells[words[1]] = (words[2], options)
+            else:
+                raise ValueError("%s:%d: unreadable line" % (path, number))
+    if not registers:
+        raise ValueError("no register in " + path)
+    for name, _, _, path_cells, _ in registers:
+        for cell in path_cells:
+            if cell not in cells:
+                raise ValueError("cell %s above %s has no line of its own" % (cell, name))
+    return registers, cells
+
+
+def intersect(a, b):
+    out, i, j = [], 0, 0
+    while i < len(a) and j < len(b):
+        low, high = max(a[i][0], b[j][0]), min(a[i][1], b[j][1])
+        if low <= high:
+            out.append((low, high))
+        if a[i][1] < b[j][1]:
+            i += 1
+        else:
+            j += 1
+    return out
+
+
+def union(sets):
+    spans = sorted(span for intervals in sets for span in intervals)
+    out = []
+    for low, high in spans:
+        if out and low <= out[-1][1] + 1e-9:
+            out[-1] = (out[-1][0], max(out[-1][1], high))
+        else:
+            out.append((low, high))
+    return out
+
+
+def contains(intervals, x):
+    return any(low - 1e-9 <= x <= high + 1e-9 for low, high in intervals)
+
+
+class Tree:
+    def __init__(self, registers, cells, port):
+        self.cells = cells
+        self.registers = registers
+        ports = [late for _, late, _, _, is_port in registers if is_port]
+        self.port_band = (sum(ports) / len(ports) - port, sum(ports) / len(ports) + port) if ports else None
+        self.children = {name: [] for name in cells}
+        self.loads = {name: [] for name in cells}
+        self.tops = set()
+        for index, (_, _, _, path, _) in enumerate(registers):
+            self.loads[path[0]].append(index)
+            for lower, upper in zip(path, path[1:]):
+                if lower not in self.children[upper]:
+                    self.children[upper].append(lower)
+            self.tops.add(path[-1])
+        parents = {}
+        for upper, lowers in self.children.items():
+            for lower in lowers:
+                if parents.setdefault(lower, upper) != upper:
+                    raise ValueError("cell %s has two cells above it" % lower)
+        self.order = []
+        seen = set()
+
+        def visit(name):
+            stack = [(name, False)]
+            while stack:
+                node, done = stack.pop()
+                if done:
+                    self.order.append(node)
+                    continue
+                if node in seen:
+                    continue
+                seen.add(node)
+                stack.append((node, True))
+                stack.extend((child, False) for child in self.children[node])
+
+        for top in sorted(self.tops):
+            visit(top)
+        shifts = [(late, early) for _, options in cells.values() for _, late, early in options if abs(late) > 0.5]
+        self.k = sum(early for _, early in shifts) / sum(late for late, _ in shifts) if shifts else 1.0
+
+    def bounds(self, register, low, high):
+        _, late, early, _, is_port = register
+        lowest, highest = (low - early) / self.k, high - late
+        if is_port:
+            lowest, highest = max(lowest, self.port_band[0] - late), min(highest, self.port_band[1] - late)
+        return (lowest, highest)
+
+    def sets(self, low, skew):
+        """G: each cell's set of x for the cells above it and itself excluded from its own load set."""
+        high = low + skew
+        inside, above = {}, {}
+        for name in self.order:
+            parts = [[self.bounds(self.registers[i], low, high)] for i in self.loads[name]]
+            parts += [above[child] for child in self.children[name]]
+            joint = [(-1e9, 1e9)]
+            for part in parts:
+                joint = intersect(joint, [span for span in part if span[0] <= span[1]])
+                if not joint:
+                    break
+            inside[name] = joint
+            options = self.cells[name][1]
+            above[name] = union([[(a - late, b - late) for a, b in joint] for _, late, _ in options]) if joint else []
+        return inside, above
+
+    def feasible(self, low, skew):
+        _, above = self.sets(low, skew)
+        return all(contains(above[top], 0.0) for top in self.tops)
+
+    def choose(self, low, skew):
+        inside, _ = self.sets(low, skew)
+        choice, shift = {}, {top: 0.0 for top in self.tops}
+        for name in reversed(self.order):
+            x = shift[name]
+            present, options = self.cells[name]
+            fits = [option for option in options if contains(inside[name], x + option[1])]
+            if not fits:
+                raise RuntimeError("no flavour of %s fits the window" % name)
+            fits.sort(key=lambda option: (option[0] != present, abs(option[1])))
+            master, late, _ = fits[0]
+            choice[name] = master
+            for child in self.children[name]:
+                shift[child] = x + late
+        return choice
+
+    def skew_of(self, choice):
+        late_shift = {}
+        for name in reversed(self.order):
+            own = next(late for master, late, _ in self.cells[name][1] if master == choice[name])
+            late_shift[name] = own
+        latest, earliest, ports = -1e9, 1e9, []
+        for _, late, early, path, is_port in self.registers:
+            x = sum(late_shift[cell] for cell in path)
+            latest = max(latest, late + x)
+            earliest = min(earliest, early + self.k * x)
+            if is_port:
+                ports.append(late + x)
+        mean = sum(ports) / len(ports) if ports else 0.0
+        spread = (min(ports) - mean, max(ports) - mean) if ports else (0.0, 0.0)
+        return latest - earliest, earliest, latest, spread
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    registers, cells = read(sys.argv[1])
+    goal, port = float(sys.argv[3]), float(sys.argv[4])
+    tree = Tree(registers, cells, port)
+    present = {name: cells[name][0] for name in cells}
+    start, start_early, start_late, start_ports = tree.skew_of(present)
+    earliest = min(early for _, _, early, _, _ in registers)
+    lows = [earliest - 20 + 0.25 * step for step in range(161)]
+
+    def best_low(skew):
+        for low in lows:
+            if tree.feasible(low, skew):
+                return low
+        return None
+
+    high_skew = start + 30
+    if best_low(high_skew) is None:
+        sys.exit("no window of %.1f ps holds the registers with the port band of %.1f ps" % (high_skew, port))
+    low_skew = 0.0
+    while high_skew - low_skew > 0.1:
+        middle = (low_skew + high_skew) / 2
+        if best_low(middle) is None:
+            low_skew = middle
+        else:
+            high_skew = middle
+    target = max(high_skew, goal)
+    # Of the window positions that hold the registers at that skew, the one that changes fewest cells
+    choice = None
+    for low in lows:
+        if not tree.feasible(low, target):
+            continue
+        trial = tree.choose(low, target)
+        if choice is None or sum(trial[name] != present[name] for name in trial) < sum(
+                choice[name] != present[name] for name in choice):
+            choice = trial
+    planned, early, late, ports = tree.skew_of(choice)
+    changed = 0
+    with open(sys.argv[2], "w") as out:
+        for name in tree.order[::-1]:
+            if choice[name] != present[name]:
+                out.write("{%s} %s %s %.2f\n" % (name, present[name], choice[name], planned))
+                changed += 1
+    print("trim plan: %d registers, %d cells, early/late shift ratio %.3f" % (len(registers), len(cells), tree.k))
+    print("trim plan: present skew %.1f ps (early %.1f, late %.1f ps), port registers %+.1f to %+.1f ps of their mean"
+          % (start, start_early, start_late, *start_ports))
+    print("trim plan: lowest feasible skew %.1f ps, goal %.1f ps" % (high_skew, goal))
+    print("trim plan: planned skew %.1f ps (early %.1f, late %.1f ps), port registers %+.1f to %+.1f ps of their mean, "
+          "%d cells changed" % (planned, early, late, *ports, changed))
+
+
+if __name__ == "__main__":
+    main()
