@@ -10,14 +10,14 @@ eis_a,correction_latency_4k_cycles,31611
 eis_a,die_area_um2,62397.6
 eis_a,excepted_endpoints,1728
 eis_a,exceptions,16
-eis_a,hold_slack_ns,0.002411
+eis_a,hold_slack_ns,0.00242
 eis_a,max_delays_ns,0.842
 eis_a,period_ns,0.842
-eis_a,power_mw,161.761
-eis_a,setup_slack_ns,0.009379
+eis_a,power_mw,162.51
+eis_a,setup_slack_ns,0.005352
 eis_a,synth_cells,76544
 eis_a,timed_endpoints,47086
-eis_a,wire_length_um,678583
+eis_a,wire_length_um,678581
 eis_b,bench_latency_long_cycles,7051
 eis_b,bench_latency_long_entries,544
 eis_b,bench_latency_short_cycles,2971

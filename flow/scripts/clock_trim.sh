@@ -6,7 +6,7 @@ set -euo pipefail
 routed=$1 results=$2 reports=$3
 scripts=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$results" "$reports"
-rm -f "$results"/clock_trim*.swaps "$results"/clock_trim.data "$results"/clock_trim_early.txt "$results"/6_1_fill.* "$reports"/clock_trim*
+rm -f "$results"/clock_trim*.swaps "$results"/clock_trim.data "$results"/clock_trim_headroom.txt "$results"/6_1_fill.* "$reports"/clock_trim*
 export EIS_TRIM_DB=$routed/6_final.odb EIS_TRIM_SPEF=$routed/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
 summary=$reports/clock_trim_summary.rpt
@@ -27,15 +27,15 @@ cat "$reports/clock_trim_plan.rpt"
 # BALANCE AT TYPICAL
 # The plan's swaps, then greedy swaps while they lower the skew. The goal lies 10 ps inside the
 # budget. On revision A's r20 database the greedy trim ran out of swaps at 57.6 ps before reaching
-# it. The band is one swap (up to 3.8 ps at typical).
+# it.
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SUMMARY=$reports/clock_trim_balance.rpt \
   EIS_TRIM_PLAN=$results/clock_trim_plan.swaps \
-  EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 EIS_TRIM_EARLY=$results/clock_trim_early.txt EIS_TRIM_EARLY_BAND=4 \
+  EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 EIS_TRIM_HEADROOM=$results/clock_trim_headroom.txt \
   openroad_run "$scripts/clock_trim.tcl" > "$reports/clock_trim_balance.log" 2>&1
 
 # REPAIR AT SLOW AND FAST
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SWAPS_OUT=$results/clock_trim_repaired.swaps \
-  EIS_TRIM_EARLY=$results/clock_trim_early.txt EIS_TRIM_REPAIR_SUMMARY=$reports/clock_trim_repair.rpt EIS_TRIM_REPAIR_ROUNDS=60 \
+  EIS_TRIM_HEADROOM=$results/clock_trim_headroom.txt EIS_TRIM_DATA=$results/clock_trim.data EIS_TRIM_REPAIR_SUMMARY=$reports/clock_trim_repair.rpt EIS_TRIM_REPAIR_ROUNDS=60 \
   openroad_run "$scripts/clock_trim_repair.tcl" > "$reports/clock_trim_repair.log" 2>&1
 
 # CHECKS

@@ -164,18 +164,22 @@ lassign [eis_trim::skew $registers] skew early late earliest latest
 puts $summary [format "trimmed    register skew at typical %.1f ps (early %.1f, late %.1f ps), %d cells swapped" \
   $skew $early $late $count]
 
-# Registers within one swap of the earliest arrival, which the repair after the trim must not
-# pull in.
-set band [open $::env(EIS_TRIM_EARLY) w]
+# Each register's room at typical, which the repair after the trim must not use up
+# (flow/scripts/clock_trim_repair.tcl): how far its late arrival may rise before it passes the
+# latest, and its early arrival fall before it passes the earliest.
+set headroom [open $::env(EIS_TRIM_HEADROOM) w]
 set count_early 0
+set count_late 0
 foreach pin $registers {
-  if {[get_property $pin arrival_min_rise] < $early + $::env(EIS_TRIM_EARLY_BAND)} {
-    puts $band [[[sta::sta_to_db_pin $pin] getInst] getName]
-    incr count_early
-  }
+  set late_room [expr {$late - [get_property $pin arrival_max_rise]}]
+  set early_room [expr {[get_property $pin arrival_min_rise] - $early}]
+  puts $headroom [list [[[sta::sta_to_db_pin $pin] getInst] getName] [format %.3f $late_room] [format %.3f $early_room]]
+  if {$early_room < 4} { incr count_early }
+  if {$late_room < 4} { incr count_late }
 }
-close $band
-puts $summary [format "early      %d registers within %s ps of the earliest" $count_early $::env(EIS_TRIM_EARLY_BAND)]
+close $headroom
+puts $summary [format "early      %d registers within 4 ps of the earliest, %d within 4 ps of the latest" \
+  $count_early $count_late]
 puts $summary "earliest   [get_full_name $earliest]"
 puts $summary "latest     [get_full_name $latest]"
 close $summary

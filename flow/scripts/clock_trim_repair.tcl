@@ -60,25 +60,74 @@ proc eis_trim::clock_path {inst} {
 
 # Registers below each clock cell
 set below {}
+set under {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  foreach cell [eis_trim::clock_path [[sta::sta_to_db_pin $pin] getInst]] { dict incr below [$cell getName] }
+  set register [[sta::sta_to_db_pin $pin] getInst]
+  foreach cell [eis_trim::clock_path $register] {
+    dict incr below [$cell getName]
+    dict lappend under [$cell getName] [$register getName]
+  }
 }
 
-# Cells above the registers that set the earliest arrival. Pulling them in would raise the skew
-# that the trim reached (r21: a left_gclk leaf taken for a 1.4 ps hold miss raised revision A's
-# from 58.9 to 60.7 ps).
-set holding {}
-set channel [open $::env(EIS_TRIM_EARLY)]
-foreach name [split [read $channel] "\n"] {
-  if {$name eq ""} continue
-  set register [$block findInst $name]
-  if {$register eq "NULL"} { error "no register $name" }
-  foreach cell [eis_trim::clock_path $register] {
-    dict set holding [$cell getName] 1
+# HEADROOM
+# Each register's room at typical after the balance (flow/scripts/clock_trim.tcl): how far its late
+# arrival may rise before it passes the latest, and its early arrival fall before it passes the
+# earliest. A swap is a candidate only where each register below it has room for the swap's shift
+# at typical (from the plan's data, flow/scripts/clock_trim_data.tcl) and 0.3 ps more, and a kept
+# swap uses that room up, so that the repair leaves the balance's skew. In r21 a 4 ps band of early
+# registers was held instead (a left_gclk leaf taken for a 1.4 ps hold miss had raised revision A's
+# skew from 58.9 to 60.7 ps); on revision B in r26, after the trim's plan, that band held 2,836
+# registers and the setup misses of u_profile/corr_stream_q found no cell.
+set room {}
+set channel [open $::env(EIS_TRIM_HEADROOM)]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name late early
+  dict set room $name [list $late $early]
+}
+close $channel
+set shifts {}
+set channel [open $::env(EIS_TRIM_DATA)]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] ne "cell"} continue
+  foreach option [lindex $line 3] {
+    lassign $option master late early
+    dict set shifts [lindex $line 1] $master [list $late $early]
   }
 }
 close $channel
+proc eis_trim::shift {cell master} {
+  upvar #0 shifts shifts
+  set name [$cell getName]
+  set from [[$cell getMaster] getName]
+  if {![dict exists $shifts $name $from] || ![dict exists $shifts $name [$master getName]]} { return "" }
+  lassign [dict get $shifts $name $from] late_from early_from
+  lassign [dict get $shifts $name [$master getName]] late_to early_to
+  list [expr {$late_to - $late_from}] [expr {$early_to - $early_from}]
+}
+proc eis_trim::fits {cell master} {
+  upvar #0 under under room room
+  if {![dict exists $under [$cell getName]]} { return 1 }
+  set shift [eis_trim::shift $cell $master]
+  if {$shift eq ""} { return 0 }
+  lassign $shift late early
+  foreach register [dict get $under [$cell getName]] {
+    lassign [dict get $room $register] late_room early_room
+    if {$late > 0 && $late_room < $late + 0.3} { return 0 }
+    if {$early < 0 && $early_room < -$early + 0.3} { return 0 }
+  }
+  return 1
+}
+proc eis_trim::use_room {cell master} {
+  upvar #0 under under room room
+  if {![dict exists $under [$cell getName]]} return
+  lassign [eis_trim::shift $cell $master] late early
+  foreach register [dict get $under [$cell getName]] {
+    lassign [dict get $room $register] late_room early_room
+    dict set room $register [list [expr {$late_room - max($late, 0)}] [expr {$early_room + min($early, 0)}]]
+  }
+}
 
 proc eis_trim::instance {pin} {
   set db_pin [sta::sta_to_db_pin $pin]
@@ -87,8 +136,9 @@ proc eis_trim::instance {pin} {
 
 # REPAIR
 # A hold miss is mended on the capture side and a setup miss on the launch side, by one cell made
-# one flavour faster on that clock path alone. Cells with the fewest registers below come first (a
-# macro's own branch has none), so that the trim's balance moves as little as possible. With
+# one flavour faster on that clock path alone, or else by one cell on the other side's own path
+# made one flavour slower. Cells with the fewest registers below come first (a macro's own branch
+# has none), so that the trim's balance moves as little as possible. With
 # EIS_TRIM_SLOW_LAUNCH set, a hold miss that no clock cell mends may then be mended by the launch
 # register itself made one flavour slower, which delays its output and leaves its clock pin where
 # it is. A swap is kept when the endpoint gains and neither worst slack falls below its margin or
@@ -119,14 +169,17 @@ for {set round 1} {$round <= $::env(EIS_TRIM_REPAIR_ROUNDS)} {incr round} {
   set launch_path [expr {$launch eq "" ? {} : [eis_trim::clock_path $launch]}]
   lassign [expr {$kind eq "min" ? [list $capture_path $launch_path] : [list $launch_path $capture_path]}] own other
   set candidates {}
-  foreach cell $own {
-    if {$cell in $other || [dict exists $holding [$cell getName]]} continue
-    set faster [eis_trim::flavour_step $cell faster]
-    if {$faster eq ""} continue
-    set count [expr {[dict exists $below [$cell getName]] ? [dict get $below [$cell getName]] : 0}]
-    lappend candidates [list $count $cell $faster]
+  foreach {cells direction exclude} [list $own faster $other $other slower $own] {
+    set found {}
+    foreach cell $cells {
+      if {$cell in $exclude} continue
+      set master [eis_trim::flavour_step $cell $direction]
+      if {$master eq "" || ![eis_trim::fits $cell $master]} continue
+      set count [expr {[dict exists $below [$cell getName]] ? [dict get $below [$cell getName]] : 0}]
+      lappend found [list $count $cell $master]
+    }
+    lappend candidates {*}[lsort -integer -index 0 $found]
   }
-  set candidates [lsort -integer -index 0 $candidates]
   if {$kind eq "min" && $slow_launch && $launch ne "" && ![[$launch getMaster] isBlock]} {
     set slower [eis_trim::flavour_step $launch slower]
     if {$slower ne ""} { lappend candidates [list 0 $launch $slower] }
@@ -146,6 +199,9 @@ for {set round 1} {$round <= $::env(EIS_TRIM_REPAIR_ROUNDS)} {incr round} {
     }
     if {$fine} {
       set kept [list [$cell getName] [$before getName] [$master getName] $count]
+      $cell swapMaster $before
+      eis_trim::use_room $cell $master
+      $cell swapMaster $master
       break
     }
     $cell swapMaster $before
