@@ -354,16 +354,17 @@ TRIM_RESULTS = $(BUILD)/results/asap7/kaituna_eis/trim
 TRIM_REPORTS = $(BUILD)/reports/asap7/kaituna_eis/trim
 TRIM_VT      = $(or $(shell sed -n 's/^export EIS_TRIM_VT *= *//p' $(CONFIG)),SLVT LVT RVT)
 TRIM_SLOW_LAUNCH = $(shell sed -n 's/^export EIS_TRIM_SLOW_LAUNCH *= *//p' $(CONFIG))
+TRIM_PATH_BOUNDS = $(shell sed -n 's/^export EIS_TRIM_PATH_BOUNDS *= *//p' $(CONFIG))
 TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim DONT_USE_CELLS="$(DONT_USE)" ASAP7_USE_VT="LVT $(filter-out LVT,$(TRIM_VT))"
 
-TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim_vt.tcl clock_trim_data.tcl clock_trim_plan.py \
+TRIM_FILES   = $(addprefix flow/scripts/,clock_trim.sh clock_trim_vt.tcl clock_trim_data.tcl clock_trim_paths.tcl clock_trim_plan.py \
                  clock_trim.tcl clock_trim_repair.tcl \
                  clock_trim_check.tcl clock_trim_apply.tcl cts_port_registers.tcl) \
                flow/constraints/eis_func.sdc flow/constraints/eis_shift.sdc
 
 trim: ports
 	$(STAGE) trim ports $(TRIM_RESULTS)/6_final.gds "CLOCK_TRIM" $(CONFIG) "$(TRIM_VT) $(TRIM_SLOW_LAUNCH)" $(TRIM_FILES) -- sh -c '\
-	  EIS_TRIM_VT="$(TRIM_VT)" EIS_TRIM_SLOW_LAUNCH="$(TRIM_SLOW_LAUNCH)" flow/scripts/clock_trim.sh $(abspath $(PORTS_RESULTS)) $(abspath $(TRIM_RESULTS)) \
+	  EIS_TRIM_VT="$(TRIM_VT)" EIS_TRIM_SLOW_LAUNCH="$(TRIM_SLOW_LAUNCH)" EIS_TRIM_PATH_BOUNDS="$(TRIM_PATH_BOUNDS)" flow/scripts/clock_trim.sh $(abspath $(PORTS_RESULTS)) $(abspath $(TRIM_RESULTS)) \
 	    $(abspath $(TRIM_REPORTS)) && \
 	  $(TRIM_ORFS) do-6_report && \
 	  $(TRIM_ORFS) do-gds'

@@ -30,6 +30,11 @@ export EIS_TRIM_VT = SLVT LVT RVT
 # (r23: -0.5 ps of hold at SS on a scan hop into a left_gclk register), and the balance leaves the
 # repair no clock cell to give back, so the repair may also make the launch register slower.
 export EIS_TRIM_SLOW_LAUNCH = 1
+# The trim's plan also holds the setup and hold slack of the register paths with little slack
+# (flow/scripts/clock_trim_paths.tcl). Without it, in r26, the plan cost the paths from
+# u_profile/corr_stream_q into the correlator 25.6 ps of setup at SS, which the repair could not
+# give back, and the checks withheld every swap.
+export EIS_TRIM_PATH_BOUNDS = 1
 # CLOCK DELAY
 # make delay, r22's trial, which revision B's flow leaves out (see the Makefile). After r21's trim
 # the registers' arrivals at typical spread over 68 ps, about 44 ps of which is the 5% derate on

@@ -241,3 +241,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - A: 0; B: 1 pin at 433 ps
      - A: DRC pass, LVS pass, 0 router violations
      - A: skew 68.3 ps (budget 60), 61 swaps; RVT trial 70.5 ps not kept
+   * - r26 the trim's plan for the whole tree and one port buffer a register; revision A signed off on the new netlist; revision B's leaf stage (long wire buffered)
+     - 7bde22a, 0e6675f, this record's commit
+     - A: ports stage, trim, views, own checks, whole sign-off run (SIGNOFF PASS); B: leaf stage, three trims withheld by their checks
+     - A: +5.4 (sign-off); B: +15.1 (leaf stage), 4.6 after its last trim trial (not applied)
+     - 0
+     - A: +2.4 fast (sign-off)
+     - A: 0; B: 0 after the leaf stage
+     - A: DRC pass, LVS pass, 0 router violations; B: 0 router violations
+     - A: skew 57.0 ps, 699 swaps, signed off; B: skew 94.9 ps untrimmed (58.4 ps in the withheld trial)

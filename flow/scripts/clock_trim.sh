@@ -6,7 +6,7 @@ set -euo pipefail
 routed=$1 results=$2 reports=$3
 scripts=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$results" "$reports"
-rm -f "$results"/clock_trim*.swaps "$results"/clock_trim.data "$results"/clock_trim_headroom.txt "$results"/6_1_fill.* "$reports"/clock_trim*
+rm -f "$results"/clock_trim*.swaps "$results"/clock_trim.data "$results"/clock_trim_*.paths "$results"/clock_trim_headroom.txt "$results"/6_1_fill.* "$reports"/clock_trim*
 export EIS_TRIM_DB=$routed/6_final.odb EIS_TRIM_SPEF=$routed/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
 summary=$reports/clock_trim_summary.rpt
@@ -20,7 +20,25 @@ openroad_run() { openroad -no_init -no_splash -exit "$@"; }
 # mean at typical.
 EIS_TRIM_DATA=$results/clock_trim.data openroad_run "$scripts/clock_trim_data.tcl" > "$reports/clock_trim_data.log" 2>&1
 grep "^trim data" "$reports/clock_trim_data.log"
-python3 "$scripts/clock_trim_plan.py" "$results/clock_trim.data" "$results/clock_trim_plan.swaps" 50 15 \
+# With EIS_TRIM_PATH_BOUNDS set, the plan also holds the slack of the register paths with under
+# 40 ps of setup at SS or 20 ps of hold at SS and FF, one session a corner.
+paths=()
+if [ "${EIS_TRIM_PATH_BOUNDS:-}" = 1 ]; then
+  pids=()
+  for corner in SS FF; do
+    EIS_TRIM_CORNER=$corner EIS_TRIM_DATA=$results/clock_trim.data EIS_TRIM_SAMPLE=100 EIS_TRIM_SETUP_BELOW=40 \
+      EIS_TRIM_HOLD_BELOW=20 EIS_TRIM_PATHS=$results/clock_trim_$corner.paths \
+      openroad_run "$scripts/clock_trim_paths.tcl" > "$reports/clock_trim_paths_$corner.log" 2>&1 &
+    pids+=($!)
+  done
+  wait "${pids[0]}"
+  wait "${pids[1]}"
+  for corner in SS FF; do
+    grep "^trim paths" "$reports/clock_trim_paths_$corner.log"
+    paths+=("$results/clock_trim_$corner.paths")
+  done
+fi
+python3 "$scripts/clock_trim_plan.py" "$results/clock_trim.data" "$results/clock_trim_plan.swaps" 50 15 "${paths[@]}" \
   > "$reports/clock_trim_plan.rpt"
 cat "$reports/clock_trim_plan.rpt"
 

@@ -18,7 +18,19 @@ skew over a grid of window positions. The flavours are then chosen from the top 
 cell's present flavour where the sets allow and otherwise taking the smallest shift, at the
 window position that changes the fewest cells.
 
-Usage: clock_trim_plan.py DATA SWAPS GOAL PORT
+With path data (flow/scripts/clock_trim_paths.tcl), the plan is also held to the setup and hold
+slack of the register-to-register paths listed there, scaled from typical to their corner by the
+measured ratio of shifts: where the chosen flavours would take a path's slack below the trim's check margins
+(5 ps of setup, 2 ps of hold, or its present slack if that is less), the launch and capture
+registers are each bounded to half the deficit beyond their planned shift, and the plan is made
+again, up to 12 times. Bounds on single registers cannot see that the two ends of a path move
+together: on revision B's r26 data, halving each register's own worst slack raised the lowest
+skew from 54.7 to 78.5 ps, while without any bound the plan cost a correlator path from
+u_profile/corr_stream_q 25.6 ps of setup at SS (a -6.5 ps miss). With the path bounds the plan
+gave 58.9 ps on the same data (a deficit put wholly on the launch or on the capture gave 59.0
+and 60.5 ps with margins of 6 and 2.5 ps).
+
+Usage: clock_trim_plan.py DATA SWAPS GOAL PORT [PATHS ...]
 Writes SWAPS, one line per changed cell: name, present cell, new cell, and the planned skew in ps.
 Prints the planned skew and window. Exits non-zero when the data are incomplete or unreadable.
 """
@@ -111,10 +123,41 @@ def contains(intervals, x):
     return any(low - 1e-9 <= x <= high + 1e-9 for low, high in intervals)
 
 
+SETUP_MARGIN, HOLD_MARGIN = 5.0, 2.0
+
+
+def read_paths(path, cells):
+    """The corner, its ratio of clock shifts to typical, and the paths: (check, launch, capture, slack)."""
+    corner, paths, ratios = None, [], []
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            line = line.strip()
+            if not line:
+                continue
+            words = tcl_list(line)
+            if words[0] == "corner" and len(words) == 2:
+                corner = words[1]
+            elif words[0] == "path" and len(words) == 5 and words[1] in ("setup", "hold"):
+                paths.append((words[1], words[2], words[3], float(words[4])))
+            elif words[0] == "shift" and len(words) == 4:
+                if words[1] not in cells:
+                    raise ValueError("%s:%d: no cell %s in the data" % (path, number, words[1]))
+                typical = [late for master, late, _ in cells[words[1]][1] if master == words[2]]
+                if not typical:
+                    raise ValueError("%s:%d: no option %s of %s in the data" % (path, number, words[2], words[1]))
+                ratios.append((abs(float(words[3])), abs(typical[0])))
+            else:
+                raise ValueError("%s:%d: unreadable line" % (path, number))
+    if corner is None or not ratios:
+        raise ValueError("%s: no corner or shift lines" % path)
+    return corner, sum(a for a, _ in ratios) / sum(b for _, b in ratios), paths
+
+
 class Tree:
     def __init__(self, registers, cells, port):
         self.cells = cells
         self.registers = registers
+        self.limits = {}
         ports = [late for _, late, _, _, is_port in registers if is_port]
         self.port_band = (sum(ports) / len(ports) - port, sum(ports) / len(ports) + port) if ports else None
         self.children = {name: [] for name in cells}
@@ -153,11 +196,23 @@ class Tree:
         self.k = sum(early for _, early in shifts) / sum(late for late, _ in shifts) if shifts else 1.0
 
     def bounds(self, register, low, high):
-        _, late, early, _, is_port = register
+        name, late, early, _, is_port = register
         lowest, highest = (low - early) / self.k, high - late
         if is_port:
             lowest, highest = max(lowest, self.port_band[0] - late), min(highest, self.port_band[1] - late)
+        if name in self.limits:
+            lowest, highest = max(lowest, self.limits[name][0]), min(highest, self.limits[name][1])
         return (lowest, highest)
+
+    def limit(self, name, lowest=-1e9, highest=1e9):
+        old = self.limits.get(name, (-1e9, 1e9))
+        self.limits[name] = (max(old[0], lowest), min(old[1], highest))
+
+    def shifts(self, choice):
+        """Each register's late shift at typical under a choice of flavours."""
+        own = {name: next(late for master, late, _ in self.cells[name][1] if master == choice[name])
+               for name in self.order}
+        return {name: sum(own[cell] for cell in path) for name, _, _, path, _ in self.registers}
 
     def sets(self, low, skew):
         """G: each cell's set of x for the cells above it and itself excluded from its own load set."""
@@ -214,7 +269,7 @@ class Tree:
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) < 5:
         sys.exit(__doc__)
     registers, cells = read(sys.argv[1])
     goal, port = float(sys.argv[3]), float(sys.argv[4])
@@ -230,26 +285,75 @@ def main():
                 return low
         return None
 
-    high_skew = start + 30
-    if best_low(high_skew) is None:
-        sys.exit("no window of %.1f ps holds the registers with the port band of %.1f ps" % (high_skew, port))
-    low_skew = 0.0
-    while high_skew - low_skew > 0.1:
-        middle = (low_skew + high_skew) / 2
-        if best_low(middle) is None:
-            low_skew = middle
-        else:
-            high_skew = middle
-    target = max(high_skew, goal)
-    # Of the window positions that hold the registers at that skew, the one that changes fewest cells
-    choice = None
-    for low in lows:
-        if not tree.feasible(low, target):
-            continue
-        trial = tree.choose(low, target)
-        if choice is None or sum(trial[name] != present[name] for name in trial) < sum(
-                choice[name] != present[name] for name in choice):
-            choice = trial
+    def plan(floor):
+        high_skew = max(start, floor) + 30
+        if best_low(high_skew) is None:
+            return None, None
+        low_skew = floor
+        while high_skew - low_skew > 0.1:
+            middle = (low_skew + high_skew) / 2
+            if best_low(middle) is None:
+                low_skew = middle
+            else:
+                high_skew = middle
+        target = max(high_skew, goal)
+        # Of the window positions that hold the registers at that skew, the one that changes fewest cells
+        choice = None
+        for low in lows:
+            if not tree.feasible(low, target):
+                continue
+            trial = tree.choose(low, target)
+            if choice is None or sum(trial[name] != present[name] for name in trial) < sum(
+                    choice[name] != present[name] for name in choice):
+                choice = trial
+        return high_skew, choice
+
+    high_skew, choice = plan(0.0)
+    if choice is None:
+        sys.exit("no window holds the registers with the port band of %.1f ps" % port)
+    print("trim plan: %d registers, %d cells, early/late shift ratio %.3f" % (len(registers), len(cells), tree.k))
+    print("trim plan: present skew %.1f ps (early %.1f, late %.1f ps), port registers %+.1f to %+.1f ps of their mean"
+          % (start, start_early, start_late, *start_ports))
+    print("trim plan: lowest feasible skew %.1f ps without path bounds, goal %.1f ps" % (high_skew, goal))
+
+    # PATH BOUNDS
+    checks = []
+    for path in sys.argv[5:]:
+        corner, ratio, paths = read_paths(path, cells)
+        print("trim plan: %s paths, %d of them, shift ratio to typical %.3f" % (corner, len(paths), ratio))
+        checks += [(check, launch, capture, slack, ratio, corner) for check, launch, capture, slack in paths]
+    names = {name for name, _, _, _, _ in registers}
+    for check in checks:
+        if check[1] not in names or check[2] not in names:
+            sys.exit("path %s -> %s names a register that the data does not hold" % check[1:3])
+    for attempt in range(1, 13 if checks else 1):
+        x = tree.shifts(choice)
+        misses = 0
+        for check, launch, capture, slack, ratio, corner in checks:
+            moved = x[capture] - x[launch]
+            if check == "setup":
+                after, floor_slack = slack + ratio * moved, min(SETUP_MARGIN, slack)
+            else:
+                after, floor_slack = slack - ratio * moved, min(HOLD_MARGIN, slack)
+            if after >= floor_slack:
+                continue
+            misses += 1
+            half = (floor_slack - after) / ratio / 2 + 0.05
+            if check == "setup":
+                tree.limit(capture, lowest=x[capture] + half)
+                tree.limit(launch, highest=x[launch] - half)
+            else:
+                tree.limit(capture, highest=x[capture] - half)
+                tree.limit(launch, lowest=x[launch] + half)
+        print("trim plan: path round %d, %d paths below their margin" % (attempt, misses))
+        if misses == 0:
+            break
+        skew_now, choice_now = plan(high_skew)
+        if choice_now is None:
+            print("trim plan: no window holds the path bounds; the plan of round %d stands" % attempt)
+            break
+        high_skew, choice = skew_now, choice_now
+        print("trim plan: lowest feasible skew %.1f ps with the bounds of round %d" % (high_skew, attempt))
     planned, early, late, ports = tree.skew_of(choice)
     changed = 0
     with open(sys.argv[2], "w") as out:
@@ -257,10 +361,6 @@ def main():
             if choice[name] != present[name]:
                 out.write("{%s} %s %s %.2f\n" % (name, present[name], choice[name], planned))
                 changed += 1
-    print("trim plan: %d registers, %d cells, early/late shift ratio %.3f" % (len(registers), len(cells), tree.k))
-    print("trim plan: present skew %.1f ps (early %.1f, late %.1f ps), port registers %+.1f to %+.1f ps of their mean"
-          % (start, start_early, start_late, *start_ports))
-    print("trim plan: lowest feasible skew %.1f ps, goal %.1f ps" % (high_skew, goal))
     print("trim plan: planned skew %.1f ps (early %.1f, late %.1f ps), port registers %+.1f to %+.1f ps of their mean, "
           "%d cells changed" % (planned, early, late, *ports, changed))
 

@@ -7,26 +7,25 @@ pixel per clock to the encoder. It is one flat block, `kaituna_eis`, in ASAP7 at
 (842 ps), with 20 SRAM macros, built in two outlines: revision A at 50% utilization and
 revision B at 56%.
 
-<img src="runs/img/r25_route_a.png" alt="Revision A after the trim, new netlist" width="600">
+<img src="runs/img/r26_route_a.png" alt="Revision A after the trim, new netlist, signed off" width="600">
 
-Revision A of the current netlist after the closing stage and the trim (run r25, commit 305752a), signal metals M2 to M7. The
-four profile macros lie along the north edge and the bank groups of the two streams along the
-south edge, with the logic between them.
+Revision A of the current netlist after the ports stage and the trim (run r26, commit 0e6675f,
+signed off), signal metals M2 to M7. The four profile macros lie along the north edge and the
+bank groups of the two streams along the south edge, with the logic between them.
 
 ## Status
 
-Neither revision is signed off at this commit. The RTL changed at commit 07b900e (row PR-1 of the
-review table: a camera that stops part-way through a frame kept its pair open until a core reset,
-even after software disabled its stream), and both revisions are being laid out again from the
-new synthesized netlist (runs r24 and r25). On the new RTL the bench (all twelve runs), coverage,
-mutant check and four-state reset simulation pass (r24).
+Revision A is signed off on the current netlist (the RTL of commit 07b900e): `signoff run
+signoff/eis_a.toml --record` printed SIGNOFF PASS eis_a, 30 passed, seven faults caught (run r26,
+runs/r26_trim_plan.rst, on the database of commit 0e6675f's flow; this commit's flow rebuilds a
+byte-identical trimmed database for revision A). Its register skew after the trim is 57.0 ps
+against the 60 ps budget, setup +5.4 ps, hold +2.4 ps, and its own checks pass.
 
-Run r25 (runs/r25_closing_new_netlist.rst): revision A's closing stage, leaf stage and trim on the
-new netlist, and its whole sign-off run: SIGNOFF FAIL, 29 checks passed (slack +9.4 ps setup,
-+2.4 ps hold, equiv, rtl, gatesim, LVS, DRC, IR, electrical, rebuilt views), failed on faults
-alone: the register skew after the trim is 68.3 ps against the 60 ps budget, so the skew fault's
-clean copy fails. Revision B's closing stage is done (worst slack +15.2 ps) with one pin at
-433 ps slew that needs a buffer; its leaf stage, trim and sign-off are not run.
+Revision B is not signed off. Its closing and clock leaf stages are done (the long wire buffered,
+worst slack +15.1 ps, no violator), but its trim is withheld by its own checks: the best trial
+reached 58.4 ps of skew with setup 4.6 ps at SS on the paths from `u_profile/corr_stream_q`,
+under the trim's 5 ps margin, so the trim stage holds the untrimmed tree (94.9 ps) and views,
+own checks and sign-off were not run on it. views/eis_b is still of the earlier netlist.
 
 The new netlist's first placement broke the clock tree: stream 0's profile row registers spread
 into stream 1's channel and above the profile macros, the tree step read 168.7 ps of register
@@ -154,15 +153,16 @@ Closed at this commit:
 
 Open (each in signoff/pending or the run records):
 
-- Revision A's register skew on the current netlist is 68.3 ps after the trim (r25), over the
-  60 ps budget, so its skew fault cannot be judged and its sign-off run fails on faults. Revision
-  B has one pin at 433 ps slew after its closing stage (u_profile/wire17590/A).
-- The current netlist (RTL of commit 07b900e) is not yet closed: in r24 both revisions passed
+- Revision B on the current netlist (r26): its trim is withheld by its checks (setup 4.6 ps at SS
+  against the trim's 5 ps margin on the paths from `u_profile/corr_stream_q`, skew 58.4 ps in
+  that trial), so its views, own checks and sign-off are not run; next, move that register to an
+  earlier leaf or plan for its paths with the margin kept. The margin was not lowered.
+- The current netlist (RTL of commit 07b900e) is closed for revision A only (r26): in r24 both revisions passed
   global route with no overflow after the clock gate copies and detailed route with no violation,
   and the closing stage, clock leaf
   stage, trim, hand-off views, own checks and whole sign-off runs of both revisions remain.
   views/eis_a and views/eis_b are of the netlist before 07b900e, so sign-off's rebuilt check fails
-  until they are written again. The closing figures of the table above are of that netlist.
+  until they are written again. The closing figures of the table above are of the earlier netlist; revision A's r26 figures are in runs/r26_trim_plan.rst.
 
 - Both revisions' register skew lies less than 1.1 ps under the 60 ps budget (58.9 and 59.2 ps),
   and revision A's margins after the trim are small (+5.5 ps of setup and +1.4 ps of hold at
