@@ -6,7 +6,7 @@ set -euo pipefail
 routed=$1 results=$2 reports=$3
 scripts=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$results" "$reports"
-rm -f "$results"/clock_trim*.swaps "$results"/clock_trim.data "$results"/clock_trim_*.paths "$results"/clock_trim_headroom.txt "$results"/6_1_fill.* "$reports"/clock_trim*
+rm -f "$results"/clock_trim*.swaps "$results"/clock_trim*.bounds "$results"/clock_trim.data "$results"/clock_trim_*.paths "$results"/clock_trim_headroom.txt "$results"/6_1_fill.* "$reports"/clock_trim*
 export EIS_TRIM_DB=$routed/6_final.odb EIS_TRIM_SPEF=$routed/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
 summary=$reports/clock_trim_summary.rpt
@@ -45,9 +45,14 @@ cat "$reports/clock_trim_plan.rpt"
 # BALANCE AT TYPICAL
 # The plan's swaps, then greedy swaps while they lower the skew. The goal lies 10 ps inside the
 # budget. On revision A's r20 database the greedy trim ran out of swaps at 57.6 ps before reaching
-# it.
+# it. With path bounds, the greedy swaps are held to the plan's paths (clock_trim_plan.bounds).
+bounds=
+if [ ${#paths[@]} -gt 0 ]; then
+  bounds=$results/clock_trim_plan.bounds
+  [ -s "$bounds" ] || { echo "trim: the plan wrote no path bounds" >&2; exit 1; }
+fi
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SUMMARY=$reports/clock_trim_balance.rpt \
-  EIS_TRIM_PLAN=$results/clock_trim_plan.swaps \
+  EIS_TRIM_PLAN=$results/clock_trim_plan.swaps EIS_TRIM_BOUNDS=$bounds \
   EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 EIS_TRIM_HEADROOM=$results/clock_trim_headroom.txt \
   openroad_run "$scripts/clock_trim.tcl" > "$reports/clock_trim_balance.log" 2>&1
 
@@ -84,7 +89,7 @@ EIS_TRIM_SWAPS=$results/clock_trim_repaired.swaps EIS_TRIM_COUNT=$applied EIS_TR
   openroad_run "$scripts/clock_trim_apply.tcl" > "$reports/clock_trim_apply.log" 2>&1
 cp "$routed/6_1_fill.sdc" "$results/6_1_fill.sdc"
 {
-  grep -h "^routed\|^planned\|^trimmed" "$reports/clock_trim_balance.rpt"
+  grep -h "^routed\|^planned\|^path bounds\|^trimmed" "$reports/clock_trim_balance.rpt"
   grep -h "^repaired" "$reports/clock_trim_repair.rpt"
   cat "$reports"/clock_trim_check_*.rpt | grep -v "^  "
   echo "checks $verdict: $applied of $count swaps applied"

@@ -113,6 +113,66 @@ lassign [eis_trim::skew $registers] skew early late earliest latest
 foreach swap $planned { puts $swaps [list {*}$swap [format %.2f $skew]] }
 puts $summary [format "planned    register skew at typical %.1f ps (early %.1f, late %.1f ps), %d cells swapped" \
   $skew $early $late $count]
+# PATH BOUNDS
+# With the plan's path list (EIS_TRIM_BOUNDS, written by flow/scripts/clock_trim_plan.py), a greedy
+# swap is refused where it takes a listed path's slack, estimated as the plan does from its
+# registers' late arrivals at typical, below the plan's floor for it, or lowers a path that is
+# already below. A register's arrival is read from the timer, so the estimate starts from the
+# plan's swaps as they came out, not as they were planned.
+set bounded {}
+set bounded_pins {}
+if {[info exists ::env(EIS_TRIM_BOUNDS)] && $::env(EIS_TRIM_BOUNDS) ne ""} {
+  set register_pins {}
+  foreach pin $registers { dict set register_pins [get_full_name $pin] $pin }
+  set channel [open $::env(EIS_TRIM_BOUNDS)]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 8 || [lindex $line 0] ni {setup hold}} { error "unreadable path bound: $line" }
+    lassign $line check launch capture slack ratio floor launch_late capture_late
+    foreach name [list $launch $capture] {
+      if {![dict exists $bounded_pins $name]} {
+        if {![dict exists $register_pins $name]} { error "path bound names no register clock pin $name" }
+        dict set bounded_pins $name [dict get $register_pins $name]
+      }
+    }
+    lappend bounded [list [expr {$check eq "setup" ? 1 : -1}] $launch $capture $slack $ratio $floor $launch_late $capture_late]
+  }
+  close $channel
+  if {$bounded eq {}} { error "$::env(EIS_TRIM_BOUNDS) lists no path" }
+}
+# Each listed path's estimated slack at its corner, in the order of the list
+proc eis_trim::path_slacks {} {
+  upvar #0 bounded bounded bounded_pins bounded_pins
+  set arrival {}
+  dict for {name pin} $bounded_pins { dict set arrival $name [get_property $pin arrival_max_rise] }
+  lmap path $bounded {
+    lassign $path sign launch capture slack ratio floor launch_late capture_late
+    set moved [expr {([dict get $arrival $capture] - $capture_late) - ([dict get $arrival $launch] - $launch_late)}]
+    expr {$slack + $sign * $ratio * $moved}
+  }
+}
+# The first listed path that a trial takes below its floor or lowers below it, or ""
+proc eis_trim::path_broken {before after} {
+  upvar #0 bounded bounded
+  foreach path $bounded old $before new $after {
+    set floor [lindex $path 5]
+    if {$new < $floor - 0.05 && $new < $old - 0.05} { return [lrange $path 0 2] }
+  }
+  return ""
+}
+set path_slacks [expr {$bounded eq {} ? {} : [eis_trim::path_slacks]}]
+if {$bounded ne {}} {
+  set lowest ""
+  foreach path $bounded value $path_slacks {
+    set room [expr {$value - [lindex $path 5]}]
+    if {$lowest eq "" || $room < [lindex $lowest 0]} { set lowest [list $room $path] }
+  }
+  lassign $lowest room path
+  puts $summary [format "path bounds %d paths, least room after the plan %.1f ps (%s %s -> %s)" [llength $bounded] \
+    $room [expr {[lindex $path 0] == 1 ? "setup" : "hold"}] [lindex $path 1] [lindex $path 2]]
+}
+set refused 0
+
 for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr round} {
   set late_path [eis_trim::path $latest]
   set early_path [eis_trim::path $earliest]
@@ -135,10 +195,17 @@ for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr rou
     set trial [eis_trim::skew $registers]
     set moved [expr {$to eq "faster" ? $own_late - [get_property $latest arrival_max_rise]
                                   : [get_property $earliest arrival_min_rise] - $own_early}]
+    set trial_paths [expr {$bounded eq {} ? {} : [eis_trim::path_slacks]}]
     $inst swapMaster $before
     lassign $trial trial_skew trial_early trial_late
     set other_kept [expr {$to eq "faster" ? $trial_early >= $early - 0.05 : $trial_late <= $late + 0.05}]
     if {!($trial_skew < $skew - 0.05 || ($trial_skew <= $skew + 0.01 && $other_kept && $moved > 0.5))} continue
+    if {$bounded ne {} && [set broken [eis_trim::path_broken $path_slacks $trial_paths]] ne ""} {
+      incr refused
+      puts $summary [format "refused    %-52s %s: %s path %s -> %s below its floor" [$inst getName] $to \
+        [expr {[lindex $broken 0] == 1 ? "setup" : "hold"}] [lindex $broken 1] [lindex $broken 2]]
+      continue
+    }
     if {$best eq "" || $trial_skew < [lindex $best 1 0] - 0.05 ||
         ($trial_skew <= [lindex $best 1 0] + 0.05 && $moved > [lindex $best 3])} {
       set best [list $inst $trial $master $moved $to]
@@ -153,6 +220,7 @@ for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr rou
   dict set directions [$inst getName] $to
   set from [[$inst getMaster] getName]
   $inst swapMaster $master
+  if {$bounded ne {}} { set path_slacks [eis_trim::path_slacks] }
   incr count
   puts $swaps [list [$inst getName] $from [$master getName] [format %.2f [lindex $trial 0]]]
   puts $summary [format "swap %3d   %-52s %s -> %s  skew %.1f ps" $count [$inst getName] $from \
@@ -163,6 +231,7 @@ close $swaps
 lassign [eis_trim::skew $registers] skew early late earliest latest
 puts $summary [format "trimmed    register skew at typical %.1f ps (early %.1f, late %.1f ps), %d cells swapped" \
   $skew $early $late $count]
+if {$bounded ne {}} { puts $summary "path bounds refused $refused trial swaps" }
 
 # Each register's room at typical, which the repair after the trim must not use up
 # (flow/scripts/clock_trim_repair.tcl): how far its late arrival may rise before it passes the

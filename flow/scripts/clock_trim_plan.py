@@ -30,6 +30,14 @@ u_profile/corr_stream_q 25.6 ps of setup at SS (a -6.5 ps miss). With the path b
 gave 58.9 ps on the same data (a deficit put wholly on the launch or on the capture gave 59.0
 and 60.5 ps with margins of 6 and 2.5 ps).
 
+The greedy balance after the plan (flow/scripts/clock_trim.tcl) is held to the same paths: with
+path data the plan also writes BOUNDS, the name of SWAPS with .bounds in place of .swaps, one line
+per path: check, launch and capture register pins, the path's slack at its corner, the ratio of
+shifts, the slack that the plan holds it to (its floor), and the launch and capture registers' late
+arrivals at typical as the data gives them. On revision B in r26 the plan left the paths from
+u_profile/corr_stream_q 9.0 ps of setup at SS, and a greedy swap of delaybuf_4_clk_core, above their
+capture registers, took 4.3 ps of it.
+
 Usage: clock_trim_plan.py DATA SWAPS GOAL PORT [PATHS ...]
 Writes SWAPS, one line per changed cell: name, present cell, new cell, and the planned skew in ps.
 Prints the planned skew and window. Exits non-zero when the data are incomplete or unreadable.
@@ -354,6 +362,15 @@ def main():
             break
         high_skew, choice = skew_now, choice_now
         print("trim plan: lowest feasible skew %.1f ps with the bounds of round %d" % (high_skew, attempt))
+    if checks:
+        if not sys.argv[2].endswith(".swaps"):
+            sys.exit("SWAPS %s does not end in .swaps, so BOUNDS has no name" % sys.argv[2])
+        arrival = {name: late for name, late, _, _, _ in registers}
+        with open(sys.argv[2][:-len(".swaps")] + ".bounds", "w") as out:
+            for check, launch, capture, slack, ratio, corner in checks:
+                floor_slack = min(SETUP_MARGIN if check == "setup" else HOLD_MARGIN, slack)
+                out.write("%s {%s} {%s} %.3f %.4f %.3f %.3f %.3f\n" % (
+                    check, launch, capture, slack, ratio, floor_slack, arrival[launch], arrival[capture]))
     planned, early, late, ports = tree.skew_of(choice)
     changed = 0
     with open(sys.argv[2], "w") as out:
