@@ -9,6 +9,15 @@ mkdir -p "$results" "$reports"
 rm -f "$results"/clock_trim*.swaps "$results"/clock_trim*.bounds "$results"/clock_trim.data "$results"/clock_trim_*.paths "$results"/clock_trim_headroom.txt "$results"/6_1_fill.* "$reports"/clock_trim*
 export EIS_TRIM_DB=$routed/6_final.odb EIS_TRIM_SPEF=$routed/6_final.spef
 export EIS_TRIM_SETUP_MARGIN=5 EIS_TRIM_HOLD_MARGIN=2 EIS_TRIM_PORT_LIMIT=42.1 EIS_TRIM_SKEW_BUDGET=60
+# Clock-pin slew at typical: the specification's limit of 60 ps, which the check judges, and the
+# limit of each flavour's own measured slew (flow/scripts/clock_trim_data.tcl) in the plan, the
+# balance and the repair. A flavour's slew is measured with the cells above it as they are. The
+# flavour of a cell above moved it by under 0.1 ps in r27's data (revision B: the three flavours
+# of clkbal_buf_323 gave the registers of clkbuf_leaf_203_u_correlator/lane_clk 60.17 ps each;
+# revision A: RVT on clkbuf_leaf_11_u_profile/g_stream[0].right_gclk measured 58.06 ps under an
+# LVT cell and read 58.0 ps in r26's trimmed tree under an SLVT one), so the option limit keeps
+# 0.5 ps below the specification's.
+export EIS_TRIM_SLEW_LIMIT=60 EIS_TRIM_OPTION_SLEW=59.5
 summary=$reports/clock_trim_summary.rpt
 openroad_run() { openroad -no_init -no_splash -exit "$@"; }
 
@@ -52,7 +61,7 @@ if [ ${#paths[@]} -gt 0 ]; then
   [ -s "$bounds" ] || { echo "trim: the plan wrote no path bounds" >&2; exit 1; }
 fi
 EIS_TRIM_SWAPS=$results/clock_trim.swaps EIS_TRIM_SUMMARY=$reports/clock_trim_balance.rpt \
-  EIS_TRIM_PLAN=$results/clock_trim_plan.swaps EIS_TRIM_BOUNDS=$bounds \
+  EIS_TRIM_PLAN=$results/clock_trim_plan.swaps EIS_TRIM_BOUNDS=$bounds EIS_TRIM_DATA=$results/clock_trim.data \
   EIS_TRIM_GOAL=50 EIS_TRIM_ROUNDS=400 EIS_TRIM_HEADROOM=$results/clock_trim_headroom.txt \
   openroad_run "$scripts/clock_trim.tcl" > "$reports/clock_trim_balance.log" 2>&1
 

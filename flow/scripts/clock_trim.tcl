@@ -172,6 +172,7 @@ if {$bounded ne {}} {
     $room [expr {[lindex $path 0] == 1 ? "setup" : "hold"}] [lindex $path 1] [lindex $path 2]]
 }
 set refused 0
+eis_trim::read_option_slews $::env(EIS_TRIM_DATA)
 
 for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr round} {
   set late_path [eis_trim::path $latest]
@@ -189,7 +190,7 @@ for {set round 1} {$round <= $::env(EIS_TRIM_ROUNDS) && $skew > $goal} {incr rou
   foreach {inst to} $candidates {
     if {[dict exists $directions [$inst getName]] && [dict get $directions [$inst getName]] ne $to} continue
     set master [eis_trim::flavour_step $inst $to]
-    if {$master eq ""} continue
+    if {$master eq "" || ![eis_trim::slew_allowed $inst $master]} continue
     set before [$inst getMaster]
     $inst swapMaster $master
     set trial [eis_trim::skew $registers]

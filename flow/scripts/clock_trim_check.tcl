@@ -90,5 +90,26 @@ if {$corner eq "TT" && $mode eq "func"} {
   puts $report [format "%s %-5s skew  register skew of clk_core %.1f ps (budget %s ps)" $corner $mode \
     [expr {$late - $early}] $::env(EIS_TRIM_SKEW_BUDGET)]
 }
+# CLOCK-PIN SLEW
+# The specification's limit at typical, over every clock pin of every clock, macros too, as the
+# clock report judges it. The trim's slower flavours weaken clock cells: on revision B in r27 a
+# leaf's registers reached 62.6 ps after the trim while no check read it.
+if {$corner eq "TT" && $mode eq "func"} {
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {$worst_pin eq ""} { error "no clock pin has a slew" }
+  puts $report [format "%s %-5s slew  worst clock-pin slew %.1f ps at %s (limit %s ps)" $corner $mode $worst_slew \
+    $worst_pin $::env(EIS_TRIM_SLEW_LIMIT)]
+  if {$worst_slew > $::env(EIS_TRIM_SLEW_LIMIT)} { incr failures }
+}
 puts $report [expr {$failures ? "FAIL $corner $mode" : "PASS $corner $mode"}]
 close $report

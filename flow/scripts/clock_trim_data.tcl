@@ -77,9 +77,55 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 if {$count == 0} { error "no register clock pins of clk_core" }
 
-# SHIFTS
+# CLOCK PINS
+# Every clock pin of every clock, the macros' too, as the clock report judges their slew, by its
+# database pin.
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin ne "NULL"} { dict set clock_pins $db_pin $pin }
+  }
+}
+proc eis_trim::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+# The clock pins on a cell's own output net and on those of the clock cells that it drives, whose
+# slew a flavour of the cell moves: its own drive, and the input slew of the cells below it.
+proc eis_trim::slew_pins {inst} {
+  upvar #0 clock_pins clock_pins
+  set pins {}
+  set net [eis_trim::output_net $inst]
+  if {$net eq "NULL"} { return {} }
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set below [eis_trim::output_net [$iterm getInst]]
+    if {$below ne "NULL" && [$below getSigType] eq "CLOCK"} { lappend nets $below }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[dict exists $clock_pins $iterm]} { lappend pins [dict get $clock_pins $iterm] }
+    }
+  }
+  return $pins
+}
+proc eis_trim::worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  return $worst
+}
+
+# SHIFTS AND SLEW
 # Each flavour that the trim may use, tried on each cell above a register, against the late and
-# early arrival of one register below the cell.
+# early arrival of one register below the cell, with the worst slew at the clock pins that the
+# flavour moves (eis_trim::slew_pins), at typical, where the specification limits clock-pin slew.
+# On revision B in r27, the trim's RVT on clkbuf_leaf_203_u_correlator/lane_clk and the BUFx2
+# above it took that leaf's registers from 60.2 ps to 62.6 ps.
 set cells 0
 dict for {name entry} $sample {
   lassign $entry inst pin
@@ -90,14 +136,15 @@ dict for {name entry} $sample {
   }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  set options [list [list [$master getName] 0.0 0.0]]
+  set slew_pins [eis_trim::slew_pins $inst]
+  set options [list [list [$master getName] 0.0 0.0 [format %.2f [eis_trim::worst_slew $slew_pins]]]]
   foreach other $eis_trim::flavours {
     if {$other eq $flavour} continue
     set trial [$db findMaster $stem$other]
     if {$trial eq "NULL"} continue
     $inst swapMaster $trial
     lappend options [list [$trial getName] [expr {[get_property $pin arrival_max_rise] - $late}] \
-      [expr {[get_property $pin arrival_min_rise] - $early}]]
+      [expr {[get_property $pin arrival_min_rise] - $early}] [format %.2f [eis_trim::worst_slew $slew_pins]]]
     $inst swapMaster $master
   }
   puts $out [list cell $name [$master getName] $options]

@@ -30,6 +30,10 @@ u_profile/corr_stream_q 25.6 ps of setup at SS (a -6.5 ps miss). With the path b
 gave 58.9 ps on the same data (a deficit put wholly on the launch or on the capture gave 59.0
 and 60.5 ps with margins of 6 and 2.5 ps).
 
+Where the data gives each option the worst clock-pin slew that it causes at typical, an option
+over EIS_TRIM_OPTION_SLEW is left out of the choice (where every option of a cell is over, those
+with the least slew stay).
+
 The greedy balance after the plan (flow/scripts/clock_trim.tcl) is held to the same paths: with
 path data the plan also writes BOUNDS, the name of SWAPS with .bounds in place of .swaps, one line
 per path: check, launch and capture register pins, the path's slack at its corner, the ratio of
@@ -42,6 +46,7 @@ Usage: clock_trim_plan.py DATA SWAPS GOAL PORT [PATHS ...]
 Writes SWAPS, one line per changed cell: name, present cell, new cell, and the planned skew in ps.
 Prints the planned skew and window. Exits non-zero when the data are incomplete or unreadable.
 """
+import os
 import sys
 
 
@@ -77,7 +82,7 @@ def tcl_list(text):
 
 
 def read(path):
-    registers, cells = [], {}
+    registers, cells, slews = [], {}, {}
     with open(path) as channel:
         for number, line in enumerate(channel, 1):
             line = line.strip()
@@ -89,8 +94,13 @@ def read(path):
             elif words[0] == "cell" and len(words) == 4:
                 options = []
                 for option in tcl_list(words[3]):
-                    master, late, early = tcl_list(option)
+                    fields = tcl_list(option)
+                    if len(fields) not in (3, 4):
+                        raise ValueError("%s:%d: an option of %s has %d fields" % (path, number, words[1], len(fields)))
+                    master, late, early = fields[:3]
                     options.append((master, float(late), float(early)))
+                    if len(fields) == 4:
+                        slews.setdefault(words[1], {})[master] = float(fields[3])
                 cells[words[1]] = (words[2], options)
             else:
                 raise ValueError("%s:%d: unreadable line" % (path, number))
@@ -100,7 +110,7 @@ def read(path):
         for cell in path_cells:
             if cell not in cells:
                 raise ValueError("cell %s above %s has no line of its own" % (cell, name))
-    return registers, cells
+    return registers, cells, slews
 
 
 def intersect(a, b):
@@ -161,9 +171,35 @@ def read_paths(path, cells):
     return corner, sum(a for a, _ in ratios) / sum(b for _, b in ratios), paths
 
 
+def allowed_options(cells, slews):
+    """Each cell's options whose clock-pin slew at typical is within EIS_TRIM_OPTION_SLEW (set by
+    flow/scripts/clock_trim.sh, where its reason is given), or no worse than the cell's best option
+    where none is within: a cell above a leaf that is over the limit at every flavour of its own
+    (revision B's clkbal_buf_323 above clkbuf_leaf_203_u_correlator/lane_clk in r27) keeps all its
+    options. Data without slews allows every option."""
+    allowed, dropped, forced = {}, 0, []
+    if not slews:
+        return {name: options for name, (_, options) in cells.items()}, 0, [], None
+    if "EIS_TRIM_OPTION_SLEW" not in os.environ:
+        raise ValueError("the data gives option slews and EIS_TRIM_OPTION_SLEW is not set")
+    limit = float(os.environ["EIS_TRIM_OPTION_SLEW"])
+    for name, (present, options) in cells.items():
+        if name not in slews:
+            allowed[name] = options
+            continue
+        least = min(slews[name][option[0]] for option in options)
+        fits = [option for option in options if slews[name][option[0]] <= max(limit, least)]
+        if least > limit:
+            forced.append(name)
+        dropped += len(options) - len(fits)
+        allowed[name] = fits
+    return allowed, dropped, forced, limit
+
+
 class Tree:
-    def __init__(self, registers, cells, port):
+    def __init__(self, registers, cells, port, allowed=None):
         self.cells = cells
+        self.allowed = allowed if allowed is not None else {name: options for name, (_, options) in cells.items()}
         self.registers = registers
         self.limits = {}
         ports = [late for _, late, _, _, is_port in registers if is_port]
@@ -235,7 +271,7 @@ class Tree:
                 if not joint:
                     break
             inside[name] = joint
-            options = self.cells[name][1]
+            options = self.allowed[name]
             above[name] = union([[(a - late, b - late) for a, b in joint] for _, late, _ in options]) if joint else []
         return inside, above
 
@@ -248,7 +284,7 @@ class Tree:
         choice, shift = {}, {top: 0.0 for top in self.tops}
         for name in reversed(self.order):
             x = shift[name]
-            present, options = self.cells[name]
+            present, options = self.cells[name][0], self.allowed[name]
             fits = [option for option in options if contains(inside[name], x + option[1])]
             if not fits:
                 raise RuntimeError("no flavour of %s fits the window" % name)
@@ -279,9 +315,10 @@ class Tree:
 def main():
     if len(sys.argv) < 5:
         sys.exit(__doc__)
-    registers, cells = read(sys.argv[1])
+    registers, cells, slews = read(sys.argv[1])
     goal, port = float(sys.argv[3]), float(sys.argv[4])
-    tree = Tree(registers, cells, port)
+    allowed, dropped, forced, slew_limit = allowed_options(cells, slews)
+    tree = Tree(registers, cells, port, allowed)
     present = {name: cells[name][0] for name in cells}
     start, start_early, start_late, start_ports = tree.skew_of(present)
     earliest = min(early for _, _, early, _, _ in registers)
@@ -320,6 +357,9 @@ def main():
     if choice is None:
         sys.exit("no window holds the registers with the port band of %.1f ps" % port)
     print("trim plan: %d registers, %d cells, early/late shift ratio %.3f" % (len(registers), len(cells), tree.k))
+    if slews:
+        print("trim plan: %d options over %.1f ps of clock-pin slew left out; %d cells over it at every option%s"
+              % (dropped, slew_limit, len(forced), (": " + ", ".join(sorted(forced))) if forced else ""))
     print("trim plan: present skew %.1f ps (early %.1f, late %.1f ps), port registers %+.1f to %+.1f ps of their mean"
           % (start, start_early, start_late, *start_ports))
     print("trim plan: lowest feasible skew %.1f ps without path bounds, goal %.1f ps" % (high_skew, goal))

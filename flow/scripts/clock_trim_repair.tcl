@@ -97,6 +97,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+eis_trim::read_option_slews $::env(EIS_TRIM_DATA)
 proc eis_trim::shift {cell master} {
   upvar #0 shifts shifts
   set name [$cell getName]
@@ -174,7 +175,7 @@ for {set round 1} {$round <= $::env(EIS_TRIM_REPAIR_ROUNDS)} {incr round} {
     foreach cell $cells {
       if {$cell in $exclude} continue
       set master [eis_trim::flavour_step $cell $direction]
-      if {$master eq "" || ![eis_trim::fits $cell $master]} continue
+      if {$master eq "" || ![eis_trim::fits $cell $master] || ![eis_trim::slew_allowed $cell $master]} continue
       set count [expr {[dict exists $below [$cell getName]] ? [dict get $below [$cell getName]] : 0}]
       lappend found [list $count $cell $master]
     }

@@ -45,3 +45,36 @@ proc eis_trim::flavour_step {inst direction} {
   set master [[ord::get_db] findMaster $stem[lindex $flavours $index]]
   expr {$master eq "NULL" ? "" : $master}
 }
+
+# CLOCK-PIN SLEW OF AN OPTION
+# The data of the trim's plan (flow/scripts/clock_trim_data.tcl) gives each flavour of a clock cell
+# the worst slew at typical of the clock pins that it moves. eis_trim::read_option_slews reads
+# them; eis_trim::slew_allowed then refuses a flavour over EIS_TRIM_OPTION_SLEW, the plan's own
+# limit (OPTION_SLEW in flow/scripts/clock_trim_plan.py), unless it is the cell's least.
+proc eis_trim::read_option_slews {path} {
+  variable option_slews
+  variable option_limit
+  if {![info exists ::env(EIS_TRIM_OPTION_SLEW)]} { error "EIS_TRIM_OPTION_SLEW is not set" }
+  set option_limit $::env(EIS_TRIM_OPTION_SLEW)
+  set option_slews {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] ne "cell"} continue
+    foreach option [lindex $line 3] {
+      if {[llength $option] != 4} { error "$path: an option of [lindex $line 1] has no slew: $option" }
+      dict set option_slews [lindex $line 1] [lindex $option 0] [lindex $option 3]
+    }
+  }
+  close $channel
+  if {$option_slews eq {}} { error "$path gives no option slew" }
+}
+proc eis_trim::slew_allowed {inst master} {
+  variable option_slews
+  variable option_limit
+  set name [$inst getName]
+  if {![dict exists $option_slews $name]} { return 1 }
+  set options [dict get $option_slews $name]
+  if {![dict exists $options [$master getName]]} { return 0 }
+  set slew [dict get $options [$master getName]]
+  expr {$slew <= $option_limit || $slew <= [tcl::mathfunc::min {*}[dict values $options]]}
+}

@@ -13,6 +13,10 @@
 # path at 5 ps is R faster and A slower (45.3 ps, the path at 6.5 ps); the plan's bounds on single
 # registers (half the deficit on each end) rule that out and give B faster alone (47.0 ps, the path
 # at 9.9 ps). The test holds the plan to 47.0 ps, and the 1.7 ps lost is a known weakness of it.
+#
+# With a clock-pin slew for each option (50 ps at LVT, 48 at SLVT, 52 at RVT, but 59 ps for A at
+# RVT, over the plan's 58 ps), A may not be made slower. By hand the best of the 18 choices left
+# is R and B one flavour faster: latest 304 ps (b1), earliest 257.45 ps (a1), 46.55 ps.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 plan=$here/../../flow/scripts/clock_trim_plan.py
@@ -37,5 +41,12 @@ grep -q "^trim plan: path round 2, 0 paths below their margin" "$work/bounded.rp
 grep -q "^trim plan: planned skew 47.0 ps" "$work/bounded.rpt" || { echo "TRIM-PLAN FAIL: planned skew with the path is not 47.0 ps"; status=1; }
 [ "$(cat "$work/bounded.swaps")" = "{B} BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL 47.00" ] || { echo "TRIM-PLAN FAIL: swaps with the path differ"; cat "$work/bounded.swaps"; status=1; }
 [ "$(cat "$work/bounded.bounds" 2>/dev/null)" = "setup {a1/CLK} {b1/CLK} 15.000 1.7000 5.000 300.000 310.000" ] || { echo "TRIM-PLAN FAIL: the bounds file differs or is missing"; cat "$work/bounded.bounds"; status=1; }
+sed -e 's/ 0.0 0.0}/ 0.0 0.0 50.0}/g; s/ -3.0 -2.6}/ -3.0 -2.6 48.0}/g; s/ 5.0 4.3}/ 5.0 4.3 52.0}/g' "$here/small.data" |
+  sed '/^cell A /s/ 5.0 4.3 52.0}/ 5.0 4.3 59.0}/' > "$work/slew.data"
+EIS_TRIM_OPTION_SLEW=58 python3 "$plan" "$work/slew.data" "$work/slew.swaps" 0 15 > "$work/slew.rpt"
+cat "$work/slew.rpt"
+grep -q "^trim plan: 1 options over 58.0 ps of clock-pin slew left out" "$work/slew.rpt" || { echo "TRIM-PLAN FAIL: A's RVT option was not left out"; status=1; }
+expected=$'{R} BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL 46.55\n{B} BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL 46.55'
+[ "$(cat "$work/slew.swaps")" = "$expected" ] || { echo "TRIM-PLAN FAIL: swaps with the slew limit differ"; cat "$work/slew.swaps"; status=1; }
 [ $status = 0 ] && echo "TRIM-PLAN PASS"
 exit $status
