@@ -340,9 +340,11 @@ ports: leaf
 
 # CLOCK TRIM
 # On the port buffer stage's database and extraction: clock cells swapped between threshold flavours
-# until the register skew at typical stops falling, the slack that this costs mended by more swaps
-# on the missing paths' own clock branches, and every corner and mode checked
-# (flow/scripts/clock_trim.sh). A swap keeps footprint and pins, so the routing stays, and the final
+# by a plan over the whole tree and then greedy rounds while the register skew at typical falls,
+# with no flavour over 59.5 ps of measured clock-pin slew, the slack that this costs mended by more
+# swaps on the missing paths' own clock branches, and every corner and mode checked, clock-pin slew
+# at typical too (flow/scripts/clock_trim.sh). With EIS_TRIM_PATH_BOUNDS (revision B) the plan and
+# the greedy rounds also hold the setup and hold of the tight register paths. A swap keeps footprint and pins, so the routing stays, and the final
 # report extracts it again and writes the GDS in the flow variant trim. Where a check fails, no swap
 # is applied. Its database is the one that sign-off, the views and the own checks read. The
 # flavours are SLVT, LVT and RVT, or those of EIS_TRIM_VT in the settings' CLOCK TRIM section, and

@@ -250,3 +250,12 @@ tools' own, at the slow corner unless marked. A dash means the stage was not rea
      - A: 0; B: 0 after the leaf stage
      - A: DRC pass, LVS pass, 0 router violations; B: 0 router violations
      - A: skew 57.0 ps, 699 swaps, signed off; B: skew 94.9 ps untrimmed (58.4 ps in the withheld trial)
+   * - r27 the trim's greedy rounds held to the path bounds, clock-pin slew in the trim; revision B trimmed and through sign-off (open on the frozen tool row alone)
+     - f215128, 922c09b, this record's commit
+     - B: trim (twice), views, own checks, whole sign-off run (SIGNOFF OPEN: frozen tool row); A: trim rebuilt byte-identical, views equal
+     - B: +7.6 (sign-off)
+     - 0
+     - B: +2.6 fast (sign-off)
+     - B: 0 (no new route)
+     - B: DRC pass, LVS pass, 0 router violations
+     - B: die 55,812; skew 59.5 ps, clock-pin slew 58.8 ps, 698 swaps

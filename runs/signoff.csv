@@ -23,17 +23,17 @@ eis_b,bench_latency_long_entries,544
 eis_b,bench_latency_short_cycles,2971
 eis_b,bench_latency_short_entries,136
 eis_b,bench_pixels_per_clock,1
-eis_b,cell_area_um2,11646.6
-eis_b,core_area_um2,53768.9
+eis_b,cell_area_um2,11623.6
+eis_b,core_area_um2,53722.8
 eis_b,correction_latency_4k_cycles,31611
-eis_b,die_area_um2,55857.7
+eis_b,die_area_um2,55812.1
 eis_b,excepted_endpoints,1728
 eis_b,exceptions,16
-eis_b,hold_slack_ns,0.002824
+eis_b,hold_slack_ns,0.002599
 eis_b,max_delays_ns,0.842
 eis_b,period_ns,0.842
-eis_b,power_mw,161.437
-eis_b,setup_slack_ns,0.008055
-eis_b,synth_cells,76832
-eis_b,timed_endpoints,47078
-eis_b,wire_length_um,712717
+eis_b,power_mw,164.889
+eis_b,setup_slack_ns,0.007583
+eis_b,synth_cells,76544
+eis_b,timed_endpoints,47094
+eis_b,wire_length_um,720216
