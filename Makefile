@@ -423,7 +423,9 @@ clock-report-fault: trim
 # HAND-OFF VIEWS
 # The LEF abstract and a Liberty model for each corner, each corner in an openroad session of its
 # own, then read back by the views check. The hand-off folder collects them with the GDS, the
-# netlist, the SPEF and the SDC of each mode, and their checksums.
+# netlist, the SPEF, the SDC of each mode and corner with the reference pins of this layout in
+# place of sign-off's procedures (flow/scripts/handoff_sdc.sh, each read back and timed to the
+# same worst slacks as the flow's constraints), and their checksums.
 VIEWS_FILES = kaituna_eis.lef kaituna_eis_SS.lib kaituna_eis_TT.lib kaituna_eis_FF.lib
 VIEWS_RUN   = EIS_VIEWS_DB=$(TRIM_RESULTS)/6_final.odb EIS_VIEWS_SPEF=$(TRIM_RESULTS)/6_final.spef \
               EIS_VIEWS_DIR=$(TRIM_RESULTS) \
@@ -444,14 +446,35 @@ views: trim
 	  test -s $(TRIM_RESULTS)/$$file || { echo "views: $(TRIM_RESULTS)/$$file is missing or empty"; exit 1; }; \
 	done
 	EIS_VIEWS_DB=$(TRIM_RESULTS)/6_final.odb EIS_VIEWS_DIR=$(TRIM_RESULTS) openroad -no_init -no_splash -exit scripts/check_views.tcl
+	$(STAGE) handoff-sdc views $(TRIM_RESULTS)/kaituna_eis_shift_FF.sdc "" $(CONFIG) "" \
+	  $(addprefix flow/scripts/,handoff_sdc.sh handoff_sdc.tcl set_rc.tcl) flow/constraints/eis_func.sdc \
+	  flow/constraints/eis_shift.sdc -- flow/scripts/handoff_sdc.sh $(TRIM_RESULTS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TRIM_RESULTS)/6_final.gds $(HANDOFF)/kaituna_eis.gds
 	cp $(TRIM_RESULTS)/6_final.v $(HANDOFF)/kaituna_eis.v
 	cp $(TRIM_RESULTS)/6_final.spef $(HANDOFF)/kaituna_eis.spef
 	cp $(addprefix $(TRIM_RESULTS)/,$(VIEWS_FILES)) $(HANDOFF)/
-	cp flow/constraints/eis_func.sdc $(HANDOFF)/kaituna_eis_func.sdc
-	cp flow/constraints/eis_shift.sdc $(HANDOFF)/kaituna_eis_shift.sdc
+	cp $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TRIM_RESULTS)/kaituna_eis_$(mode)_$(corner).sdc)) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+# The typical functional hand-off SDC with its clk_core reference pin misspelt, and with the
+# clk_ring reference pin in its place: its read-back must fail on both.
+HANDOFF_FAULT = $(BUILD)/faults/handoff_sdc
+.PHONY: handoff-sdc-fault
+handoff-sdc-fault: views
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	sed '/^set core_clock /s|/CLK}|X/CLK}|' $(TRIM_RESULTS)/kaituna_eis_func_TT.sdc > $(HANDOFF_FAULT)/misspelt.sdc
+	ring=$$(sed -n 's/^set ring_clock .*-reference_pin \[get_pins {\(.*\)}\]\]$$/\1/p' $(TRIM_RESULTS)/kaituna_eis_func_TT.sdc | sed 's/\\/\\\\/g'); \
+	  test -n "$$ring" && sed "/^set core_clock /s|{.*}|{$$ring}|" $(TRIM_RESULTS)/kaituna_eis_func_TT.sdc > $(HANDOFF_FAULT)/ring_pin.sdc
+	for fault in misspelt ring_pin; do \
+	  ! cmp -s $(HANDOFF_FAULT)/$$fault.sdc $(TRIM_RESULTS)/kaituna_eis_func_TT.sdc || { echo "handoff-sdc-fault: $$fault changed nothing"; exit 1; }; \
+	  ! EIS_HANDOFF_STEP=check EIS_HANDOFF_MODE=func EIS_HANDOFF_CORNER=TT EIS_HANDOFF_SDC=$(HANDOFF_FAULT)/$$fault.sdc \
+	    EIS_HANDOFF_SLACK=$(TRIM_RESULTS)/handoff_sdc_func_TT.slack EIS_HANDOFF_DB=$(TRIM_RESULTS)/6_final.odb \
+	    EIS_HANDOFF_SPEF=$(TRIM_RESULTS)/6_final.spef openroad -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_FAULT)/$$fault.log 2>&1 || { echo "handoff-sdc-fault: the read-back passed $$fault"; exit 1; }; \
+	  grep -v "STA-1212" $(HANDOFF_FAULT)/$$fault.log | grep -m1 "Error" ; \
+	done
+	@echo "handoff-sdc-fault: the read-back failed on both faults"
 
 # A pin taken out of the LEF and of the typical model, and the slow model renamed as the fast one:
 # the views check must fail on all three.

@@ -458,19 +458,23 @@ For each revision the Makefile builds:
 * Liberty timing models, one file per corner,
 * the gate-level netlist with scan chains,
 * SPEF parasitics of the routed block,
-* the SDC of each mode (func and shift).
+* the SDC of each mode (func and shift) for each corner (SS, TT and FF).
 
-Both revisions' views were written from their trimmed databases and read back by the views check
-in r21 (revision A) and r23 (revision B), which also failed on each of its three planted faults.
-They are committed in views/eis_a and views/eis_b. Sign-off's rebuilt check found the committed
-views equal to those rebuilt from the databases (revision A in r22, revision B in r23). Revision
-B's LEF abstract also blocks the RVT implant layers.
+Both revisions' views were written from their trimmed databases, one corner in each session, and
+read back by the views check in r26 (revision A) and r27 (revision B), which also failed on each
+of its three planted faults. They are committed in views/eis_a and views/eis_b. Sign-off's
+rebuilt check found the committed views equal to those rebuilt from the databases (revision A in
+r26, revision B in r27). Revision B's LEF abstract also blocks the RVT implant layers.
 
 ``make views`` collects the views with the GDS, netlist, SPEF and mode SDCs in build/eis_a/handoff,
 and ``make views CONFIG=flow/eis_b.mk BUILD=build/eis_b`` does so for revision B in
-build/eis_b/handoff. The mode SDCs source sign-off's procedures for the mean clock arrival
-(/opt/signoff/sdc.tcl), which the top must replace with its own latency. The run records of r22 (revision A)
-and r23 (revision B) give the sign-off state of each revision.
+build/eis_b/handoff. The flow's own mode constraints take each port budget from the register
+clock pin nearest the layout's mean clock arrival, through sign-off's SDC procedures. The hand-off
+SDCs (kaituna_eis_MODE_CORNER.sdc) name that pin instead, as it was chosen at each corner with the
+routed extraction, and need no procedure: each was read back in a session without them and gave
+the same worst setup and hold slack as the flow's constraints. A top that times the block by its
+Liberty models replaces these port budgets with its own. The run records of r26 (revision A) and
+r27 (revision B) give the sign-off state of each revision.
 
 Operating rules
 ===============

@@ -136,3 +136,24 @@ Both trims rebuilt revision A's trimmed database byte for byte (``6_final.odb`` 
 02f8daa8...): revision A has no path bounds, no option over 59.5 ps, and its worst clock-pin slew
 (58.0 ps) passes the new check. Its views were written again and equal views/eis_a, so r26's
 sign-off stands for this commit's flow.
+
+Hand-off SDCs without sign-off's procedures
+-------------------------------------------
+
+``make views`` of both revisions at this record's commit, with the new step
+``flow/scripts/handoff_sdc.sh`` (292 s on revision A): for each mode and corner, the trimmed
+database and its extraction are read, then the flow's mode constraints, and the copy written for
+the hand-off folder names the register clock pin that at_mean_arrival chose in place of the call
+and of the procedures' source line. Each copy is then read in a session without the procedures,
+and its worst setup and hold slack must equal those of the flow's constraints to 0.01 ps. All
+twelve read-backs passed. Revision A's reference pins for clk_core were
+``u_warp/s8_luma[84]`` at TT (func), and others at SS and FF and in the shift mode, so the copies
+differ by corner. The functional slacks equal sign-off's to the 0.001 ps in every corner on both
+revisions (A at SS: +5.352 and +12.296 ps; B at SS: +7.583 and +5.419 ps). The shift-mode
+slacks do not: revision A's constraints alone give +705.3 ps of setup and +19.9 ps of hold at SS,
+where sign-off reported +680.0 and +12.3 ps (its functional hold); the cause was not looked into.
+
+``make handoff-sdc-fault`` (both revisions): the typical functional copy with its clk_core pin
+misspelt stopped the read-back (STA-0130), and with the clk_ring pin in its place gave 156.3 ps of
+setup against 110.4 ps (revision A; revision B 160.3 against 87.5 ps), so the read-back failed on
+both, as it must.

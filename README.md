@@ -121,7 +121,11 @@ Closed at this commit:
   clocks none; on r21's trimmed tree the old fault's leaf drove only a dummy load (r22).
 - Hand-off views of both revisions: the LEF abstract and Liberty models at SS, TT and FF, each
   corner written in a session of its own, committed in views/eis_a (r26) and views/eis_b (r27),
-  compared with the rebuilt ones by sign-off,
+  compared with the rebuilt ones by sign-off. The hand-off SDCs, one for each mode and corner,
+  name the register clock pin that sign-off's procedures choose as each port budget's reference,
+  so that they stand without those procedures; each is read back without them and must give the
+  flow's worst setup and hold slack (r27, both revisions; `make handoff-sdc-fault` shows the
+  read-back failing on a misspelt and on a wrong pin),
   and a hand-off folder with the GDS, netlist, SPEF and mode SDCs.
 - Scan: 16 chains stitched by location, each in one clock domain, every scan pin buffered, and
   the scan shift simulation through every chain, ending with both resets and a frame pair,
@@ -182,8 +186,10 @@ Open (each in signoff/pending or the run records):
 - CI takes about 35 minutes (37 in a local run of .ci/run on a fresh clone in r23, and 50 in r24 on
   7 cores beside a detailed route, 11 passed), against an aim of 20: placement and the scan shift
   simulation are most of it.
-- The mode SDCs of the hand-off folder source sign-off's SDC procedures for the mean clock
-  arrival (`/opt/signoff/sdc.tcl`), which an integrator does not have.
+- Sign-off's shift-mode slacks differ from those of the flow's shift constraints read alone
+  (revision A at SS: sign-off's setup +680.0 ps and hold +12.3 ps, equal to its functional hold;
+  the constraints alone +705.3 ps and +19.9 ps; r26 and r27). The functional figures agree to the
+  0.001 ps in every corner. The cause was not looked into.
 - The flow's check_antennas after detailed routing is replaced by a note, because no layer of
   ASAP7's technology LEF has an antenna rule; sign-off's antenna check is not applicable for the
   same reason.
@@ -211,14 +217,15 @@ folder whose inputs have changed rebuilds every later stage there.
 
 Stage targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views`
 (LEF abstract and a Liberty model for SS, TT and FF, read back by `scripts/check_views.tcl`, and
-collected with the GDS, netlist, SPEF and mode SDCs in `build/eis_a/handoff`),
+collected with the GDS, netlist, SPEF and an SDC for each mode and corner with this layout's
+reference pins, `flow/scripts/handoff_sdc.sh`, in `build/eis_a/handoff`),
 `eco` (the closing stage), `leaf` (registers on a branch clock net moved to a leaf net, long wires buffered), `ports` (a register's second port buffer removed), `trim` (the clock trim), `delay` (revision B's clock delay trial, outside
 its flow), `layout-image`, `congestion` and `image`; `CONFIG=flow/eis_b.mk BUILD=build/eis_b` selects
 revision B. Revision B has no synthesis of its own: its `synth` runs revision A's if that is out of
 date, takes revision A's `1_2_yosys.v` through the flow's `SYNTH_NETLIST_FILES`, and fails unless
 the copy is byte-identical. A stage runs again only when the content of its inputs changes. Other targets:
 `make bench`, `coverage`, `mutants`, `early`, `check-floorplan`, `reset-x`, `scan-shift`,
-`views-fault`, `clock-report` and `clock-report-fault` (on the trim stage's database), and
+`views-fault`, `handoff-sdc-fault`, `clock-report` and `clock-report-fault` (on the trim stage's database), and
 `clock-rc` (the clock layers' RC fitted to the final stage's extraction by
 `scripts/clock_rc_fit.py`, written into the build folder to compare with the committed
 `flow/scripts/grt_clock_rc.tcl`; it needs Python's numpy).
