@@ -157,3 +157,10 @@ where sign-off reported +680.0 and +12.3 ps (its functional hold); the cause was
 misspelt stopped the read-back (STA-0130), and with the clk_ring pin in its place gave 156.3 ps of
 setup against 110.4 ps (revision A; revision B 160.3 against 87.5 ps), so the read-back failed on
 both, as it must.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of d8eb30d (the CI content of this record's commit: the later commits
+change only make views, its fault target and documents), with an empty HOME: ``ci: 12 passed, 0
+failed`` in 40 min 37 s, beside the hand-off SDC runs.

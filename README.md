@@ -17,9 +17,9 @@ lower outline, after its trim (run r27): runs/img/r27_trim_b.png.
 ## Status
 
 Figures here are of the current netlist (the RTL of commit 07b900e): revision A's from run r26
-(flow of commit 0e6675f), revision B's from run r27 (flow of commit 922c09b). This commit's flow
-is that of 922c09b, and rebuilds revision A's trimmed database byte for byte as r26 signed it off
-(checked in r27).
+(flow of commit 0e6675f), revision B's from run r27 (flow of commit 922c09b). The flow at this
+commit differs from 922c09b's only in the hand-off SDCs that `make views` adds (ca765f8), and
+rebuilds revision A's trimmed database byte for byte as r26 signed it off (checked in r27).
 
 Revision A is signed off: `signoff run signoff/eis_a.toml --record` printed SIGNOFF PASS eis_a,
 30 passed, seven faults caught (run r26, runs/r26_trim_plan.rst). Register skew after the trim
@@ -183,7 +183,8 @@ Open (each in signoff/pending or the run records):
 - `make signoff` routes revision B after revision A, one detailed route at a time, and takes
   about 7 hours by the stage times of r14 to r20. It has not been run end to end since r09, and
   the release run has not been made.
-- CI takes about 35 minutes (37 in a local run of .ci/run on a fresh clone in r23, and 50 in r24 on
+- CI takes about 40 minutes (40 min 37 s in a local run of .ci/run on a fresh clone of d8eb30d in
+  r27, 12 passed; 37 in r23, and 50 in r24 on
   7 cores beside a detailed route, 11 passed), against an aim of 20: placement and the scan shift
   simulation are most of it.
 - Sign-off's shift-mode slacks differ from those of the flow's shift constraints read alone
