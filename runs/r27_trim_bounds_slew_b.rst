@@ -164,3 +164,14 @@ CI
 ``.ci/run`` on a fresh clone of d8eb30d (the CI content of this record's commit: the later commits
 change only make views, its fault target and documents), with an empty HOME: ``ci: 12 passed, 0
 failed`` in 40 min 37 s, beside the hand-off SDC runs.
+
+What holds revision B's skew
+----------------------------
+
+Read from the trim's data (typical, before the trim): ``u_profile/corr_stream_q`` sits on
+``clkbuf_leaf_16_clk_core_regs``, 3 registers at a mean late arrival of 348.7 ps, the earliest of
+the 329 leaves of the ungated register tree (the next, ``clkbuf_leaf_298_clk_core_regs``, 351.7
+ps). The move to an earlier leaf that r26's record proposed therefore has no leaf to go to within
+that tree; only gated trees' leaves are earlier. The setup of its paths into the correlator
+(19.1 to 39.0 ps at SS before the trim, eight paths under 40 ps) holds the plan's floor at 59.1
+ps against 54.7 ps without them.

@@ -151,9 +151,11 @@ Open (each in signoff/pending or the run records):
   chains stands in.
 - Both revisions' skew margins are small: revision B's 59.5 ps lies 0.5 ps under the 60 ps
   budget, and is held there by the setup of the paths from `u_profile/corr_stream_q` into the
-  correlator (the plan's floor is 54.7 ps without them and 59.1 ps with them). Moving that
-  register to an earlier leaf would free it, at the cost of a leaf stage and a detailed route,
-  and was not tried. Revision A: 57.0 ps, setup +5.4 ps and hold +2.4 ps. Clock-pin slew at
+  correlator (the plan's floor is 54.7 ps without them and 59.1 ps with them). Its leaf,
+  `clkbuf_leaf_16_clk_core_regs` (3 registers, 348.7 ps mean late arrival at typical before the
+  trim), is already the earliest leaf of the ungated register tree, so no move within that tree
+  would launch it earlier; a shorter or faster data path into the correlator would free the
+  skew, and was not tried. Revision A: 57.0 ps, setup +5.4 ps and hold +2.4 ps. Clock-pin slew at
   typical is 58.0 and 58.8 ps against 60 ps. Revision B's register spread at the slow corner,
   which has no budget, is 119.2 ps (revision A 89.7 ps).
 - The trim's plan bounds each register of a tight path by half its deficit; on the small test
